@@ -15,7 +15,7 @@ Cycle numbers count rising edges of ``clk``. "Edge t" is a rising edge, and "cyc
 2.1 Port list
 -------------
 
-The ports are listed below by interface. Addresses on the line, redirect and insert ports are virtual addresses in parcels, that is VA[47:1], and are written p[46:0] with p[i] = VA[i+1].
+The ports are listed below by interface. Addresses on the redirect and insert ports are virtual addresses in parcels, that is VA[47:1], and are written p[46:0] with p[i] = VA[i+1]. ``line_addr`` is VA[47:6], so the parcel i of a line has p = {``line_addr``, i}.
 
 =================== ===== ===== ========= ====================================================
 Port                Dir   Width Clock     Meaning
@@ -117,19 +117,26 @@ Code  Kind
 
 Both clocks must run during any reset.
 
-=========== ====================================== ============================================
-Reset       Minimum low time                        Why
-=========== ====================================== ============================================
-rst_n       4 ``pclk`` periods and 4 ``clk`` periods the ``pclk`` domain must see the core reset through its synchronizer (section 7.4), and the core synchronizer needs two edges
-presetn     4 ``pclk`` periods and 4 ``clk`` periods the APB synchronizer needs two edges, and the core must see the request drop before a new transfer starts
-=========== ====================================== ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Reset
+     - Minimum low time
+     - Why
+   * - rst_n
+     - 4 ``pclk`` periods and 4 ``clk`` periods
+     - the ``pclk`` domain must see the core reset through its synchronizer (section 7.4), and the core synchronizer needs two edges
+   * - presetn
+     - 4 ``pclk`` periods and 4 ``clk`` periods
+     - the APB synchronizer needs two edges, and the core must see the request drop before a new transfer starts
 
 At the nominal clocks both are 45 ns. A shorter pulse may be missed or may reset one domain without the other noticing, and its outcome is not specified.
 
 3.3 Core reset alone
 --------------------
 
-A core reset clears every register of the core domain except the counter snapshot and the transfer data register (section 7), stops all traffic on the line, lookahead, redirect and insert ports, and clears the core's copy of the configuration to 0. The APB registers keep their values. After R the core runs its start-up sequence (section 3.5). The ``pclk`` domain sees the core reset through a synchronizer, abandons a transfer in progress, ends any counter read with ``pslverr``, and sends the configuration again once the core is out of reset.
+A core reset clears every register of the core domain except the counter snapshot (section 7.3), stops all traffic on the line, lookahead, redirect and insert ports, and clears the core's copy of the configuration to 0. The APB registers keep their values. After R the core runs its start-up sequence (section 3.5). The ``pclk`` domain sees the core reset through a synchronizer, abandons a transfer in progress, ends any counter read with ``pslverr``, and sends the configuration again once the core is out of reset.
 
 3.4 APB reset alone
 -------------------
@@ -144,7 +151,7 @@ In the 256 cycles after R the core writes every row of its eight macros with zer
 3.6 Clocks in the test modes
 ----------------------------
 
-In the ``shift`` and ``capture`` modes the tester drives both clocks at 10 ns in phase. Nothing of this section depends on the mode.
+In the ``shift`` and ``capture`` modes the tester drives both clocks at 10 ns in phase. Nothing in this specification depends on the mode.
 
 4. Line Input and Scanner
 =========================
@@ -170,19 +177,30 @@ From the first start onwards each start is followed by the next one 1 or 2 parce
 
 A site is found at a start s. In the table, rd, rs1 and the immediates are the usual RV64GC fields, and "link" means x1 or x5. The scanner classifies as follows.
 
-======================= ================================================================== ======== =====
-Site kind (code)        Instructions                                                       aux      Parcels
-======================= ================================================================== ======== =====
-direct call (0)         JAL (opcode 1101111) with rd a link register                       rd = x5  2
-far call (1)            AUIPC (opcode 0010111) with rd not x0 at s, and at s + 2 a JALR    rd of the 4
-                        (opcode 1100111, funct3 000) whose rs1 is the AUIPC's rd and whose JALR
-                        rd is a link register                                               = x5
-indirect call (2)       JALR (funct3 000) with rd a link register, not part of a pair;     1 for    2 or 1
-                        C.JALR (bits [15:12] 1001, rs1 not 0, rs2 0, bits [1:0] 10)        C.JALR
-indirect jump (3)       JALR (funct3 000) with rd x0 and rs1 not a link register, not part 1 for    2 or 1
-                        of a pair; C.JR (bits [15:12] 1000, rs1 not 0 and not a link       C.JR
-                        register, rs2 0, bits [1:0] 10)
-======================= ================================================================== ======== =====
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 14 12
+
+   * - Site kind (code)
+     - Instructions
+     - aux
+     - Parcels
+   * - direct call (0)
+     - JAL (opcode 1101111) with rd a link register
+     - rd is x5
+     - 2
+   * - far call (1)
+     - AUIPC (opcode 0010111) with rd not x0 at s, and at s + 2 a JALR (opcode 1100111, funct3 000) whose rs1 is the AUIPC's rd and whose rd is a link register
+     - rd of the JALR is x5
+     - 4
+   * - indirect call (2)
+     - JALR (funct3 000) with rd a link register, not part of a pair, or C.JALR (bits [15:12] 1001, rs1 not 0, rs2 0, bits [1:0] 10)
+     - 1 for C.JALR
+     - 2 or 1
+   * - indirect jump (3)
+     - JALR (funct3 000) with rd x0 and rs1 not a link register, not part of a pair, or C.JR (bits [15:12] 1000, rs1 not 0 and not a link register, rs2 0, bits [1:0] 10)
+     - 1 for C.JR
+     - 2 or 1
 
 An AUIPC followed by a JALR with the matching rs1 and a rd that is not a link register is a pair with no site, and its JALR is no site either. Every other instruction is no site, including C.ADDIW (quadrant 01, funct3 001), which RV64GC has in place of C.JAL, returns (JALR or C.JR through a link register with rd x0), JAL with rd x0 and JALR with another rd.
 
@@ -366,14 +384,14 @@ The register file follows the APB protocol with a setup phase (``psel`` 1, ``pen
 7.2 Register map
 ----------------
 
-The register map follows. Counters are 32 bits wide, wrap around, are cleared by a core reset and live in the core domain.
+The register map follows. Counters are 32 bits wide, wrap around, are cleared by a core reset and live in the core domain, where they are read through the handshake (type "core"). They are read-only, so a write to a counter ends with ``pslverr`` at once. STATUS shows the ``pclk``-side values that stand in the cycle that ends the setup phase, with bit 1 the "configuration wanted" state of section 7.3.
 
 ======= ============= ===== ======================================================================
 Offset  Name          Type  Content
 ======= ============= ===== ======================================================================
 0x000   ID            RO    {16'h4350, 8'h01, 8'(LANES)}
 0x004   CTRL          RW    [0] RECORD, [1] PREFILL, [2] WALK, [3] TRAIN, [4] FILTER, [9:8] PREFILL_CONF; reset 0x0000011F; other bits read 0
-0x008   STATUS        RO    [0] core reset seen in the ``pclk`` domain, [1] configuration not yet delivered, [2] transfer in progress
+0x008   STATUS        RO    [0] synchronized core reset, [1] configuration wanted, [2] request or synchronized acknowledge is 1
 0x100   LINES         core  lines accepted
 0x104   SITES         core  sites picked
 0x108   BTB_INSERTS   core  BTB handshakes
@@ -413,9 +431,9 @@ Case                                                            Outcome
 =============================================================== ==========================================================
 walker lookup and recorder access in one cycle                  walker first, the recorder repeats its request
 walker lookup of a set held in the region buffer                served from the row as it stood at the start of the cycle
-walker lookup of a set whose write-back was granted earlier      read from the table, which holds the written row
+walker lookup of a set whose write-back was granted earlier      served from the victim row, which equals the table, until the fill is installed
 training and lookup of one index in one cycle                   trainer's write first; a lookup against a trainer read goes first
-lookup between a trainer's read and write of one index          sees the slots before the write
+lookup that waits behind a trainer's write of one index          sees the written slot
 two inserts of one hash in adjacent cycles                      the second hits the first's entry and is dropped
 full queue with an enqueue and a dequeue in one cycle           the freed entry is not used at that edge; the candidate is dropped
 two candidates for one port offered at one edge                 walker first, then lanes in order

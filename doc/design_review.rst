@@ -1,0 +1,95 @@
+==============================================
+Call-Target Prefill Engine: Design Review
+==============================================
+
+1. Findings
+===========
+
+The plan of the block was reviewed before design work by reviewers who had only the statement of work and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. Findings R1 to R12 come from the first review and R13 to R15 from a second review of the plan. The plan and the specifications were corrected for every finding except R12.
+
+The findings are listed below with the fix, or the reason for none, and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The queue took at most four candidates a cycle, the walker's first. A walker burst of four direct records in the same cycle as a line with two calls lost both of the line's candidates with 12 entries free, and no counter saw it. With ``LANES`` at 5 or 6 the extra lanes could never deliver.
+     - high
+     - The queue has ``LANES`` + 1 write ports and the walker offers one candidate a cycle. A candidate is dropped only when no entry is free, and the drop is counted in DROP_QUEUE. Each lane is costed with its write port at about 3,500 cells.
+     - Bench run review cases (full-width line with a walker burst, checked against the model and DROP_QUEUE). Cell count by unit at the chosen ``LANES``.
+   * - R2
+     - A function-pointer call through C.JALR gave an indirect insert that could not state its 16-bit length, and the BTB's length bit was always 0, because every RV64GC direct call is 32 bits long (C.JAL exists only in RV32C, and its encoding is C.ADDIW here).
+     - high
+     - A record's ``aux`` bit holds the 16-bit flag for indirect kinds and the x5 link for direct kinds. The BTB payload carries ``btb_far``, ``btb_link`` and a parity bit and no length bit. Predecode treats the C.JAL encoding as C.ADDIW.
+     - Bench run review cases (C.JALR, C.JR, C.ADDIW, JAL through x5), checked against the model.
+   * - R3
+     - A core reset alone cleared the core's copy of the configuration while the APB registers kept the written value. A core reset one or two cycles after an acknowledge could be caught or missed by the ``pclk`` synchronizer, with two different outcomes. A counter read pending across a core reset never completed.
+     - high
+     - The APB domain holds the only authoritative configuration, and a core reset ends only after the core has reloaded it, with ``line_ready`` low. An APB reset sends the reset values. The core's reset is synchronized into ``pclk``, a pending transfer is abandoned and a counter read ends with ``pslverr``.
+     - Bench run resets (each reset alone and both together, in each cycle of a configuration write and of a counter read, then a read-back and an access in the first cycle after the reset).
+   * - R4
+     - In the test modes ``pclk`` registers on a tree of about 100 ps launch into ``clk`` registers on a tree of about 300 ps. Shift steps from the west edge and capture paths between the domains missed hold by 170 to 200 ps, the lockup latch was planned for the other direction only, and the functional crossing exceptions hid these paths from hold repair.
+     - medium
+     - Every chain step between the two clocks, in either direction, passes through a lockup latch on the launching clock. The ``pclk`` tree is built to the ``clk`` insertion delay within 30 ps, and hold is repaired in every mode.
+     - Sign-off hold in shift and capture at both corners. Scan shift simulation through every chain of the routed netlist.
+   * - R5
+     - A 32-bit JAL at parcel 31, or an AUIPC and JALR pair starting at parcels 29 to 31, was lost or recorded as an indirect call, because nothing of the previous line was kept. About 3% of direct calls and 9% of far calls are placed so.
+     - medium
+     - The scanner keeps the last three parcels of a line with their boundary state and completes such sites from the sequential successor entered at parcel 0. A site belongs to the region of its first parcel.
+     - Bench run review cases (every straddling position, sequential and after a taken branch).
+   * - R6
+     - With one region buffer, call-dense code that changed region on most lines needed two table accesses a line against one a cycle, with the walker first. About one bundle was lost for each predicted call, indefinitely, while the line rate still read 100%.
+     - medium
+     - The region buffer holds the two most recently used rows and writes a row back on eviction. The workload reports ``record_rate_pct``.
+     - Bench run workload (``record_rate_pct`` in the table of results). Bench run review cases (alternating caller and callee lines).
+   * - R7
+     - A CGT block in the middle of a core about 180 um wide left strips of 42 um on each side. The east strip had to hold the ITT and filter macros and about 14,500 cells and came to 91% when placed, while the west strip held 7%.
+     - medium
+     - The CGT block is placed about 10 um from the west edge, which leaves about 75 um on the east side.
+     - Flow run floorplan check (placed utilization by region). Congestion map at global route.
+   * - R8
+     - The 300 ps insertion budget was that of an ungated tree. A clock gate adds 29 to 41 ps at SS and the 5% derate adds more, about 352 ps in all. A gated line register would arrive about 35 ps from the other port registers.
+     - medium
+     - The 300 ps budget is counted through the gates with the derate, and the clock buffers are SLVT. Port registers are never gated, and the line register loads through a data enable.
+     - Clock insertion check at SS on every routed run. Sign-off clocks check.
+   * - R9
+     - The two ITT macros side by side put 4.75 mW into one 50 um bump cell, about 1.9 W/mm2, for an estimated drop of 3.4% against 3%. A 50 um bump grid common to both rails would space each rail's bumps 71 to 100 um apart.
+     - medium
+     - Bumps are on a 50 um pitch for each rail, each modelled as its pad footprint on M9. The ITT macros are at least 20 um apart, and the M8 and M9 straps are denser over the macros.
+     - Sign-off IR check with these sources. The source model of the integration notes.
+   * - R10
+     - Every macro input needs 50 ps of hold at every corner. Balanced clocks left each input 30 to 45 ps short, which would cost 2,000 to 7,500 delay cells in the bank-mux channel, and scan shift needed about 1,900 more hold cells. The planned growth of 25% could not hold them.
+     - medium
+     - The macros are clocked 50 ps ahead of the registers that drive them. Growth is planned at 35%, and ``LANES`` is set only after synthesis and placement have been counted.
+     - Hold buffers and cell growth per stage in the runs table. Sign-off hold at the fast corner.
+   * - R11
+     - A 31-bit signed displacement in parcels missed the ends of the AUIPC and JALR range (AUIPC 0x80000 with a JALR offset of -2048), so the walker would insert a target about 2 GiB away.
+     - low
+     - The displacement is 32 bits and the partial tag 20 bits.
+     - Bench run review cases (both ends of the far-call range).
+   * - R12
+     - The locked cell setting of 100,000 lets a synthesized netlist of 150,000 cells pass the size check, three times the planned size.
+     - low
+     - Not changed. The setting is a ceiling against a runaway synthesis, at twice the estimate, because synthesis settings alone move the count by half. The planned size is held by the project's placed-cell count and by ``LANES``.
+     - Cell count by unit at each synthesis and placed cells on every run, in the runs table.
+   * - R13
+     - The core's internal reset lasts until the configuration has arrived. Had the APB side abandoned transfers while it saw that internal reset, the core would wait for the configuration and the APB side for the end of the reset, forever.
+     - high
+     - The APB side watches only the synchronized pin reset, and the core's handshake logic is released with it. A configuration transfer has priority over a counter read. (Interface Specification, sections 7.3 and 7.4.)
+     - Bench run resets (core reset alone, with a counter read waiting and with a CTRL write in flight, until ``line_ready`` rises and the configuration reads back).
+   * - R14
+     - A reset of one domain could change the transfer data or the counter snapshot while the other domain was sampling it.
+     - high
+     - The transfer data register and the snapshot register have no reset and load only while their own side is idle. The minimum reset lengths cover the other side's synchronizer. (Interface Specification, sections 3.2 and 7.3.)
+     - Bench run resets (each reset at its minimum length in each cycle of a configuration transfer and of a counter read). Sign-off crossings check.
+   * - R15
+     - ``btb_pc`` of a far call was not defined. The natural reading, the AUIPC's address, lies four bytes below the JALR's address, which is the one that the predictor looks up, so a far-call insert would never be hit.
+     - medium
+     - ``btb_pc`` is the JALR's address for both the scanner and the walker, and the record keeps the AUIPC's offset. (Interface Specification, sections 4.4 and 6.2.)
+     - Bench run review cases (far calls found by the scanner and by the walker, checked against the model).

@@ -1,0 +1,507 @@
+==================================================
+Call-Target Prefill Engine: Design Specification
+==================================================
+
+1. Design
+=========
+
+The call-target prefill engine (``cpf``) sits between a core's fetch unit and its branch predictor. It scans each 64-byte line of RV64GC code that fetch delivers, finds the call and indirect-jump sites in it, records them by code region in the call-graph table (CGT) and inserts their targets into the BTB. When the predictor announces a call, the walker reads the callee's region from the table and inserts the targets found there before fetch reaches them. Targets of indirect calls and jumps are learned from the branch unit's redirects and kept in the indirect-target table (ITT). A 16-entry prefill queue and a recent-insert filter on each insert port feed the BTB and the indirect predictor. The registers are read and written over APB on their own clock.
+
+The engine takes a line in every cycle and never stalls fetch. Work that finds no room is dropped and counted. Everything that can be seen at the ports and registers is specified cycle by cycle in the Interface Specification. This document covers the implementation.
+
+The block is one flat level on ASAP7, timed at the SS corner (0.63 V, 100 C) with on-chip variation, and for hold at the fast corner too. Its size is set by ``LANES``, the number of scanner extraction lanes, which is also the number of sites taken from one line. ``LANES`` is planned at 4 and may be set from 3 to 6 once the first synthesis has been counted.
+
+The targets of the block are listed below.
+
+================================ ==================================================================
+Target                           Value
+================================ ==================================================================
+Core clock                       800 MHz (1.25 ns)
+APB clock                        100 MHz, asynchronous to the core clock
+Scan shift                       100 MHz on eight chains
+Size                             about 50,000 placed standard cells and eight SRAM macros
+Line rate                        one line accepted in every cycle
+Latency                          first BTB insert at most 7 cycles after a line, without contention
+Core clock insertion delay       at most 350 ps
+SLVT share                       at most 25% of cells
+Outline                          rectangle of width to height 1.25, starting utilization 53%
+Routing                          signals on M1 to M7, M8 and M9 for power only
+Static IR drop                   within 3% on each rail
+================================ ==================================================================
+
+RTL freeze has not been declared yet. The figures in this document are planned or estimated, and measured figures are kept with the runs.
+
+2. Units
+========
+
+The engine is divided into the units below. The cell counts are estimates of synthesized cells at ``LANES`` = 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 10
+
+   * - Module
+     - Function
+     - Cells
+   * - ``cpf_scan``
+     - line register, three-parcel carry window, 32 ``cpf_predecode`` instances, instruction starts
+     - 6,000
+   * - ``cpf_pick``
+     - first ``LANES`` sites after the entry parcel, lane muxes, immediates, target adders
+     - 8,500
+   * - ``cpf_record``
+     - bundle buffer, two-row region buffer, merge and table updates
+     - 4,000
+   * - ``cpf_cgt``
+     - four bank wrappers, bank select, 4:1 bank mux, four-way tag compare, result register
+     - 2,500
+   * - ``cpf_walk``
+     - lookahead request buffer, callee lookups, ITT lookups
+     - 3,000
+   * - ``cpf_itt``
+     - ITT wrappers, redirect parity check and trainer
+     - 1,500
+   * - ``cpf_queue``
+     - 16-entry prefill queue with ``LANES`` + 1 write ports
+     - 11,000
+   * - ``cpf_filter``
+     - recent-insert filter, skid buffer and insert port, one instance per port
+     - 3,000
+   * - ``cpf_regs``, ``cpf_cdc``, ``cpf_counters``
+     - APB registers, handshake between the clocks, event counters
+     - 2,500
+
+The units total 42,000 cells at synthesis. Scan replacement, port buffers, the clock tree, hold repair in every mode and timing repair are expected to add about 35%, for about 57,000 placed cells. Each lane, with its queue write port, adds about 3,500 cells. ``LANES`` is set after the first synthesis and placement have been counted, to the value that comes nearest 50,000 placed cells, and every lane that is kept delivers its candidates. On these estimates alone three lanes would come nearer, so the choice rests on the counted figures.
+
+SRAMs, clock gates and synchronizers are used only through their wrappers (``cpf_sram_64x256``, ``cpf_sram_256x64``, ``cpf_rf_128x64``, ``cpf_clock_gate`` and ``cpf_sync``).
+
+3. Pipeline
+===========
+
+The path from a line to its first BTB insert takes the stages in the table below. Edge 0 is the clock edge at which ``line_valid`` and ``line_ready`` are both high.
+
+====== ======== ===============================================================================
+Edge   Stage    Work
+====== ======== ===============================================================================
+0      capture  line register loads the 560-bit payload
+1      S1       predecode of 32 parcels, instruction starts by parallel prefix, site mask
+2      S2       first ``LANES`` sites picked, lane muxes
+3      S3       immediates, target adders, filter hash
+4      Q        candidates written into the prefill queue, bundle written into the recorder
+5      P        BTB candidate taken from the queue, filter read address sampled by the macro
+6      skid     filter compare with forwarding, skid buffer loaded, ``btb_valid`` high
+7               insert handshake
+====== ======== ===============================================================================
+
+Without contention the insert handshake can take place at edge 7, which meets the limit of 7 cycles with no spare stage. No stage can be added on this path, so the S1, S2 and Q stages are restructured in RTL until their placed slack is within 5% of the period.
+
+An instruction or an AUIPC and JALR pair that begins in the last three parcels of a line is completed from the next line when that line is its sequential successor and fetch enters it at parcel 0. The scanner keeps the last three parcels and their boundary state for this. A site belongs to the region of its first parcel.
+
+The scanner's candidates go to the BTB port only. The walker turns each direct record of the callee's region into a BTB candidate and each indirect record into an ITT lookup, whose valid targets become indirect candidates, and it offers one candidate a cycle. The queue has ``LANES`` + 1 write ports, so every lane's candidate is written while free entries remain. The walker's candidate is written first and the scanner's follow in lane order. Each insert port takes the oldest entry of its own kind.
+
+Work is dropped at the five points below, each with its counter.
+
+=========== ========================================================= ===============
+Unit        Condition                                                 Counter
+=========== ========================================================= ===============
+recorder    a site bundle finds two bundles waiting                   DROP_BUNDLE
+walker      a lookahead request finds two requests held               DROP_LOOK
+trainer     a redirect finds two redirects held                       DROP_REDIR
+trainer     a redirect fails its parity check                         DROP_PARITY
+queue       a candidate finds no free entry                           DROP_QUEUE
+=========== ========================================================= ===============
+
+4. Memories
+===========
+
+Eight macros are used. Their sizes are those of the kit's abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 26 16 26
+
+   * - Instances
+     - Macro
+     - Organization
+     - Size (um)
+     - Use
+   * - CGT banks 0 to 3
+     - ``fakeram7_64x256``
+     - 64 x 256, single port
+     - 33.25 x 46.80
+     - set s is row s[7:2] of bank s[1:0]
+   * - ITT slots 0 and 1
+     - ``fakeram_256x64``
+     - 256 x 64, single port
+     - 16.72 x 42.00
+     - one slot of each index
+   * - BTB and indirect filters
+     - ``fakeregfile_128x64``
+     - 128 x 64, one read and one write port, bit mask
+     - 8.36 x 33.60
+     - two filter entries per row
+
+4.1 Call-graph table
+--------------------
+
+The 256 x 256 single-port macro that the table was first planned on has been withdrawn for yield. The table is rebanked onto four 64 x 256 macros, interleaved by set, and behaves at its ports exactly as the single macro did. It grants one access per cycle, a read or a write of one 256-bit row. Only the addressed bank is enabled, and the bank select is registered with the address. In the cycle after a macro samples the address, the 4:1 bank mux and the four-way tag compare complete and load the result register. A read granted in cycle c therefore reaches its requester in cycle c + 2, with the latency of the single macro. The result register sits in the channel beside the bank mux, and the walker and the recorder use it in the next cycle. This read path is the block's critical path (section 6.1).
+
+The withdrawn shape (``fakeram7_256x256``) is removed from the kit's macro list by the flow's setup at build time, so no step of the flow can pick it up. A check of the project confirms that it is instantiated in no netlist and no GDS.
+
+4.2 Formats and initialization
+------------------------------
+
+The call-graph record, the ITT slot and the filter entry are specified in the Interface Specification (sections 5.1 to 5.3), and the region buffer in its section 6.1. The two rows of the region buffer are clock-gated registers, and a walker lookup of a buffered set is served from them through the result register. The filter macro's read during write is not used. A write to a filter row is instead forwarded to a read of that row in the same or the next cycle.
+
+Table contents are random after power-up. After a core reset the core writes every row of the eight macros with zeros before the engine becomes active (Interface Specification, section 3.5).
+
+The macros have typical-only timing views. Their clock-to-output is 218 ps, and their setup and hold requirements are 50 ps at every corner. Every figure that rests on these views is an estimate.
+
+5. Clocks, Resets and Modes
+===========================
+
+The block has the two clocks below. They are asynchronous in functional operation, and the tester drives both in phase in the test modes.
+
+======= ============ ================ ======================= =================== ==================
+Clock   Port         ``func`` period  ``shift``, ``capture``  Setup uncertainty   Hold uncertainty
+======= ============ ================ ======================= =================== ==================
+clk     ``clk``      1.25 ns          10 ns                   40 ps               10 ps
+pclk    ``pclk``     10 ns            10 ns                   300 ps              10 ps
+======= ============ ================ ======================= =================== ==================
+
+The sign-off modes are set by ``scan_en`` as shown below. No other test port is used.
+
+=========== ============= ===========================================================================
+Mode        ``scan_en``   Timing between ``clk`` and ``pclk``
+=========== ============= ===========================================================================
+func        0             crossings bounded by a maximum delay of 1.25 ns, with no hold check
+shift       1             both clocks at 10 ns, timed together
+capture     0             both clocks at 10 ns, timed together
+=========== ============= ===========================================================================
+
+``rst_n`` and ``presetn`` are asynchronous, active-low inputs. Each passes through a two-flop synchronizer in its own domain and is then used as a synchronous reset. No flip-flop has an asynchronous reset, so every flip-flop can be a scan flop. What a reset of each domain does alone, the start-up of the core and the minimum length of each reset are specified in the Interface Specification (sections 3.2 to 3.5 and 7.4).
+
+The domains exchange the configuration and counter values over one four-phase request and acknowledge handshake (Interface Specification, section 7.3). The ``pclk`` side owns the request flop and the transfer data register, and the core owns the acknowledge flop and the snapshot register. Each side reads the other's flop through a two-flop synchronizer, and the core's reset reaches the ``pclk`` side through one more. The two data registers have no reset and load only while their side is idle, so the other side always samples a held value. Every crossing path is bounded by a maximum delay of one core period, counted without clock latency.
+
+Because the test modes time ``pclk`` registers against ``clk`` registers, the ``pclk`` tree is built to the ``clk`` tree's insertion delay within 30 ps, and hold is repaired in every mode.
+
+6. Timing Budget
+================
+
+At SS the core cycle of 1,250 ps leaves 1,210 ps after the 40 ps setup uncertainty, before the 5% derate on cells and nets. The macros have typical-only views, so their clock-to-output of 218 ps is derated by 10% to 240 ps. Every budget that includes a macro is an estimate.
+
+6.1 Call-graph table read path
+------------------------------
+
+The read path runs from the bank macros' clock through the 4:1 bank mux and the tag compare into the result register. The macros are clocked 50 ps ahead of the registers (section 8), which starts the path earlier and gives it 1,260 ps. Its budget is shown below.
+
+=================================================================== =========
+Item                                                                ps
+=================================================================== =========
+Period less setup uncertainty                                       1,210
+Macro clock advance                                                 50
+**Available**                                                       **1,260**
+Macro clock-to-output, derated by 10%                               240
+Wire from the banks' read pins to the channel's midline             120
+Bank mux, tag compare and hit logic                                 300
+Result register setup                                               30
+**Used**                                                            **690**
+**Margin before the 5% derate**                                     **570**
+=================================================================== =========
+
+The 5% derate on the wire, the logic and both clock paths takes about 50 ps of the margin at most. The rest is held for the risk that the rebanking brings, since spreading four macros lengthens exactly this path. The floorplan keeps its wire short (section 7.2). This budget is an estimate.
+
+6.2 Other paths
+---------------
+
+The other budgets follow from the port budgets and the macros' requirements. Port delays count from the mean clock arrival at the port registers, and the inside budget is the period less the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Path
+     - Outside
+     - Inside
+     - Plan
+   * - registers to macro inputs
+     -
+     - 1,110 ps
+     - 1,210 ps less the 50 ps clock advance and the macros' 50 ps setup (estimate)
+   * - line pins to line register
+     - 560 ps
+     - 650 ps
+     - register within 20 um of its pins
+   * - ``line_ready``
+     - 560 ps
+     - 650 ps
+     - driven from a register under the north pins
+   * - lookahead pins to pin register
+     - 625 ps
+     - 585 ps
+     - registered beside the pins before any logic
+   * - redirect pins to pin register
+     - 675 ps
+     - 535 ps
+     - registered beside the pins before any logic
+   * - insert payloads and valids
+     - 500 ps
+     - 710 ps
+     - launched from the skid buffer beside the east edge
+   * - ``btb_ready``, ``ind_ready``
+     - 500 ps
+     - 710 ps
+     - end in the two-entry skid buffer of each port
+   * - APB inputs and outputs
+     - 4 ns
+     - 5.7 ns
+     - APB registers along the west edge
+   * - every port in ``shift`` and ``capture``, scan ports in ``func``
+     - 40% of the period
+     - 60% of the period less the uncertainty
+     - scan ports on the west edge
+
+The hold requirement of 50 ps at every macro input is met by the macros' clock advance without delay cells (section 8). This too is an estimate.
+
+7. Physical Plan
+================
+
+The block is one flat level. A partition boundary would cross the bank mux path, and with about 50,000 cells and eight macros one level lays out in a single run.
+
+7.1 Outline
+-----------
+
+Utilization is standard cells, taps and macros over the core area, as the sign-off command reports it. The outline is a rectangle of width to height 1.25 at a starting utilization of 53%, taken from the scan-inserted synthesized netlist. The macros occupy the area below.
+
+=========================== ======= ================ ================
+Macro                       Count   Size (um)        Area (um2)
+=========================== ======= ================ ================
+``fakeram7_64x256``         4       33.25 x 46.80    6,224.4
+``fakeram_256x64``          2       16.72 x 42.00    1,404.5
+``fakeregfile_128x64``      2       8.36 x 33.60     561.8
+Total                       8                        8,190.7
+=========================== ======= ================ ================
+
+With A_cells the cell area of the scan-inserted synthesized netlist (every flip-flop counted as its scan twin) and A_taps the area of the tap cells, the core's area, width and height are::
+
+   A_core = (A_cells + A_taps + 8,190.7 um2) / 0.53
+   W      = sqrt(1.25 * A_core)
+   H      = A_core / W
+
+W and H are then rounded to the placement grid. The cell area is entered below from the first synthesis. The estimate of 6,000 um2 of cells, without taps, gives a core of about 183 um by 146 um.
+
+====================== ======================== ==================================
+Figure                 Estimate                 First synthesis
+====================== ======================== ==================================
+A_cells                6,000 um2                to be entered
+A_core                 26,775 um2               to be entered
+W x H                  182.9 um x 146.4 um      to be entered
+====================== ======================== ==================================
+
+The outline joins the sign-off limits at RTL freeze.
+
+7.2 Floorplan
+-------------
+
+The floorplan follows the data flow from the north edge to the east edge. The scanner occupies a band along the north edge, with the line register under the line pins and the predecoders in parcel order.
+
+The four CGT banks form a 2 x 2 block below the scanner band, about 10 um from the west edge. The block is 2 x 33.25 um + 30 um = 96.5 um wide, with a 30 um channel between the columns, and 2 x 46.8 um = 93.6 um high. The bank mux, the tag compare and the result register sit at the middle of the channel, with the recorder at its north end and the walker at its east side.
+
+At the estimated width this leaves 182.9 - 10 - 96.5 = 76.4 um, about 75 um, on the east side for the walker, the queue, the filters, the ITT and the insert port registers. A CGT block in the middle of the core would leave (182.9 - 96.5) / 2 = 43 um on each side, and the east side's macros and cells would fill such a strip to over 90%.
+
+A bank's pins all lie on its left edge in orientation N, with the read data in the lowest 12.3 um of that edge and the address, enables and clock near its top. The orientations below turn every pin edge to the channel and bring the four groups of read pins together at the channel's midline, where the bank mux and the tag compare sit.
+
+================= ============= ============== ===================================
+Bank position     Orientation   Pin edge       Read pins
+================= ============= ============== ===================================
+west, upper       FN            east           lower end, at the midline
+west, lower       S             east           upper end, at the midline
+east, upper       N             west           lower end, at the midline
+east, lower       FS            west           upper end, at the midline
+================= ============= ============== ===================================
+
+The queue and the filters lie east of the CGT, with each filter macro's pins facing west to the queue, and the insert port registers lie between the filters and the east edge. The ITT macros lie in the south-east near the redirect pin register, at least 20 um apart to spread their 4 mW. The APB registers and the handshake lie along the west edge.
+
+7.3 Pins
+--------
+
+The pins are placed in bit order on the edges below. Signal pins, like all signals, stay on M1 to M7.
+
+=========== ================================================================================
+Edge        Ports
+=========== ================================================================================
+north       ``line_*``, with ``clk`` and ``rst_n`` at the middle of the edge
+east        ``look_*``, ``btb_*``, ``ind_*``
+south       ``redir_*``
+west        ``pclk``, ``presetn``, the APB signals, ``scan_en``, ``scan_in``, ``scan_out``
+=========== ================================================================================
+
+7.4 Power grid
+--------------
+
+The power grid uses the layers below.
+
+=========== ============================================================================================
+Layers      Use
+=========== ============================================================================================
+M1, M2      rails along the rows
+M5, M6      straps over the core, with denser M5 straps across each macro to reach its M4 supply pins
+M7          straps under the M8 straps, which carry the vias from M6 to M8
+M8, M9      straps, denser over the macros, with the block's supply pins on M9
+=========== ============================================================================================
+
+Static IR drop is computed with sources at bumps on a 50 um pitch for each rail. Each bump is modelled as the points of its pad footprint on the M9 straps, not as whole straps. The 3% limit on each rail is split between the block and the levels above, whose drops add to the block's. The block's own drop, from the bump footprints to its cells, is planned within 2%, which leaves 1% to the levels above. Sign-off holds the block to the 3% limit.
+
+For IR analysis each macro is taken at its full-activity power below.
+
+=========================== ======= ============ ============
+Macro                       Count   Each         Total
+=========================== ======= ============ ============
+``fakeram7_64x256``         4       3 mW         12 mW
+``fakeram_256x64``          2       2 mW         4 mW
+``fakeregfile_128x64``      2       1 mW         2 mW
+Total                       8                    18 mW
+=========================== ======= ============ ============
+
+The block's power is estimated at 30 mW at TT, of which the macros take 18 mW. Over the estimated core this is about 1.1 W/mm2. Two ITT macros side by side would put about 4.75 mW into one bump cell of 50 um, so they are placed apart and the M8 and M9 straps are placed more densely over the macros.
+
+8. Clock Tree
+=============
+
+The core clock tree is built from the ``clk`` pin on M5 to M7, with a non-default rule of double width and double spacing, from SLVT clock buffers. The clock buffers are under 1% of the cells. The clock targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 16 28
+
+   * - Quantity
+     - Plan
+     - Limit
+   * - ``clk`` insertion delay at SS, counted through the clock gates with the 5% derate
+     - 300 ps
+     - 350 ps
+   * - advance of the macros' clock pins over the registers that drive them
+     - 50 ps
+     -
+   * - ``pclk`` insertion delay against ``clk``
+     - within 30 ps
+     -
+   * - SLVT share of cells
+     - 10%
+     - 25%
+
+The insertion limit of 350 ps matches the fetch unit and the predictor. A clock gate adds 29 to 41 ps at SS and the derate adds more, so the 300 ps budget is counted through the gates with the derate.
+
+The macros' clock pins are clocked 50 ps ahead of the registers that drive their inputs. This meets the macros' 50 ps hold requirement without delay cells and gives the read path 50 ps more (section 6.1). The tree builder would otherwise put the macros on a tree of their own, so their clock pins are joined to the register tree after it is built and then advanced.
+
+Clock gates are wrapped integrated clock gates whose test enable is ``scan_en``. They gate the region buffer rows, the queue entries, the walker's row and other registers that load in a minority of cycles. Port registers are never gated, so they share one clock arrival, and the line register loads through a data enable.
+
+The threshold voltages are used as below.
+
+=========== ========================================================================
+Vt          Use
+=========== ========================================================================
+LVT         primary, for flip-flops and logic
+RVT         non-critical logic
+SLVT        clock buffers and paths that fail otherwise, at most 25% of cells
+=========== ========================================================================
+
+9. Scan
+=======
+
+Every flip-flop is replaced by its scan twin after the floorplan. After global placement, eight chains of equal length within 2% are stitched by location, each from ``scan_in[k]`` to ``scan_out[k]``. Shift runs at 100 MHz with ``scan_en`` at 1. The kit's scan flip-flop has an inverted output only, so the data inverts along a chain.
+
+The chains follow these rules:
+
+* Every chain step between a ``pclk`` register and a ``clk`` register, in either direction, passes through a lockup latch on the launching register's clock.
+* No chain ends on the first stage of a synchronizer.
+* The test enable of every clock gate is ``scan_en``, so gated registers shift.
+
+In the RTL ``scan_out`` is tied to 0, and the chains exist only after scan insertion.
+
+10. Verification
+================
+
+10.1 Method
+-----------
+
+The Interface Specification and a cycle-accurate reference model come before the RTL. The model is written for the single 256 x 256 call-graph table, with the same port grants and latency, so the rebanked RTL is checked against the table it replaces. The self-checking testbench is written from the Interface Specification by someone other than the RTL's author. It drives the design and the model with the same inputs and compares every output in every cycle of its clock.
+
+10.2 Runs
+---------
+
+The bench runs are planned as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - workload
+     - a line in every cycle of generated RV64GC code with calls, far calls, indirect calls and jumps, compressed instructions and sites that straddle lines, with predicted calls and redirects, giving the figures below and the activity for power
+   * - resets
+     - each reset alone and both together at their minimum length, in mid-traffic, from a random start state and in each cycle of a configuration transfer and of a counter read, with an access in the first cycle after each reset ends
+   * - back-pressure
+     - ready patterns on each insert port
+   * - meeting points
+     - every case of the Interface Specification, section 7.5
+   * - drop points
+     - each of the five drop points, with the counters read back
+   * - APB traffic
+     - every register, byte strobes, misaligned and unmapped addresses, writes to read-only registers, counter reads during traffic
+   * - review cases
+     - the directed cases of the design review: C.JALR, C.JR, C.ADDIW and JAL through x5, every straddling position, alternating caller and callee lines, both ends of the far-call range, a full-width line with a walker burst, and the ``btb_pc`` of far calls
+
+The workload prints the figures below.
+
+=========================== ======================================================================== =============
+Figure                      Meaning                                                                  Goal
+=========================== ======================================================================== =============
+``line_rate_pct``           lines accepted over the cycles in which one was offered, in percent      100
+``insert_latency_cycles``   edges from a line's acceptance to its first BTB insert on an idle engine at most 7
+``record_rate_pct``         site bundles merged over bundles offered to the recorder, in percent     reported
+=========================== ======================================================================== =============
+
+10.3 Acceptance
+---------------
+
+Two results are measured beyond sign-off. No instance of the withdrawn ``fakeram7_256x256`` may appear in the synthesized or the final netlist or in the GDS. The workload's BTB and indirect insert streams must match the reference model cycle for cycle.
+
+11. Sign-off
+============
+
+The block is signed off by the installed sign-off command on the block's configuration, which includes the locked limits. The command checks the testbench on the RTL and the netlists, with coverage and mutants. It proves equivalence and checks the clock-domain crossings. It times setup and hold in every mode at the slow and fast corners with extracted parasitics and 5% OCV, and checks the port budgets, the skew at the port registers, slew, capacitance and fanout. It checks placement, routing, antennas, the power grid, static IR drop, DRC and LVS.
+
+The whole build and check are run by::
+
+   make signoff
+
+This rebuilds the block from a clean checkout to GDS and the hand-off views, ECOs included, and runs the command and then the project's own checks. The block is signed off when one such run gives SIGNOFF PASS and the project's checks pass. Until then each miss is listed as pending with its figure and cause.
+
+The locked limits hold the clock periods and uncertainties by mode, the port budgets by mode, the driver and load of every port, the 1.25 ns bound on crossings, the 3% IR limit, signals no higher than M7, the macro powers, and the goals of 100% line rate and 7 cycles of latency. Their cell setting of 100,000 is a ceiling against a runaway synthesis, at twice the estimate, because synthesis settings alone move the count by half. The targets that the command does not measure are held by the project's own checks below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Holds
+   * - withdrawn shape
+     - no ``fakeram7_256x256`` instance in the synthesized and final netlists or in the GDS
+   * - cell count
+     - cells by unit at each synthesis and placed cells on every run, against about 50,000
+   * - Vt share
+     - SLVT at most 25% of cells
+   * - clock insertion
+     - ``clk`` insertion delay at SS over every sink, macros included, at most 350 ps, the skew at the port registers, and the ``pclk`` tree within 30 ps of ``clk``
+   * - floorplan and scan
+     - utilization, aspect, keep-outs, pin edges, macro orientations, eight chains within 2%, signal layers
+   * - scan shift simulation
+     - data shifted through every chain of the routed netlist
+   * - four-state simulation
+     - no control output unknown after reset
+
+The block is one level, so no flat timing across a hierarchy is needed.
+
+Continuous integration runs on every landing. It runs the command's lock, design and bench checks, with mutants from the first landing whose testbench passes and coverage from RTL freeze on. It runs the flow through global placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and it proves the last netlist of that flow equal to the RTL. It also runs the command's early check on the placed database and the floorplan and scan check.
