@@ -83,6 +83,8 @@ Bits             Reason
 ================ ===========================================================================
 look_target[0]   instructions are parcel aligned, so bit 0 of a callee address is always 0
 pstrb[3:2]       bytes 2 and 3 of the writable register hold no field
+pwdata[7:5]      CTRL has no field there
+pwdata[31:10]    CTRL has no field there
 ================ ===========================================================================
 
 ``redir_rvc`` and ``redir_mispredict`` are read only by the parity check. The trainer learns from every resolved indirect transfer, predicted or not, and an indirect-target entry stores no instruction length, because the length of an indirect site is taken from its call-graph record.
