@@ -1,0 +1,200 @@
+# ==============================================================================
+# clock_insertion.tcl: clock insertion delay and skew at SS
+# ==============================================================================
+
+# openroad -no_init -exit scripts/clock_insertion.tcl, with CPF_DEF and CPF_SPEF
+# set (CPF_SPEF=placement estimates the wires instead, for a run before routing)
+
+set insertion_limit 350.0
+set pclk_window     30.0
+
+proc fail_to_run {message} {
+    puts "clock_insertion: FAIL: $message"
+    exit 2
+}
+
+foreach name {CPF_DEF CPF_SPEF} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail_to_run "$name is not set"
+    }
+}
+set sdc_file [expr {[info exists ::env(CPF_SDC)] ? $::env(CPF_SDC) : "constraints/func.sdc"}]
+foreach path [list $::env(CPF_DEF) $sdc_file] {
+    if {![file readable $path]} {
+        fail_to_run "$path cannot be read"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Design at the slow corner
+# ------------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set macros   {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64}
+
+if {[catch {
+    foreach vt {LVT RVT SLVT} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] 0]
+        }
+    }
+    foreach macro $macros {
+        read_liberty $lib_dir/$macro.lib
+    }
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $macros {
+        read_lef $platform/lef/$macro.lef
+    }
+    read_def $::env(CPF_DEF)
+
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+
+    if {$::env(CPF_SPEF) eq "placement"} {
+        source $platform/setRC.tcl
+        estimate_parasitics -placement
+        set wires "placement estimate"
+    } else {
+        read_spef $::env(CPF_SPEF)
+        set wires $::env(CPF_SPEF)
+    }
+} message]} {
+    fail_to_run $message
+}
+
+# ------------------------------------------------------------------------------
+# Clock arrivals
+# ------------------------------------------------------------------------------
+
+# Late arrival of the rising edge at every register and macro clock pin
+proc sinks {clock} {
+    set pins [all_registers -rise_clock $clock -clock_pins]
+    foreach cell [get_cells -quiet -filter "ref_name =~ fake*"] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            set names [lmap object [get_property $pin clocks] { get_name $object }]
+            if {[get_property $pin is_clock] && $clock in $names} {
+                lappend pins $pin
+            }
+        }
+    }
+    set arrivals {}
+    foreach pin $pins {
+        set late [get_property $pin arrival_max_rise]
+        if {$late eq "" || $late > 1e20} {
+            fail_to_run "[get_full_name $pin] has no arrival of $clock"
+        }
+        dict set arrivals [get_full_name $pin] $late
+    }
+    if {![dict size $arrivals]} {
+        fail_to_run "$clock reaches no sink"
+    }
+    return $arrivals
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc is_macro_pin {name} {
+    set master [get_property [get_cells [file dirname $name]] ref_name]
+    string match fake* $master
+}
+
+set failed 0
+set arrivals [dict create]
+foreach clock {clk pclk} {
+    dict set arrivals $clock [sinks $clock]
+}
+
+# Core insertion, macros included
+set core [dict get $arrivals clk]
+set worst_pin ""
+set worst 0.0
+dict for {pin late} $core {
+    if {$late > $worst} {
+        set worst $late
+        set worst_pin $pin
+    }
+}
+set verdict [expr {$worst <= $insertion_limit ? "pass" : "FAIL"}]
+if {$verdict ne "pass"} {
+    set failed 1
+}
+puts [format "%-34s %8.1f ps  limit %5.0f  %s  (%s)" "clk insertion, every sink" $worst $insertion_limit $verdict $worst_pin]
+
+# Registers only, for the means
+set register_means {}
+foreach clock {clk pclk} {
+    set values {}
+    dict for {pin late} [dict get $arrivals $clock] {
+        if {![is_macro_pin $pin]} {
+            lappend values $late
+        }
+    }
+    dict set register_means $clock [mean $values]
+    puts [format "%-34s %8.1f ps  over %d registers, from %.1f to %.1f" "$clock mean insertion" \
+        [mean $values] [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# pclk tree against the clk tree
+set gap [expr {[dict get $register_means pclk] - [dict get $register_means clk]}]
+set verdict [expr {abs($gap) <= $pclk_window ? "pass" : "FAIL"}]
+if {$verdict ne "pass"} {
+    set failed 1
+}
+puts [format "%-34s %8.1f ps  limit %5.0f  %s" "pclk mean against clk mean" $gap $pclk_window $verdict]
+
+# Macros against the registers that drive them
+dict for {pin late} $core {
+    if {[is_macro_pin $pin]} {
+        puts [format "%-34s %8.1f ps  %+.1f from the clk mean" $pin $late [expr {$late - [dict get $register_means clk]}]]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Skew at the port registers
+# ------------------------------------------------------------------------------
+
+# Scan and reset ports reach every flop or a synchronizer, so they are left out
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_|rst_n$|presetn$)} [get_name $port]]} {
+        lappend inputs $port
+    }
+}
+set outputs [get_ports -quiet -filter "direction == output" {line_* btb_* ind_* prdata* pready pslverr}]
+
+set port_registers [dict create]
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+
+foreach clock {clk pclk} {
+    set values {}
+    dict for {pin late} [dict get $arrivals $clock] {
+        if {[dict exists $port_registers [file dirname $pin]]} {
+            lappend values $late
+        }
+    }
+    if {![llength $values]} {
+        fail_to_run "no port register of $clock found"
+    }
+    set centre [dict get $register_means $clock]
+    set deviation [tcl::mathfunc::max {*}[lmap value $values { expr {abs($value - $centre)} }]]
+    puts [format "%-34s %8.1f ps  over %d port registers, %.1f ps at most from the mean" "$clock port register skew" \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] [llength $values] $deviation]
+}
+
+puts "clock_insertion: [expr {$failed ? "FAIL" : "PASS"}] at SS, wires from $wires"
+exit $failed
