@@ -57,9 +57,18 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core +pclk_phase_ns=0.52",
+      "+test=reset_apb +pclk_phase_ns=0.91",
+      "+test=reset_both +pclk_phase_ns=0.33",
+      "+test=backpressure +pclk_phase_ns=1.07",
+      "+test=meet +pclk_phase_ns=0.41",
+      "+test=apb +pclk_phase_ns=0.77",
+      "+test=directed +pclk_phase_ns=1.19",
+      "+test=random +seed=1 +pclk_phase_ns=0.52",
+      "+test=random +seed=2 +pclk_phase_ns=0.91"
     ]
   },
   "spec": "doc/interface.rst",

@@ -386,14 +386,14 @@ The register file follows the APB protocol with a setup phase (``psel`` 1, ``pen
 7.2 Register map
 ----------------
 
-The register map follows. Counters are 32 bits wide, wrap around, are cleared by a core reset and live in the core domain, where they are read through the handshake (type "core"). They are read-only, so a write to a counter ends with ``pslverr`` at once. STATUS shows the ``pclk``-side values that stand in the cycle that ends the setup phase, with bit 1 the "configuration wanted" state of section 7.3.
+The register map follows. Counters are 32 bits wide, wrap around, are cleared by a core reset and live in the core domain, where they are read through the handshake (type "core"). They are read-only, so a write to a counter ends with ``pslverr`` at once. STATUS shows the ``pclk``-side values that stand in the cycle that ends the setup phase, with bit 1 the "configuration wanted" state of section 7.3 or a configuration transfer whose request is still 1. A transfer is in progress from the edge at which its request rises to the edge at which it falls.
 
 ======= ============= ===== ======================================================================
 Offset  Name          Type  Content
 ======= ============= ===== ======================================================================
 0x000   ID            RO    {16'h4350, 8'h01, 8'(LANES)}
 0x004   CTRL          RW    [0] RECORD, [1] PREFILL, [2] WALK, [3] TRAIN, [4] FILTER, [9:8] PREFILL_CONF; reset 0x0000011F; other bits read 0
-0x008   STATUS        RO    [0] synchronized core reset, [1] configuration wanted, [2] request or synchronized acknowledge is 1
+0x008   STATUS        RO    [0] synchronized core reset, [1] configuration wanted or its request still 1, [2] request flop is 1
 0x100   LINES         core  lines accepted
 0x104   SITES         core  sites picked
 0x108   BTB_INSERTS   core  BTB handshakes
