@@ -12,10 +12,10 @@ The block has one build parameter, given below. The ID register reports its valu
 =========== ========= ============ ==========================================
 Parameter   Planned   Legal range  Set by the first synthesis
 =========== ========= ============ ==========================================
-``LANES``   4         3 to 6       to be entered
+``LANES``   4         3 to 6       6
 =========== ========= ============ ==========================================
 
-``LANES`` is 4 until a value is entered in the last column.
+The first synthesis at ``LANES`` = 4 gave 32,608 cells and its layout about 41,000 placed cells, 1.26 times the synthesized count. At that ratio 5 lanes (36,084 synthesized) would give about 45,500 placed cells and 6 lanes (39,967) about 50,300, so ``LANES`` is set to 6, the value nearest the planned 50,000 cells.
 
 2. Clocks and Resets
 ====================

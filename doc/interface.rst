@@ -283,7 +283,7 @@ The candidate's row is h[6:0] and its entry in the row is h[7]. The candidate hi
 5.4 Configuration parameter
 ---------------------------
 
-``LANES`` is 4 unless the integration notes state another value. It is reported in the ID register.
+``LANES`` is 6, the value chosen after the first synthesis (Integration Notes, section 1). It is reported in the ID register.
 
 6. Engine Operation
 ===================
