@@ -79,3 +79,7 @@ eqcheck: $(SYNTH_NETLIST) $(EQCHECK_NETLIST) tools/eqcheck.yaml tools/drop_ports
 	cd $(EQCHECK_DIR) && if $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; then status=0; else status=$$?; fi; \
 	    tail -n 3 eqcheck.out; \
 	    if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved equivalent"; exit 1; fi
+
+# The name that the Makefile and CI use for the proof
+.PHONY: equivalence
+equivalence: eqcheck
