@@ -50,8 +50,8 @@ def main():
     parser.add_argument("--gds", action="append", default=[], help="GDS file, repeatable")
     args = parser.parse_args()
 
-    if not args.netlist or not args.gds:
-        print("check_withdrawn: give at least one --netlist and one --gds", file=sys.stderr)
+    if not args.netlist and not args.gds:
+        print("check_withdrawn: give at least one --netlist or --gds", file=sys.stderr)
         return 2
 
     failed = False

@@ -1,0 +1,197 @@
+# ==============================================================================
+# Makefile: cpf from RTL to GDS and hand-off views
+# ==============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN := cpf
+BUILD  := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS   := $(BUILD)/logs
+
+-include tools/tools.mk
+
+# ------------------------------------------------------------------------------
+# Commands
+# ------------------------------------------------------------------------------
+
+THREADS       ?= 8
+SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+PNR           ?= openroad -threads $(THREADS) -no_init -exit
+OPENROAD      ?= openroad -no_init -exit
+PYTHON        ?= python3
+GDS_PYTHON    ?= $(PYTHON_EXE)
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export BUILD_DIR    := $(BUILD)
+export NETLIST      := $(SYNTH_NETLIST)
+export THREADS
+export SDC_FUNC     ?= constraints/func.sdc
+export SDC_SHIFT    ?= constraints/shift.sdc
+export SDC_CAPTURE  ?= constraints/capture.sdc
+
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl
+CONSTRAINTS := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) constraints/cpf.sdc
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# Each stage has a stamp that holds a sum over its script, its settings and
+# the stamp of the stage before it. The stamp is rewritten only when that sum
+# changes, so a stage is redone when the content of an input changes, not its
+# date. The stamp of the first stage sums the netlist itself.
+define sum_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out stamp-always,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Runs a stage script and keeps its log; on failure the end of the log is shown.
+define run_stage
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@echo "stage $(1)"
+	@start=$$(date +%s); \
+	  $(PNR) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; exit 1; }; \
+	  echo "stage $(1): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+endef
+
+.PHONY: stamp-always
+stamp-always:
+
+$(STAMPS)/2_floorplan: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) stamp-always
+	$(sum_inputs)
+$(STAMPS)/3_pdn: $(STAMPS)/2_floorplan flow/pdn.tcl $(FLOW_COMMON) stamp-always
+	$(sum_inputs)
+$(STAMPS)/4_scan: $(STAMPS)/3_pdn flow/scan.tcl $(FLOW_COMMON) stamp-always
+	$(sum_inputs)
+$(STAMPS)/5_place: $(STAMPS)/4_scan flow/place.tcl flow/checks.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+	$(sum_inputs)
+$(STAMPS)/6_cts: $(STAMPS)/5_place flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+	$(sum_inputs)
+$(STAMPS)/7_route: $(STAMPS)/6_cts flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+	$(sum_inputs)
+$(STAMPS)/8_eco: $(STAMPS)/7_route flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+	$(sum_inputs)
+
+$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(STAMPS)/2_floorplan
+	$(call run_stage,2_floorplan,floorplan)
+$(BUILD)/3_pdn.odb $(BUILD)/3_pdn.def &: $(STAMPS)/3_pdn | $(BUILD)/2_floorplan.odb
+	$(call run_stage,3_pdn,pdn)
+$(BUILD)/4_scan.odb $(BUILD)/4_scan.def $(BUILD)/scan_chains.txt &: $(STAMPS)/4_scan | $(BUILD)/3_pdn.odb
+	$(call run_stage,4_scan,scan)
+$(BUILD)/5_place.odb $(BUILD)/5_place.def $(BUILD)/5_place.v &: $(STAMPS)/5_place | $(BUILD)/4_scan.odb
+	$(call run_stage,5_place,place)
+$(BUILD)/6_cts.odb $(BUILD)/6_cts.def &: $(STAMPS)/6_cts | $(BUILD)/5_place.odb
+	$(call run_stage,6_cts,cts)
+$(BUILD)/7_route.odb $(BUILD)/7_route.def &: $(STAMPS)/7_route | $(BUILD)/6_cts.odb
+	$(call run_stage,7_route,route)
+$(BUILD)/8_eco.odb $(BUILD)/8_eco.def $(BUILD)/8_eco.v &: $(STAMPS)/8_eco | $(BUILD)/7_route.odb
+	$(call run_stage,8_eco,eco)
+
+# ------------------------------------------------------------------------------
+# GDS and picture
+# ------------------------------------------------------------------------------
+
+$(BUILD)/$(DESIGN).gds: $(BUILD)/8_eco.def flow/gds.py
+	@mkdir -p $(LOGS)
+	$(GDS_PYTHON) flow/gds.py $(BUILD)/8_eco.def $@ > $(LOGS)/9_gds.log 2>&1 || { tail -n 20 $(LOGS)/9_gds.log; exit 1; }
+
+$(BUILD)/$(DESIGN).png: $(BUILD)/8_eco.def flow/picture.tcl $(FLOW_COMMON)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 PICTURE_LAYERS="M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -n 20 $(LOGS)/picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS := $(BUILD)/views
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc &: $(BUILD)/8_eco.odb flow/views.tcl $(FLOW_COMMON)
+	$(call run_stage,views,views)
+
+$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/8_eco.odb flow/extract.tcl $(FLOW_COMMON)
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=$* $(PNR) flow/extract.tcl > $(LOGS)/extract_$*.log 2>&1 || { tail -n 20 $(LOGS)/extract_$*.log; exit 1; }
+
+# One corner per session, or a fast view takes the slow clock-to-output.
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/8_eco.odb $(VIEWS)/$(DESIGN)_%.spef flow/timing_model.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=$* $(PNR) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || { tail -n 20 $(LOGS)/timing_model_$*.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Power sources for the IR check
+# ------------------------------------------------------------------------------
+
+signoff/cpf_sources.toml: $(BUILD)/3_pdn.odb flow/bumps.tcl $(FLOW_COMMON)
+	@mkdir -p $(LOGS)
+	BUMPS_OUT=$@ $(PNR) flow/bumps.tcl > $(LOGS)/bumps.log 2>&1 || { tail -n 20 $(LOGS)/bumps.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+.PHONY: synth floorplan pdn scan place cts route eco gds picture views sources ci-flow check-floorplan \
+        test-check-floorplan
+
+synth:     $(SYNTH_NETLIST)
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+scan:      $(BUILD)/4_scan.odb
+place:     $(BUILD)/5_place.odb
+cts:       $(BUILD)/6_cts.odb
+route:     $(BUILD)/7_route.odb
+eco:       $(BUILD)/8_eco.odb
+gds:       $(BUILD)/$(DESIGN).gds
+picture:   $(BUILD)/$(DESIGN).png
+sources:   signoff/cpf_sources.toml
+views:     $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc \
+           $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef \
+           $(BUILD)/$(DESIGN).gds
+
+# Synthesis through placement, with the stage's own checks on constraints,
+# macros and supplies, then the floorplan and scan targets, and the proof
+# that the floorplan check fails on a turned bank.
+ci-flow: place check-floorplan test-check-floorplan
+
+check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/check_floorplan.tcl $(FLOW_COMMON)
+	CHECK_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/5_place.def \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on the turned bank, and for that reason.
+test-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/check_floorplan.tcl tests/cases/turned_bank.tcl
+	@mkdir -p $(BUILD)/tests
+	CASE_INPUT_DEF=$(BUILD)/5_place.def CASE_OUTPUT_DEF=$(BUILD)/tests/turned_bank.def \
+	  $(OPENROAD) tests/cases/turned_bank.tcl > $(BUILD)/tests/turned_bank.log 2>&1
+	@if CHECK_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/tests/turned_bank.def \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/tests/check_turned_bank.log 2>&1; then \
+	  echo "check_floorplan passed a turned bank"; exit 1; \
+	fi
+	@grep -E '^FAIL cgt_(orientation|pins)' $(BUILD)/tests/check_turned_bank.log
+	@grep -q 'floorplan check failed' $(BUILD)/tests/check_turned_bank.log
+	@echo "check_floorplan fails on the turned bank, as it must"
+
+# ------------------------------------------------------------------------------
+# Bench, project checks and continuous integration
+# ------------------------------------------------------------------------------
+
+-include tools/bench.mk
+
+CI_OUT := build/ci
+
+.PHONY: ci ci-function ci-early checks-synth
+ci-function:
+	signoff run signoff/cpf.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+# Constraints and taps of the placed design, in every mode and corner
+ci-early: $(BUILD)/5_place.def
+	signoff run signoff/cpf.toml --early $(BUILD)/5_place.def --out $(CI_OUT)/early
+
+checks-synth: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(BUILD)/5_place.v
+	$(PYTHON) scripts/check_vt.py $(SYNTH_NETLIST)
+
+ci: ci-function ci-flow equivalence ci-early checks-synth

@@ -1,0 +1,50 @@
+# ==============================================================================
+# place.tcl: timing-driven placement, port buffers and design repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+load_stage 4_scan
+load_modes {func shift capture}
+file mkdir $build_dir/reports
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -density $flow(place_density)
+
+# ------------------------------------------------------------------------------
+# Port buffers and electrical repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $flow(port_buffer)
+repair_design
+connect_supplies
+
+# ------------------------------------------------------------------------------
+# Legal placement
+# ------------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_scenes
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+stop_on_faults "Constraints" [check_constraints {func shift capture}]
+stop_on_faults "Macros" [check_macros]
+stop_on_faults "Supplies" [check_supplies]
+
+save_stage 5_place 1
+write_verilog $build_dir/5_place.v

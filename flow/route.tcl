@@ -1,0 +1,94 @@
+# ==============================================================================
+# route.tcl: global route, repair, filler cells and detailed route
+# ==============================================================================
+
+set corners {ss ff}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 6_cts
+load_modes {func shift capture}
+file mkdir $build_dir/reports
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment [join $flow(signal_layers) -] $flow(layer_adjustment)
+
+# The route may end with overflow, so that the congestion report is written.
+# Its capacities are derated by the layer adjustment. An edge over its
+# derated capacity is counted and let pass, and the stage stops on an edge
+# whose usage exceeds the tracks that are really there.
+proc judge_congestion {report} {
+  global flow
+  set derated 0
+  set overflow 0
+  if {[file exists $report]} {
+    set in [open $report]
+    foreach line [split [read $in] \n] {
+      if {[regexp {capacity:([0-9]+) usage:([0-9]+)} $line -> capacity usage]} {
+        incr derated
+        if {$usage > $capacity / (1.0 - $flow(layer_adjustment))} {
+          incr overflow
+        }
+      }
+    }
+    close $in
+  }
+  puts "Global route: $derated gcell edges over the derated capacity, $overflow over the real one"
+  if {$overflow > 0} {
+    error "global route overflow on $overflow gcell edges, see $report"
+  }
+}
+
+set congestion $build_dir/reports/congestion.rpt
+file delete $congestion
+global_route -allow_congestion -congestion_report_file $congestion
+judge_congestion $congestion
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_scenes
+
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $flow(hold_margin)
+detailed_placement
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+judge_congestion $congestion
+connect_supplies
+
+estimate_parasitics -global_routing
+report_scenes
+
+# ------------------------------------------------------------------------------
+# Filler cells
+# ------------------------------------------------------------------------------
+
+# Every row is filled before detailed routing, because decap cells placed
+# after it can break spacing to the wires above them. Each threshold needs
+# fillers of its own implant.
+set fillers {}
+foreach vt $flow(vt_flavours) {
+  foreach cell $flow(filler_cells) {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+connect_supplies
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+detailed_route -bottom_routing_layer [lindex $flow(signal_layers) 0] \
+               -top_routing_layer [lindex $flow(signal_layers) 1] \
+               -output_drc $build_dir/reports/route_drc.rpt
+
+save_stage 7_route 1

@@ -1,0 +1,89 @@
+# ==============================================================================
+# settings.tcl: layout settings by stage of the flow
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+set flow(vt_flavours)      {L R SL}
+set flow(dont_use)         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDFL* ICGx*DC*}
+set flow(signal_layers)    {M2 M7}
+set flow(clock_layers)     {M5 M7}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set flow(utilization)      0.53
+set flow(aspect)           1.25
+set flow(core_margin)      2.16
+set flow(tap_distance)     25
+set flow(row_halo)         {2.0 2.16}
+set flow(macro_halo)       2.0
+set flow(pin_column_reach) 0.3
+set flow(north_band)       26.0
+set flow(cgt_west_offset)  10.0
+set flow(cgt_channel)      30.0
+set flow(bank_gap)         0.54
+set flow(filter_east_gap)  24.0
+set flow(itt_spacing)      24.0
+set flow(itt_south_offset) 6.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# layer: width, pitch of each VDD and VSS pair, offset
+set flow(strap,M5)         {0.12  5.4   0.3}
+set flow(strap,M6)         {0.288 5.4   0.513}
+set flow(strap,M7)         {0.544 12.0  3.0}
+set flow(strap,M8)         {1.6   12.0  3.0}
+set flow(strap,M9)         {1.6   12.0  3.0}
+set flow(macro_strap,M5)   {0.12  2.16  1.0}
+set flow(cut_pitch,M6)     0.078
+set flow(cut_pitch,M8)     0.114
+set flow(bump_pitch)       50.0
+set flow(bump_pad)         16.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set flow(scan_chains)      8
+set flow(scan_balance)     0.02
+set flow(lockup_cell)      DLLx1_ASAP7_75t_L
+set flow(scan_buffer)      BUFx4_ASAP7_75t_L
+set flow(scan_leaf_fanout) 24
+set flow(scan_tree_fanout) 8
+set flow(scan_root_fanout) 4
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set flow(place_density)    0.62
+set flow(port_buffer)      BUFx4_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set flow(clock_buffers)    {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set flow(clock_root)       BUFx16f_ASAP7_75t_SL
+set flow(clock_ndr_layers) {M5 M6 M7}
+set flow(macro_advance)    50
+set flow(macro_clock_buffer) BUFx4_ASAP7_75t_SL
+set flow(macro_buffer_delay) 20
+set flow(pclk_match)       15
+set flow(macro_rounds)     4
+set flow(macro_tolerance)  10
+set flow(pclk_delay_cell)  BUFx4_ASAP7_75t_SL
+set flow(hold_margin)      5
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set flow(layer_adjustment) 0.25
+set flow(filler_cells)     {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
