@@ -72,6 +72,10 @@ set_keep_hierarchy -all -across
 read_rtl -top cpf {*}$rtl_files
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# Aim 8% under the period, so that the slack that placement and the clock tree
+# take is left on the recorder's merge path; at LANES = 6 this cost no area
+set_layout_estimate -figures {aim 0.92}
+
 synthesize -stages $out_dir/stages
 
 # ------------------------------------------------------------------------------
