@@ -179,7 +179,8 @@ foreach entry $macro_clock_pins {
   lassign $entry iterm old_net
   set box [$iterm getBBox]
   set name macro_clock_$index
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(macro_clock_buffer)] $name]
+  set buffer_name macro_clock_buffer_$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(macro_clock_buffer)] $buffer_name]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]

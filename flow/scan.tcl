@@ -285,7 +285,7 @@ while {[llength $sinks] > $flow(scan_root_fanout)} {
     set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
     set name scan_en_${level}_$group_index
-    set buffer [new_cell $flow(scan_buffer) $name [list $x $y]]
+    set buffer [new_cell $flow(scan_buffer) scan_en_buffer_${level}_$group_index [list $x $y]]
     lappend tree $buffer
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm Y] connect $net

@@ -2,13 +2,17 @@
 # cpf.toml: sign-off configuration of the prefill engine
 # ==============================================================================
 
-include = "signoff/cpf.limits.toml"
+include = ["signoff/cpf.limits.toml", "signoff/cpf_sources.toml"]
 design  = "design.json"
 
+# A saved layout is judged with -D layout=FOLDER
+[vars]
+layout = "build/cpf"
+
 [files]
-synth = "build/cpf/synth/cpf.v"
-def   = "build/cpf/8_eco.def"
-gds   = "build/cpf/cpf.gds"
+synth = "$layout/synth/cpf.v"
+def   = "$layout/8_eco.def"
+gds   = "$layout/cpf.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
