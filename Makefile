@@ -179,6 +179,7 @@ test-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/chec
 # ------------------------------------------------------------------------------
 
 -include tools/bench.mk
+include scripts/checks.mk
 
 CI_OUT := build/ci
 
@@ -194,4 +195,4 @@ checks-synth: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(BUILD)/5_place.v
 	$(PYTHON) scripts/check_vt.py $(SYNTH_NETLIST)
 
-ci: ci-function ci-flow equivalence ci-early checks-synth
+ci: ci-function ci-flow equivalence ci-early checks-synth test-checks

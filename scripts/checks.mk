@@ -1,0 +1,177 @@
+# ==============================================================================
+# checks.mk: scan shift, unknowns after reset, and the sign-off run
+# ==============================================================================
+
+include tools/checks.mk
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+# A saved layout is checked with CHECK_LAYOUT=FOLDER, and CHECK_SCAN_REPORT
+# where its scan report lies elsewhere.
+CHECK_LAYOUT      ?= $(BUILD)
+CHECK_DB          ?= $(CHECK_LAYOUT)/8_eco.odb
+CHECK_SYNTH       ?= $(CHECK_LAYOUT)/synth/$(DESIGN).v
+CHECK_SCAN_REPORT ?= $(CHECK_LAYOUT)/scan_chains.txt
+CHECK_DIR         ?= build/checks/$(notdir $(CHECK_LAYOUT))
+CHECK_TEST_DIR    ?= build/checks/tests
+CHECK_TIMEOUT     ?= 1200
+
+ASAP7_DIR        := $(FLOW_HOME)/platforms/asap7
+CHECK_LIBERTY    := $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT RVT SLVT, \
+                      $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+CHECK_KIT_MODELS := $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+CHECK_OWN_MODELS := $(wildcard sim/cells/*.sv sim/macros/*.sv)
+
+# ------------------------------------------------------------------------------
+# Netlist and cell models
+# ------------------------------------------------------------------------------
+
+$(CHECK_DIR)/8_eco.v: $(CHECK_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	  || { tail -n 20 $(@D)/write_netlist.log; exit 1; }
+
+# The kit models its RVT cells only. LVT and SLVT cells are written from
+# Liberty, and the project's clock gate and macro models are kept.
+define check_models
+	@mkdir -p $(@D)
+	@test $(words $(CHECK_LIBERTY)) -eq 15 -a $(words $(CHECK_KIT_MODELS)) -eq 5 \
+	  || { echo "checks.mk: Liberty or RVT models of the kit not found under $(ASAP7_DIR)"; exit 1; }
+	$(PYTHON) scripts/liberty_models.py $(addprefix --netlist ,$(1)) $(addprefix --liberty ,$(CHECK_LIBERTY)) \
+	  $(addprefix --model ,$(CHECK_KIT_MODELS) $(CHECK_OWN_MODELS)) --output $@
+endef
+
+$(CHECK_DIR)/cells.sv: $(CHECK_DIR)/8_eco.v $(CHECK_SYNTH) scripts/liberty_models.py scripts/cells.py $(CHECK_OWN_MODELS)
+	$(call check_models,$(CHECK_DIR)/8_eco.v $(CHECK_SYNTH))
+
+# ------------------------------------------------------------------------------
+# Simulation runs
+# ------------------------------------------------------------------------------
+
+# $(call check_run,TOP,NETLIST,MODELS,PLUSARGS,LOG) runs tests/TOP.sv on the
+# netlist and leaves the exit status in LOG.status.
+define check_run
+	@$(call check_sim_list,$(CHECK_OWN_MODELS) $(3) $(2) tests/$(1).sv,$(CHECK_KIT_MODELS)) > $(basename $(5)).f
+	@cat $(4) >> $(basename $(5)).f
+	@start=$$(date +%s); status=0; \
+	  timeout $(CHECK_TIMEOUT) $(call check_sim,$(1),$(basename $(5)).f,$(5)) || status=$$?; \
+	  echo $$status > $(5).status; \
+	  echo "$(1) on $(2): exit $$status after $$(( $$(date +%s) - start )) s"
+endef
+
+# $(call check_verdict,WORD,HEADER,LOG) shows the run's table and passes when
+# the run exited 0, printed WORD PASS and never WORD FAIL.
+check_verdict = { sed -n '/^ *$(2) /,/^$(1) /p' $(3); \
+                  [ "$$(cat $(3).status)" = 0 ] && grep -q '^$(1) PASS' $(3) && ! grep -q '^$(1) FAIL' $(3); }
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain of the routed netlist
+# ------------------------------------------------------------------------------
+
+# Chain lengths, lockup latches and inversions are traced in the netlist and
+# held to the scan report before the shift.
+$(CHECK_DIR)/scan_chains.args: $(CHECK_DIR)/8_eco.v $(CHECK_SCAN_REPORT) scripts/scan_trace.py
+	$(PYTHON) scripts/scan_trace.py $< --report $(CHECK_SCAN_REPORT) --plusargs $@
+
+.PHONY: check-scan check-reset-x test-check-scan test-check-reset-x test-checks signoff signoff-checks
+check-scan: $(CHECK_DIR)/scan_chains.args $(CHECK_DIR)/cells.sv $(CHECK_DIR)/8_eco.v tests/scan_shift_tb.sv
+	$(call check_run,scan_shift_tb,$(CHECK_DIR)/8_eco.v,$(CHECK_DIR)/cells.sv,$<,$(CHECK_DIR)/scan_shift.log)
+	@$(call check_verdict,SCAN,chain,$(CHECK_DIR)/scan_shift.log) \
+	  || { echo "check-scan: FAIL, see $(CHECK_DIR)/scan_shift.log"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Outputs after the minimum resets, four states from X
+# ------------------------------------------------------------------------------
+
+check-reset-x: $(CHECK_DIR)/cells.sv $(CHECK_DIR)/8_eco.v $(CHECK_SYNTH) tests/reset_x_tb.sv
+	$(call check_run,reset_x_tb,$(CHECK_SYNTH),$(CHECK_DIR)/cells.sv,/dev/null,$(CHECK_DIR)/reset_x_synth.log)
+	$(call check_run,reset_x_tb,$(CHECK_DIR)/8_eco.v,$(CHECK_DIR)/cells.sv,/dev/null,$(CHECK_DIR)/reset_x_route.log)
+	@failed=0; \
+	for netlist in synth route; do \
+	  $(call check_verdict,XCHECK,output,$(CHECK_DIR)/reset_x_$$netlist.log) \
+	    || { echo "check-reset-x: FAIL on the $$netlist netlist"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Both checks on bad inputs
+# ------------------------------------------------------------------------------
+
+$(CHECK_TEST_DIR)/%.cells.sv: tests/cases/%.v scripts/liberty_models.py scripts/cells.py
+	$(call check_models,$<)
+
+# The tracer must refuse a report with chain 3 reversed, and the shift must
+# fail on chain 5 alone, whose last flop never shifts.
+test-check-scan: $(CHECK_TEST_DIR)/scan_se_low.cells.sv tests/cases/scan_se_low.txt tests/cases/scan_swapped.txt \
+                 scripts/scan_trace.py tests/scan_shift_tb.sv
+	@if $(PYTHON) scripts/scan_trace.py tests/cases/scan_se_low.v --report tests/cases/scan_swapped.txt \
+	    --plusargs $(CHECK_TEST_DIR)/scan_swapped.args > $(CHECK_TEST_DIR)/scan_swapped.txt 2>&1; then \
+	  echo "scan_trace passed a reversed chain"; exit 1; \
+	fi
+	@grep 'chain 3: netlist and report differ' $(CHECK_TEST_DIR)/scan_swapped.txt
+	$(PYTHON) scripts/scan_trace.py tests/cases/scan_se_low.v --report tests/cases/scan_se_low.txt \
+	  --plusargs $(CHECK_TEST_DIR)/scan_se_low.args
+	$(call check_run,scan_shift_tb,tests/cases/scan_se_low.v,$<,$(CHECK_TEST_DIR)/scan_se_low.args,$(CHECK_TEST_DIR)/scan_se_low.log)
+	@if $(call check_verdict,SCAN,chain,$(CHECK_TEST_DIR)/scan_se_low.log); then \
+	  echo "the scan shift passed a flop that never shifts"; exit 1; \
+	fi
+	@test "$$(awk 'NF == 7 && $$1 ~ /^[0-7]$$/ && $$6 > 0 { print $$1 }' $(CHECK_TEST_DIR)/scan_se_low.log)" = 5
+	@echo "the scan checks fail on a reversed chain and on a flop that never shifts, as they must"
+
+# The check must fail on line_ready alone, driven by a flop without reset.
+test-check-reset-x: $(CHECK_TEST_DIR)/unreset_ready.cells.sv tests/reset_x_tb.sv
+	$(call check_run,reset_x_tb,tests/cases/unreset_ready.v,$<,/dev/null,$(CHECK_TEST_DIR)/unreset_ready.log)
+	@if $(call check_verdict,XCHECK,output,$(CHECK_TEST_DIR)/unreset_ready.log); then \
+	  echo "the reset check passed an unknown line_ready"; exit 1; \
+	fi
+	@test "$$(awk 'NF == 6 && $$2 ~ /^(control|payload)$$/ && $$5 > 0 { print $$1 }' \
+	  $(CHECK_TEST_DIR)/unreset_ready.log)" = line_ready
+	@echo "the reset check fails on an unknown line_ready, as it must"
+
+test-checks: test-check-scan test-check-reset-x
+
+# ------------------------------------------------------------------------------
+# Sign-off from a clean build
+# ------------------------------------------------------------------------------
+
+SIGNOFF_STEPS = $(CHECK_DIR)/signoff_steps.txt
+
+# $(call signoff_step,NAME,COMMAND[,LAST LINE]) runs one step into its own log
+# and records its result. With LAST LINE, the log must also end with it.
+define signoff_step
+	@start=$$(date +%s); status=0; \
+	  $(2) > $(CHECK_DIR)/signoff_$(1).log 2>&1 || status=$$?; \
+	  $(if $(3),tail -n 1 $(CHECK_DIR)/signoff_$(1).log | grep -q '$(3)' || status=1;) \
+	  result=$$([ $$status -eq 0 ] && echo pass || echo FAIL); \
+	  printf '%-16s %-4s %6d s  %s\n' $(1) $$result $$(( $$(date +%s) - start )) $(CHECK_DIR)/signoff_$(1).log \
+	    | tee -a $(SIGNOFF_STEPS)
+endef
+
+# The level is rebuilt from nothing to GDS, ECO included, and then judged.
+# signoff-checks judges the present build alone: every step runs, also after
+# one has failed, and the target fails if any step failed.
+SIGNOFF_RUN ?= signoff run signoff/$(DESIGN).toml
+
+signoff:
+	rm -rf $(BUILD) $(CHECK_DIR)
+	$(MAKE) gds
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	@mkdir -p $(CHECK_DIR)
+	@echo "source $$(git describe --always --dirty 2>/dev/null || echo unknown)" > $(SIGNOFF_STEPS)
+	$(call signoff_step,signoff,$(SIGNOFF_RUN),^SIGNOFF PASS)
+	$(call signoff_step,scan,$(MAKE) check-scan)
+	$(call signoff_step,reset_x,$(MAKE) check-reset-x)
+	$(call signoff_step,withdrawn,$(PYTHON) scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) \
+	  --netlist $(BUILD)/8_eco.v --gds $(BUILD)/$(DESIGN).gds)
+	$(call signoff_step,vt,$(PYTHON) scripts/check_vt.py $(BUILD)/8_eco.v)
+	$(call signoff_step,clock_insertion,CPF_DEF=$(BUILD)/8_eco.def CPF_SPEF=$(BUILD)/8_eco.spef \
+	  $(OPENROAD) scripts/clock_insertion.tcl)
+	$(call signoff_step,cell_count,$(PYTHON) scripts/cell_count.py $(BUILD)/8_eco.def)
+	$(call signoff_step,floorplan,$(MAKE) check-floorplan)
+	@test $$(grep -c -E ' (pass|FAIL) ' $(SIGNOFF_STEPS)) -eq 8 || { echo "signoff: a step left no result"; exit 1; }
+	@! grep -q ' FAIL ' $(SIGNOFF_STEPS) || { echo "signoff: FAIL"; exit 1; }
+	@echo "signoff: every step passed"
