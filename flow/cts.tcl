@@ -73,27 +73,30 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Trunk nets, which reach no register, get double spacing on M5 to M7. The
-# width tables of these layers allow no double width (M5 goes from 0.024 to
-# 0.12 um), so the rule keeps the least width. Leaf nets keep the default
-# rule, because their pins sit on M1.
+# width tables of these layers have no double width. M5 steps from 0.024 to
+# 0.12 um, and M6 and M7 from 0.032 to 0.16 um, five times the least width,
+# which would take five tracks and the wide-metal spacing. The rule therefore
+# keeps the least width. Leaf nets keep the default rule, because their pins
+# sit on M1.
 set rule_layers {}
 foreach layer $flow(clock_ndr_layers) {
   lappend rule_layers $layer *2
 }
 create_ndr -name clock_trunk -spacing $rule_layers
-set trunks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set leaf 0
+
+# Nets that feed only buffers, inverters and clock gates
+proc is_trunk {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-      set leaf 1
-      break
+      return 0
     }
   }
-  if {!$leaf} {
+  return 1
+}
+
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [is_trunk $net]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunks
   }
@@ -133,19 +136,21 @@ match_pclk
 # Macro clock advance
 # ------------------------------------------------------------------------------
 
-# Each macro clock pin is driven by a buffer beside it, fed from the tree net
-# whose arrival comes nearest 50 ps ahead of the registers once the buffer
-# and the wire to it are added. The candidates are the nets of the pin's own
-# tree, found from its old net through the tree's buffers. The wire is not
-# known before the net is chosen, so the choice is made again with the delay
-# that the last choice showed.
+# Each macro clock pin is driven by a buffer beside it, fed from a trunk net
+# of its own tree, found from its old net through the tree's buffers. Nets
+# that reach registers are left out, so that the taps move no register. The
+# tree's levels lie 40 to 50 ps apart, so the net alone can leave the pin 25 ps
+# off, and the buffer's drive strength trims the rest (from BUFx2 to BUFx12
+# the pin moves by about 50 ps).
 proc tree_nets {net} {
   set nets [list $net]
   set found {}
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    lappend found $net
+    if {[is_trunk $net]} {
+      lappend found $net
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
@@ -178,91 +183,160 @@ set index 0
 foreach entry $macro_clock_pins {
   lassign $entry iterm old_net
   set box [$iterm getBBox]
-  set name macro_clock_$index
-  set buffer_name macro_clock_buffer_$index
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(macro_clock_buffer)] $buffer_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(macro_clock_buffer)] macro_clock_buffer_$index]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block macro_clock_$index]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lappend buffers [list $buffer $iterm [tree_nets $old_net] $flow(macro_buffer_delay)]
+  lappend buffers [list $buffer $iterm [tree_nets $old_net]]
   incr index
 }
 connect_supplies
 detailed_placement
 
-proc choose_taps {entries target} {
-  set choice {}
-  foreach entry $entries {
-    lassign $entry buffer iterm candidates delay
-    set best ""
-    set best_cost 1e30
-    foreach net $candidates {
-      set time [net_arrival $net]
-      if {$time ne "" && abs($time + $delay - $target) < $best_cost} {
-        set best $net
-        set best_cost [expr {abs($time + $delay - $target)}]
-      }
-    }
-    lappend choice $best
-  }
-  return $choice
+proc macro_target {} {
+  return [expr {[register_latency clk] - $::flow(macro_advance)}]
 }
 
-proc connect_taps {entries choice} {
-  foreach entry $entries net $choice {
-    set input [[lindex $entry 0] findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
+# Distance from a buffer to the nearest pin of a net
+proc net_reach {buffer net} {
+  lassign [$buffer getLocation] x y
+  set reach 1e30
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] pin_x pin_y
+    set reach [expr {min($reach, abs($pin_x - $x) + abs($pin_y - $y))}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set reach [expr {min($reach, abs([$box xMin] - $x) + abs([$box yMin] - $y))}]
+  }
+  return $reach
+}
+
+# Candidate nets of one pin, nearest the target first by the expected delay
+# of buffer and wire. Nets that pass within reach of the buffer come before
+# the rest, since a net that ends far away hides a long wire behind its early
+# arrival.
+proc ranked_taps {buffer candidates target} {
+  set reach [expr {$::flow(macro_tap_reach) * [$::block getDbUnitsPerMicron]}]
+  set ranked {}
+  set far {}
+  foreach net $candidates {
+    set time [net_arrival $net]
+    if {$time eq ""} {
+      continue
     }
-    $input connect $net
+    set item [list $net [expr {abs($time + $::flow(macro_buffer_delay) - $target)}]]
+    if {[net_reach $buffer $net] <= $reach} {
+      lappend ranked $item
+    } else {
+      lappend far $item
+    }
+  }
+  return [lmap item [concat [lsort -real -index 1 $ranked] [lsort -real -index 1 $far]] {lindex $item 0}]
+}
+
+# Each choice is a net and a cell, or empty to leave the buffer as it is
+proc set_taps {entries choices} {
+  foreach entry $entries choice $choices {
+    if {$choice eq ""} {
+      continue
+    }
+    lassign $choice net cell
+    set buffer [lindex $entry 0]
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $net} {
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $net
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
   }
   estimate_parasitics -placement
 }
 
-# Each round keeps the choice whose arrivals came nearest the target. The
-# taps load the tree and move the registers' latency too, so the target is
-# taken afresh in every round.
-set best_worst 1e30
-for {set round 0} {$round < $flow(macro_rounds)} {incr round} {
-  set target [expr {[register_latency clk] - $flow(macro_advance)}]
-  set choice [choose_taps $buffers $target]
-  connect_taps $buffers $choice
-  set target [expr {[register_latency clk] - $flow(macro_advance)}]
+# Each trial sets every buffer at once. The pins share the trunk nets, so a
+# trial loads the tree much as the final choice will. A pin keeps the choice
+# that came nearest the target.
+proc run_trials {entries trials target} {
+  set best {}
+  foreach entry $entries {
+    lassign $entry buffer iterm
+    set choice [list [[$buffer findITerm A] getNet] [[$buffer getMaster] getName]]
+    lappend best [list $choice [expr {abs([arrival $iterm] - $target)}]]
+  }
+  foreach choices $trials {
+    set_taps $entries $choices
+    set updated {}
+    foreach entry $entries choice $choices kept $best {
+      set distance [expr {abs([arrival [lindex $entry 1]] - $target)}]
+      if {$choice ne "" && $distance < [lindex $kept 1]} {
+        set kept [list $choice $distance]
+      }
+      lappend updated $kept
+    }
+    set best $updated
+  }
+  set_taps $entries [lmap kept $best {lindex $kept 0}]
+}
 
-  set worst 0.0
-  set updated {}
-  foreach entry $buffers {
-    lassign $entry buffer iterm candidates delay
-    set source [net_arrival [[$buffer findITerm A] getNet]]
-    set time [arrival $iterm]
-    set worst [expr {max($worst, abs($time - $target))}]
-    lappend updated [list $buffer $iterm $candidates [expr {$time - $source}]]
-  }
-  set buffers $updated
-  puts [format "Macro clock round %d: worst distance from the target %.1f ps" $round $worst]
-  if {$worst < $best_worst} {
-    set best_worst $worst
-    set best_choice $choice
-  }
-  if {$worst <= $flow(macro_tolerance)} {
-    break
+# The taps load the tree and delay the registers by a few picoseconds, so the
+# target is taken again after a first tap on every buffer.
+set target [macro_target]
+set_taps $buffers [lmap entry $buffers {
+  list [lindex [ranked_taps [lindex $entry 0] [lindex $entry 2] $target] 0] $flow(macro_clock_buffer)
+}]
+
+# Nets and cells together
+set target [macro_target]
+set nets [lmap entry $buffers {
+  lrange [ranked_taps [lindex $entry 0] [lindex $entry 2] $target] 0 [expr {$flow(macro_tap_trials) - 1}]
+}]
+set trials {}
+for {set trial 0} {$trial < $flow(macro_tap_trials)} {incr trial} {
+  foreach cell $flow(macro_clock_cells) {
+    lappend trials [lmap choices $nets {
+      expr {$trial < [llength $choices] ? [list [lindex $choices $trial] $cell] : ""}
+    }]
   }
 }
-if {$worst > $best_worst} {
-  connect_taps $buffers $best_choice
+run_trials $buffers $trials $target
+
+# Cells again, at the target that the chosen taps give
+set target [macro_target]
+set trials {}
+foreach cell $flow(macro_clock_cells) {
+  lappend trials [lmap entry $buffers {
+    list [[[lindex $entry 0] findITerm A] getNet] $cell
+  }]
 }
+run_trials $buffers $trials $target
+detailed_placement
+estimate_parasitics -placement
 
 proc report_macro_clocks {} {
-  global macro_clock_pins
+  global macro_clock_pins flow
   set latency [register_latency clk]
-  puts [format "%-40s %10s %10s" "macro clock pin" "arrival" "advance"]
+  set worst 0.0
+  puts [format "%-36s %-24s %-20s %8s %8s" "macro clock pin" "tap" "buffer" "arrival" "advance"]
   foreach entry $macro_clock_pins {
     set iterm [lindex $entry 0]
+    set tap ""
+    set cell ""
+    foreach pin [[$iterm getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        set tap [[[[$pin getInst] findITerm A] getNet] getName]
+        set cell [[[$pin getInst] getMaster] getName]
+      }
+    }
     set time [arrival $iterm]
-    puts [format "%-40s %10.1f %10.1f" [pin_name $iterm] $time [expr {$latency - $time}]]
+    set worst [expr {max($worst, abs($latency - $time - $flow(macro_advance)))}]
+    puts [format "%-36s %-24s %-20s %8.1f %8.1f" [pin_name $iterm] $tap $cell $time [expr {$latency - $time}]]
   }
+  puts [format "Macro clock advance: worst distance from %d ps is %.1f ps (tolerance %d ps)" \
+    $flow(macro_advance) $worst $flow(macro_tolerance)]
 }
 report_macro_clocks
 

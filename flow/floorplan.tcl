@@ -355,12 +355,16 @@ place_edge $west  left   M4
 # pin column, so vias from every pin onto it break the M5 end-of-line rules.
 # M5 is blocked over the column, and the router comes in on M4 from the
 # channel.
+#
+# The clock pins are typed CLOCK and must be in the column too. A via from M5
+# onto a clock pin needs an M4 patch for the minimum area, which the router
+# runs into the macro, within 72 nm of its wide supply bar and obstruction.
 set m5 [$tech findLayer M5]
 set reach [um $flow(pin_column_reach)]
 foreach inst $macros {
   set x0 ""
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set box [$iterm getBBox]

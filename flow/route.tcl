@@ -19,6 +19,10 @@ set_global_routing_layer_adjustment [join $flow(signal_layers) -] $flow(layer_ad
 # Its capacities are derated by the layer adjustment. An edge over its
 # derated capacity is counted and let pass, and the stage stops on an edge
 # whose usage exceeds the tracks that are really there.
+#
+# The derated capacity is rounded down, so an edge of 2 tracks shows 1 at an
+# adjustment of 0.25. The real count is taken as the most that rounds down to
+# the reported figure, or short edges beside the macros stop the stage.
 proc judge_congestion {report} {
   global flow
   set derated 0
@@ -28,7 +32,8 @@ proc judge_congestion {report} {
     foreach line [split [read $in] \n] {
       if {[regexp {capacity:([0-9]+) usage:([0-9]+)} $line -> capacity usage]} {
         incr derated
-        if {$usage > $capacity / (1.0 - $flow(layer_adjustment))} {
+        set tracks [expr {int(ceil(($capacity + 1) / (1.0 - $flow(layer_adjustment)) - 1e-6)) - 1}]
+        if {$usage > $tracks} {
           incr overflow
         }
       }

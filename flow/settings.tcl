@@ -69,17 +69,20 @@ set flow(port_buffer)      BUFx4_ASAP7_75t_L
 # Clock tree
 # ------------------------------------------------------------------------------
 
-set flow(clock_buffers)    {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
-set flow(clock_root)       BUFx16f_ASAP7_75t_SL
-set flow(clock_ndr_layers) {M5 M6 M7}
-set flow(macro_advance)    50
-set flow(macro_clock_buffer) BUFx4_ASAP7_75t_SL
-set flow(macro_buffer_delay) 20
-set flow(pclk_match)       15
-set flow(macro_rounds)     4
-set flow(macro_tolerance)  10
-set flow(pclk_delay_cell)  BUFx4_ASAP7_75t_SL
-set flow(hold_margin)      5
+set flow(clock_buffers)       {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set flow(clock_root)          BUFx16f_ASAP7_75t_SL
+set flow(clock_ndr_layers)    {M5 M6 M7}
+set flow(macro_advance)       50
+set flow(macro_clock_buffer)  BUFx4_ASAP7_75t_SL
+set flow(macro_clock_cells)   {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+                              BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set flow(macro_buffer_delay)  60
+set flow(macro_tap_trials)    6
+set flow(macro_tap_reach)     30
+set flow(macro_tolerance)     10
+set flow(pclk_match)          15
+set flow(pclk_delay_cell)     BUFx4_ASAP7_75t_SL
+set flow(hold_margin)         5
 
 # ------------------------------------------------------------------------------
 # Routing
