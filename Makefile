@@ -185,7 +185,7 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-function ci-early checks-synth
 ci-function:
-	signoff run signoff/cpf.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run signoff/cpf.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 # Constraints and taps of the placed design, in every mode and corner
 ci-early: $(BUILD)/5_place.def

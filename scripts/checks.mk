@@ -156,7 +156,7 @@ SIGNOFF_RUN ?= signoff run signoff/$(DESIGN).toml
 
 signoff:
 	rm -rf $(BUILD) $(CHECK_DIR)
-	$(MAKE) gds
+	$(MAKE) gds picture sources
 	$(MAKE) signoff-checks
 
 signoff-checks:
