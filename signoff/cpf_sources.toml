@@ -4,130 +4,157 @@
 
 [power]
 sources.VDD = [
-  ["M9", 17.160, 18.250],
-  ["M9", 17.160, 22.250],
-  ["M9", 17.160, 26.250],
-  ["M9", 17.160, 30.250],
-  ["M9", 65.160, 18.250],
-  ["M9", 65.160, 22.250],
-  ["M9", 65.160, 26.250],
-  ["M9", 65.160, 30.250],
-  ["M9", 125.160, 18.250],
-  ["M9", 125.160, 22.250],
-  ["M9", 125.160, 26.250],
-  ["M9", 125.160, 30.250],
-  ["M9", 113.160, 18.250],
-  ["M9", 113.160, 22.250],
-  ["M9", 113.160, 26.250],
-  ["M9", 113.160, 30.250],
-  ["M9", 173.160, 18.250],
-  ["M9", 173.160, 22.250],
-  ["M9", 173.160, 26.250],
-  ["M9", 173.160, 30.250],
-  ["M9", 161.160, 18.250],
-  ["M9", 161.160, 22.250],
-  ["M9", 161.160, 26.250],
-  ["M9", 161.160, 30.250],
-  ["M9", 41.160, 68.250],
-  ["M9", 41.160, 72.250],
-  ["M9", 41.160, 76.250],
-  ["M9", 41.160, 80.250],
-  ["M9", 100.367, 68.250],
-  ["M9", 100.367, 72.250],
-  ["M9", 100.367, 76.250],
-  ["M9", 100.367, 80.250],
-  ["M9", 89.160, 68.250],
-  ["M9", 89.160, 72.250],
-  ["M9", 89.160, 76.250],
-  ["M9", 89.160, 80.250],
-  ["M9", 149.160, 68.250],
-  ["M9", 149.160, 72.250],
-  ["M9", 149.160, 76.250],
-  ["M9", 149.160, 80.250],
-  ["M9", 137.160, 68.250],
-  ["M9", 137.160, 72.250],
-  ["M9", 137.160, 76.250],
-  ["M9", 137.160, 80.250],
-  ["M9", 17.160, 118.250],
-  ["M9", 17.160, 122.250],
-  ["M9", 17.160, 126.250],
-  ["M9", 17.160, 130.250],
-  ["M9", 65.160, 118.250],
-  ["M9", 65.160, 122.250],
-  ["M9", 65.160, 126.250],
-  ["M9", 65.160, 130.250],
-  ["M9", 125.160, 118.250],
-  ["M9", 125.160, 122.250],
-  ["M9", 125.160, 126.250],
-  ["M9", 125.160, 130.250],
-  ["M9", 113.160, 118.250],
-  ["M9", 113.160, 122.250],
-  ["M9", 113.160, 126.250],
-  ["M9", 113.160, 130.250],
-  ["M9", 173.160, 118.250],
-  ["M9", 173.160, 122.250],
-  ["M9", 173.160, 126.250],
-  ["M9", 173.160, 130.250],
-  ["M9", 161.160, 118.250],
-  ["M9", 161.160, 122.250],
-  ["M9", 161.160, 126.250],
-  ["M9", 161.160, 130.250],
+  ["M9", 17.160, 20.680],
+  ["M9", 17.160, 24.680],
+  ["M9", 17.160, 28.680],
+  ["M9", 17.160, 32.680],
+  ["M9", 20.160, 32.680],
+  ["M9", 77.160, 20.680],
+  ["M9", 77.160, 24.680],
+  ["M9", 77.160, 28.680],
+  ["M9", 77.160, 32.680],
+  ["M9", 65.160, 20.680],
+  ["M9", 65.160, 24.680],
+  ["M9", 65.160, 28.680],
+  ["M9", 65.160, 32.680],
+  ["M9", 125.160, 20.680],
+  ["M9", 125.160, 24.680],
+  ["M9", 125.160, 28.680],
+  ["M9", 125.160, 32.680],
+  ["M9", 113.160, 20.680],
+  ["M9", 113.160, 24.680],
+  ["M9", 113.160, 28.680],
+  ["M9", 113.160, 32.680],
+  ["M9", 128.160, 20.680],
+  ["M9", 128.160, 24.680],
+  ["M9", 128.160, 28.680],
+  ["M9", 128.160, 32.680],
+  ["M9", 173.160, 20.680],
+  ["M9", 173.160, 24.680],
+  ["M9", 173.160, 28.680],
+  ["M9", 173.160, 32.680],
+  ["M9", 176.160, 20.680],
+  ["M9", 176.160, 24.680],
+  ["M9", 176.160, 28.680],
+  ["M9", 176.160, 32.680],
+  ["M9", 53.160, 70.680],
+  ["M9", 53.160, 74.680],
+  ["M9", 53.160, 78.680],
+  ["M9", 53.160, 82.680],
+  ["M9", 41.160, 70.680],
+  ["M9", 41.160, 74.680],
+  ["M9", 41.160, 78.680],
+  ["M9", 41.160, 82.680],
+  ["M9", 44.160, 70.680],
+  ["M9", 44.160, 74.680],
+  ["M9", 44.160, 78.680],
+  ["M9", 44.160, 82.680],
+  ["M9", 101.160, 70.680],
+  ["M9", 101.160, 74.680],
+  ["M9", 101.160, 78.680],
+  ["M9", 101.160, 82.680],
+  ["M9", 89.160, 70.680],
+  ["M9", 89.160, 74.680],
+  ["M9", 89.160, 78.680],
+  ["M9", 89.160, 82.680],
+  ["M9", 92.160, 70.680],
+  ["M9", 92.160, 74.680],
+  ["M9", 92.160, 78.680],
+  ["M9", 92.160, 82.680],
+  ["M9", 149.160, 70.680],
+  ["M9", 149.160, 74.680],
+  ["M9", 149.160, 78.680],
+  ["M9", 149.160, 82.680],
+  ["M9", 137.175, 70.680],
+  ["M9", 137.175, 74.680],
+  ["M9", 137.175, 78.680],
+  ["M9", 137.175, 82.680],
+  ["M9", 17.160, 120.680],
+  ["M9", 17.160, 124.680],
+  ["M9", 17.160, 128.680],
+  ["M9", 17.160, 132.680],
+  ["M9", 20.160, 120.680],
+  ["M9", 20.160, 124.680],
+  ["M9", 77.160, 120.680],
+  ["M9", 77.160, 124.680],
+  ["M9", 77.160, 128.680],
+  ["M9", 77.160, 132.680],
+  ["M9", 65.160, 120.680],
+  ["M9", 65.160, 124.680],
+  ["M9", 65.160, 128.680],
+  ["M9", 65.160, 132.680],
+  ["M9", 125.160, 120.680],
+  ["M9", 125.160, 124.680],
+  ["M9", 125.160, 128.680],
+  ["M9", 125.160, 132.680],
+  ["M9", 113.160, 120.680],
+  ["M9", 113.160, 124.680],
+  ["M9", 113.160, 128.680],
+  ["M9", 113.160, 132.680],
+  ["M9", 173.160, 120.680],
+  ["M9", 173.160, 124.680],
+  ["M9", 173.160, 128.680],
+  ["M9", 173.160, 132.680],
+  ["M9", 164.160, 120.680],
+  ["M9", 164.160, 124.680],
 ]
 sources.VSS = [
-  ["M9", 47.160, 18.250],
-  ["M9", 47.160, 22.250],
-  ["M9", 47.160, 26.250],
-  ["M9", 47.160, 30.250],
-  ["M9", 35.160, 18.250],
-  ["M9", 35.160, 22.250],
-  ["M9", 35.160, 26.250],
-  ["M9", 35.160, 30.250],
-  ["M9", 95.160, 18.250],
-  ["M9", 95.160, 22.250],
-  ["M9", 95.160, 26.250],
-  ["M9", 95.160, 30.250],
-  ["M9", 143.160, 18.250],
-  ["M9", 143.160, 22.250],
-  ["M9", 143.160, 26.250],
-  ["M9", 143.160, 30.250],
-  ["M9", 23.160, 68.250],
-  ["M9", 23.160, 72.250],
-  ["M9", 23.160, 76.250],
-  ["M9", 23.160, 80.250],
-  ["M9", 11.160, 68.250],
-  ["M9", 11.160, 72.250],
-  ["M9", 11.160, 76.250],
-  ["M9", 11.160, 80.250],
-  ["M9", 71.160, 68.250],
-  ["M9", 71.160, 72.250],
-  ["M9", 71.160, 76.250],
-  ["M9", 71.160, 80.250],
-  ["M9", 59.367, 68.250],
-  ["M9", 59.367, 72.250],
-  ["M9", 59.367, 76.250],
-  ["M9", 59.367, 80.250],
-  ["M9", 119.160, 68.250],
-  ["M9", 119.160, 72.250],
-  ["M9", 119.160, 76.250],
-  ["M9", 119.160, 80.250],
-  ["M9", 167.160, 68.250],
-  ["M9", 167.160, 72.250],
-  ["M9", 167.160, 76.250],
-  ["M9", 167.160, 80.250],
-  ["M9", 47.160, 118.250],
-  ["M9", 47.160, 122.250],
-  ["M9", 47.160, 126.250],
-  ["M9", 47.160, 130.250],
-  ["M9", 35.160, 118.250],
-  ["M9", 35.160, 122.250],
-  ["M9", 35.160, 126.250],
-  ["M9", 35.160, 130.250],
-  ["M9", 95.160, 118.250],
-  ["M9", 95.160, 122.250],
-  ["M9", 95.160, 126.250],
-  ["M9", 95.160, 130.250],
-  ["M9", 143.160, 118.250],
-  ["M9", 143.160, 122.250],
-  ["M9", 143.160, 126.250],
-  ["M9", 143.160, 130.250],
+  ["M9", 47.160, 20.680],
+  ["M9", 47.160, 24.680],
+  ["M9", 47.160, 28.680],
+  ["M9", 47.160, 32.680],
+  ["M9", 38.160, 32.680],
+  ["M9", 95.160, 20.680],
+  ["M9", 95.160, 24.680],
+  ["M9", 95.160, 28.680],
+  ["M9", 95.160, 32.680],
+  ["M9", 98.160, 32.680],
+  ["M9", 143.160, 20.680],
+  ["M9", 143.160, 24.680],
+  ["M9", 143.160, 28.680],
+  ["M9", 143.160, 32.680],
+  ["M9", 146.160, 20.680],
+  ["M9", 146.160, 24.680],
+  ["M9", 146.160, 28.680],
+  ["M9", 146.160, 32.680],
+  ["M9", 23.160, 70.680],
+  ["M9", 23.160, 74.680],
+  ["M9", 23.160, 78.680],
+  ["M9", 23.160, 82.680],
+  ["M9", 26.160, 70.680],
+  ["M9", 26.160, 74.680],
+  ["M9", 26.160, 78.680],
+  ["M9", 26.160, 82.680],
+  ["M9", 14.160, 70.680],
+  ["M9", 14.160, 74.680],
+  ["M9", 14.160, 78.680],
+  ["M9", 14.160, 82.680],
+  ["M9", 71.160, 70.680],
+  ["M9", 71.160, 74.680],
+  ["M9", 71.160, 78.680],
+  ["M9", 71.160, 82.680],
+  ["M9", 119.160, 70.680],
+  ["M9", 119.160, 74.680],
+  ["M9", 119.160, 78.680],
+  ["M9", 119.160, 82.680],
+  ["M9", 167.160, 70.680],
+  ["M9", 167.160, 74.680],
+  ["M9", 167.160, 78.680],
+  ["M9", 167.160, 82.680],
+  ["M9", 47.160, 120.680],
+  ["M9", 47.160, 124.680],
+  ["M9", 47.160, 128.680],
+  ["M9", 47.160, 132.680],
+  ["M9", 38.160, 120.680],
+  ["M9", 38.160, 124.680],
+  ["M9", 95.160, 120.680],
+  ["M9", 95.160, 124.680],
+  ["M9", 95.160, 128.680],
+  ["M9", 95.160, 132.680],
+  ["M9", 98.160, 120.680],
+  ["M9", 98.160, 124.680],
+  ["M9", 143.160, 120.680],
+  ["M9", 143.160, 124.680],
+  ["M9", 143.160, 128.680],
+  ["M9", 143.160, 132.680],
 ]
