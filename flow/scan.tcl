@@ -158,6 +158,43 @@ foreach inst [$block getInsts] {
 # Chain order
 # ------------------------------------------------------------------------------
 
+# A chain ends on a clk register that is no synchronizer's first stage, since
+# the scan outputs are timed against clk. A first stage is followed by a
+# register of its own clock, so that no lockup latch hangs on it: moved
+# ahead of the next such register, it then feeds only that register's SI.
+proc settle_chain {chain} {
+  set last [expr {[llength $chain] - 1}]
+  while {$last > 0 && ([lindex $chain $last 4] || [lindex $chain $last 3] ne "clk")} {
+    incr last -1
+  }
+  if {$last < [llength $chain] - 1} {
+    set keep [lindex $chain $last]
+    set chain [concat [lreplace $chain $last $last] [list $keep]]
+  }
+
+  foreach cell [lsearch -all -inline -exact -index 4 $chain 1] {
+    set position [lsearch -exact -index 0 $chain [lindex $cell 0]]
+    set next [lindex $chain [expr {$position + 1}]]
+    if {$next ne "" && [lindex $next 3] eq [lindex $cell 3]} {
+      continue
+    }
+    set chain [lreplace $chain $position $position]
+    set target -1
+    for {set i 0} {$i < [llength $chain]} {incr i} {
+      set other [lindex $chain [expr {($position + $i) % [llength $chain]}]]
+      if {[lindex $other 3] eq [lindex $cell 3] && ![lindex $other 4]} {
+        set target [expr {($position + $i) % [llength $chain]}]
+        break
+      }
+    }
+    if {$target < 0} {
+      error "no register of [lindex $cell 3] to follow [[lindex $cell 0] getName]"
+    }
+    set chain [linsert $chain $target $cell]
+  }
+  return $chain
+}
+
 # Chains take horizontal bands from north to south, each of equal count. A
 # chain runs east along the upper half of its band and back west along the
 # lower half, so that it starts and ends near its pins on the west edge.
@@ -173,17 +210,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set half [expr {$length / 2}]
   set upper [lsort -real -increasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
   set lower [lsort -real -decreasing -index 1 [lrange $band $half end]]
-  set chain [concat $upper $lower]
-
-  set last [expr {[llength $chain] - 1}]
-  while {$last > 0 && [lindex $chain $last 4]} {
-    incr last -1
-  }
-  if {$last < [llength $chain] - 1} {
-    set keep [lindex $chain $last]
-    set chain [concat [lreplace $chain $last $last] [list $keep]]
-  }
-  lappend chains $chain
+  lappend chains [settle_chain [concat $upper $lower]]
 }
 
 # ------------------------------------------------------------------------------
