@@ -5,7 +5,7 @@ Call-Target Prefill Engine: Integration Notes
 1. Block
 ========
 
-``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. It is delivered as GDS, a LEF abstract, a Liberty abstract for each corner, the netlist, the SPEF and the SDC of each mode. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. The outline is set from the first synthesis (Design Specification, section 7.1) and fixed at RTL freeze, which has not been declared yet.
+``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. It is delivered as GDS, a LEF abstract, a Liberty abstract for each corner, the netlist, the SPEF and the SDC of each mode. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. The outline is set from the synthesized netlist (Design Specification, section 7.1). At RTL freeze, with ``LANES`` = 6, it is a core of 186.03 x 149.04 um (27,726 um2) inside a die of 29,192 um2.
 
 The block has one build parameter, given below. The ID register reports its value.
 

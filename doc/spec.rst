@@ -29,7 +29,7 @@ Routing                          signals on M1 to M7, M8 and M9 for power only
 Static IR drop                   within 3% on each rail
 ================================ ==================================================================
 
-RTL freeze has not been declared yet. The figures in this document are planned or estimated, and measured figures are kept with the runs.
+The RTL was frozen at commit 2f06064, after the bench, coverage and mutants passed on it. A later RTL change needs a reason from a report, a review or a failing test, written in its commit. The figures in this document are planned or estimated, and measured figures are kept with the runs.
 
 2. Units
 ========
@@ -288,14 +288,14 @@ With A_cells the cell area of the scan-inserted synthesized netlist (every flip-
    W      = sqrt(1.25 * A_core)
    H      = A_core / W
 
-W and H are then rounded to the placement grid. The cell area is entered below from the first synthesis. The estimate of 6,000 um2 of cells, without taps, gives a core of about 183 um by 146 um.
+W and H are then rounded to the placement grid. The cell area is entered below from the synthesis at RTL freeze, as the floorplan stage derived it (run r03). The estimate of 6,000 um2 of cells, without taps, gives a core of about 183 um by 146 um.
 
 ====================== ======================== ==================================
-Figure                 Estimate                 First synthesis
+Figure                 Estimate                 At RTL freeze, LANES = 6
 ====================== ======================== ==================================
-A_cells                6,000 um2                to be entered
-A_core                 26,775 um2               to be entered
-W x H                  182.9 um x 146.4 um      to be entered
+A_cells                6,000 um2                6,377 um2
+A_core                 26,775 um2               27,726 um2
+W x H                  182.9 um x 146.4 um      186.03 um x 149.04 um
 ====================== ======================== ==================================
 
 The outline joins the sign-off limits at RTL freeze.
