@@ -5,7 +5,7 @@ Call-Target Prefill Engine: Design Review
 1. Findings
 ===========
 
-The plan of the block was reviewed before design work by reviewers who had only the statement of work and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. Findings R1 to R12 come from the first review and R13 to R15 from a second review of the plan. The plan and the specifications were corrected for every finding except R12.
+The plan of the block was reviewed before design work in independent passes that had only the statement of work and the plan. Each pass worked concrete cases through it, recomputed its budgets and reported only faults that it could show with a failing case. Findings R1 to R12 come from the first review and R13 to R15 from a second review of the plan. The plan and the specifications were corrected for every finding except R12.
 
 The findings are listed below with the fix, or the reason for none, and the test or run that covers each.
 
