@@ -288,7 +288,7 @@ With A_cells the cell area of the scan-inserted synthesized netlist (every flip-
    W      = sqrt(1.25 * A_core)
    H      = A_core / W
 
-W and H are then rounded to the placement grid. The cell area is entered below from the synthesis at RTL freeze, as the floorplan stage derived it (run r03). The estimate of 6,000 um2 of cells, without taps, gives a core of about 183 um by 146 um.
+W and H are then rounded to the placement grid. The cell area is entered below from the synthesis at RTL freeze, as the floorplan stage derived it (run r04). The estimate of 6,000 um2 of cells, without taps, gives a core of about 183 um by 146 um.
 
 ====================== ======================== ==================================
 Figure                 Estimate                 At RTL freeze, LANES = 6

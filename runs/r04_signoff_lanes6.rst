@@ -1,5 +1,5 @@
 ====================================================
-Run r03: whole sign-off on the first six-lane layout
+Run r04: whole sign-off on the first six-lane layout
 ====================================================
 
 ``make signoff`` rebuilt the block from a clean build folder at commit 9347def (the RTL at 2f06064, ``LANES`` = 6) and ran the sign-off command and the project's own checks. The flow took about 5.5 minutes on eight threads and the command 28 minutes. The verdict was SIGNOFF FAIL, with 26 checks passed and two failed.

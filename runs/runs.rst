@@ -1,0 +1,17 @@
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are the worst over modes and corners: setup at SS in func, hold at FF. Figures marked (ECO) come from the flow's ECO stage, the rest from the sign-off command. Area is the core area, and cells are placed cells without taps and fill.
+
+===== ========= ======= ============== ============ ===== ============ ========== ========= ========= ================
+Run   Commit    LANES   Stage reached  Setup WNS    TNS   Hold WNS     Overflow   DRC       Core um2  Cells, verdict
+===== ========= ======= ============== ============ ===== ============ ========== ========= ========= ================
+r01   7848ec7   4       ECO, GDS       +16.6 (ECO)  0     +7.0 (ECO)   0          4         26,012    41,608
+r02   7848ec7   4       sign-off       +22.8        0     +2.9         0          4         26,012    41,608, FAIL
+r03   495635d   6       global route   +61.4 (CTS)  0     +5.2 (CTS)   3 edges    not run   27,381    stopped
+r04   9347def   6       sign-off       +49.0 (ECO)  0     +7.5 (ECO)   0          0         27,726    FAIL (2 checks)
+r05   88f5a4c   6       sign-off       +33.7        0     +8.6         0          0         27,726    48,474, PASS
+===== ========= ======= ============== ============ ===== ============ ========== ========= ========= ================
+
+The layout picture runs/cpf.png is run r05's, drawn by the flow's picture stage and reduced to 480 pixels wide. runs/signoff.csv holds the figures that run r05 recorded with ``--record``.
