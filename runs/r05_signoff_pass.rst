@@ -28,4 +28,6 @@ Coverage, mutants            100% lines and branches, 100% of both draws
 
 The own checks gave these results: ``SCAN PASS`` on eight chains of 988 and 989 flops, ``XCHECK PASS`` on the synthesized and routed netlists, no ``fakeram7_256x256`` in either netlist or the GDS, and the floorplan and scan targets met.
 
+At placement, with ideal clocks, the flow reported setup WNS -24.0 ps and TNS -24.0 ps at SS (one endpoint), within the 62 ps allowed at that stage, and hold +19.7 ps. The placement stage does not print the path, so it was not read there. Timing repair after the tree met setup, and the sign-off paths above are those of the routed layout. In synthesis the latest path ran from ``u_cgt/result_valid_fill`` through the recorder's merge into ``u_record/g_row[0].records``, with 104 ps to spare at 92% of the period.
+
 Two figures are estimates, because the macros have typical timing views only: slack on paths through the macros, and the power and IR drop, which take the macros' powers from the specification. The macro clock advance of ``u_itt.u_slot1`` (36.6 ps) is below the planned 50 ps, with hold met at every corner.
