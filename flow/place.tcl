@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] paths.tcl]
 load_stage 4_scan
 load_modes {func shift capture}
 file mkdir $build_dir/reports
@@ -37,6 +38,9 @@ check_placement -verbose
 estimate_parasitics -placement
 report_design_area
 report_scenes
+report_cell_count 5_place
+define_path_groups {func shift capture}
+report_stage_paths 5_place {func shift capture}
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] paths.tcl]
 load_stage 3_pdn
 
 set db    [ord::get_db]
@@ -361,4 +362,6 @@ if {$longest > $shortest * (1 + $flow(scan_balance))} {
   error "scan chains differ by more than [expr {100 * $flow(scan_balance)}] %"
 }
 
+report_cell_count 4_scan
 save_stage 4_scan 1
+write_verilog $build_dir/4_scan.v
