@@ -4,40 +4,12 @@
 
 set corners {ss ff}
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] paths.tcl]
 load_stage 5_place
 load_modes {func shift capture}
 
 set block [ord::get_db_block]
-
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc arrival {iterm} {
-  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
-}
-
-# Mean arrival of a clock at the clock pins of its registers, macros left out
-proc register_latency {clock} {
-  set total 0.0
-  set count 0
-  foreach inst [$::block getInsts] {
-    if {![regexp {^(SDFH|DLL)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set iterm [$inst findITerm CLK]
-    set pin [get_pins [pin_name $iterm]]
-    if {[get_full_name [get_property $pin clocks]] ne $clock} {
-      continue
-    }
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  if {$count == 0} {
-    error "no registers on $clock"
-  }
-  return [expr {$total / $count}]
-}
 
 # ------------------------------------------------------------------------------
 # Macro clock pins
@@ -215,9 +187,10 @@ proc net_reach {buffer net} {
 }
 
 # Candidate nets of one pin, nearest the target first by the expected delay
-# of buffer and wire. Nets that pass within reach of the buffer come before
-# the rest, since a net that ends far away hides a long wire behind its early
-# arrival.
+# of buffer and wire, as two lists: nets that pass within reach of the
+# buffer, and the rest. A net that ends far away hides a long wire behind its
+# early arrival, but the nets near a macro can all be a tree level too late
+# for it, so the trials take the best of both lists.
 proc ranked_taps {buffer candidates target} {
   set reach [expr {$::flow(macro_tap_reach) * [$::block getDbUnitsPerMicron]}]
   set ranked {}
@@ -289,7 +262,9 @@ set_taps $buffers [lmap entry $buffers {
   list [lindex [ranked_taps [lindex $entry 0] [lindex $entry 2] $target] 0] $flow(macro_clock_buffer)
 }]
 
-# Nets and cells together
+# Nets and cells together. The cells come from the middle of the trim list,
+# 10 to 40 ps slower than the fastest, so that the trims that follow, here
+# and on the routed wires, can move a pin either way.
 set target [macro_target]
 set nets [lmap entry $buffers {
   lrange [ranked_taps [lindex $entry 0] [lindex $entry 2] $target] 0 [expr {$flow(macro_tap_trials) - 1}]
@@ -304,10 +279,12 @@ for {set trial 0} {$trial < $flow(macro_tap_trials)} {incr trial} {
 }
 run_trials $buffers $trials $target
 
-# Cells again, at the target that the chosen taps give
+# Cells again, at the target that the chosen taps give, now in every Vt
+# flavour. Sizes alone move a pin in steps of up to 18 ps, and the slower
+# flavours fill the steps in.
 set target [macro_target]
 set trials {}
-foreach cell $flow(macro_clock_cells) {
+foreach cell $flow(macro_trim_cells) {
   lappend trials [lmap entry $buffers {
     list [[[lindex $entry 0] findITerm A] getNet] $cell
   }]
@@ -316,29 +293,8 @@ run_trials $buffers $trials $target
 detailed_placement
 estimate_parasitics -placement
 
-proc report_macro_clocks {} {
-  global macro_clock_pins flow
-  set latency [register_latency clk]
-  set worst 0.0
-  puts [format "%-36s %-24s %-20s %8s %8s" "macro clock pin" "tap" "buffer" "arrival" "advance"]
-  foreach entry $macro_clock_pins {
-    set iterm [lindex $entry 0]
-    set tap ""
-    set cell ""
-    foreach pin [[$iterm getNet] getITerms] {
-      if {[$pin isOutputSignal]} {
-        set tap [[[[$pin getInst] findITerm A] getNet] getName]
-        set cell [[[$pin getInst] getMaster] getName]
-      }
-    }
-    set time [arrival $iterm]
-    set worst [expr {max($worst, abs($latency - $time - $flow(macro_advance)))}]
-    puts [format "%-36s %-24s %-20s %8.1f %8.1f" [pin_name $iterm] $tap $cell $time [expr {$latency - $time}]]
-  }
-  puts [format "Macro clock advance: worst distance from %d ps is %.1f ps (tolerance %d ps)" \
-    $flow(macro_advance) $worst $flow(macro_tolerance)]
-}
 report_macro_clocks
+report_cell_count 6_cts_tree
 
 # ------------------------------------------------------------------------------
 # Timing repair behind the tree
@@ -368,5 +324,8 @@ report_scenes
 puts [format "Register latency after repair: clk %.1f ps, pclk %.1f ps" \
   [register_latency clk] [register_latency pclk]]
 report_macro_clocks
+report_cell_count 6_cts
+define_path_groups {func shift capture}
+report_stage_paths 6_cts {func shift capture}
 
 save_stage 6_cts 1

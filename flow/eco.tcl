@@ -5,6 +5,8 @@
 set corners {ss ff}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] paths.tcl]
 load_stage 7_route
 load_modes {func shift capture}
 file mkdir $build_dir/reports
@@ -28,6 +30,7 @@ proc extract {name} {
 extract 8_eco_before
 puts "Before the ECO"
 report_scenes
+report_macro_clocks
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -56,6 +59,22 @@ foreach inst $standing {
 }
 
 global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Macro clock trim
+# ------------------------------------------------------------------------------
+
+# The clock tree stage sets the macro clock advance on estimated wires. The
+# routed tap wires differ from the estimate by up to 7 ps, and the register
+# mean moves by about 4 ps, so each macro clock buffer is sized again here on
+# the extracted wires. Its nets stay as they are, and the buffers are free to
+# move when the rows are legalized.
+foreach name [trim_macro_clocks] {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+puts "After the macro clock trim"
+report_macro_clocks
+
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $flow(hold_margin)
@@ -110,3 +129,7 @@ write_verilog $build_dir/8_eco.v
 extract 8_eco
 puts "After the ECO"
 report_scenes
+report_macro_clocks
+report_cell_count 8_eco
+define_path_groups {func shift capture}
+report_stage_paths 8_eco {func shift capture}

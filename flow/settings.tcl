@@ -74,8 +74,14 @@ set flow(clock_root)          BUFx16f_ASAP7_75t_SL
 set flow(clock_ndr_layers)    {M5 M6 M7}
 set flow(macro_advance)       50
 set flow(macro_clock_buffer)  BUFx4_ASAP7_75t_SL
-set flow(macro_clock_cells)   {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-                              BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set flow(macro_clock_cells)   {BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx12_ASAP7_75t_R
+                              BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set flow(macro_trim_cells)    {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+                              BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+                              BUFx2_ASAP7_75t_L  BUFx3_ASAP7_75t_L  BUFx4_ASAP7_75t_L  BUFx4f_ASAP7_75t_L
+                              BUFx6f_ASAP7_75t_L  BUFx8_ASAP7_75t_L  BUFx12_ASAP7_75t_L
+                              BUFx2_ASAP7_75t_R  BUFx3_ASAP7_75t_R  BUFx4_ASAP7_75t_R  BUFx4f_ASAP7_75t_R
+                              BUFx6f_ASAP7_75t_R  BUFx8_ASAP7_75t_R  BUFx12_ASAP7_75t_R}
 set flow(macro_buffer_delay)  60
 set flow(macro_tap_trials)    6
 set flow(macro_tap_reach)     30

@@ -1,0 +1,100 @@
+# ==============================================================================
+# clocks.tcl: register latency and macro clock advance
+# ==============================================================================
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+# Mean arrival of a clock at the clock pins of its registers, macros left out
+proc register_latency {clock} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDFH|DLL)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set pin [get_pins [pin_name $iterm]]
+    if {[get_full_name [get_property $pin clocks]] ne $clock} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no registers on $clock"
+  }
+  return [expr {$total / $count}]
+}
+
+# ------------------------------------------------------------------------------
+# Macro clock buffers
+# ------------------------------------------------------------------------------
+
+# Each macro clock pin has a buffer of its own, named macro_clock_buffer_N,
+# that the clock tree stage placed beside it. Entries are {buffer pin}.
+proc macro_clock_entries {} {
+  set entries {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match macro_clock_buffer_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] isBlock]} {
+        lappend entries [list $inst $iterm]
+      }
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [pin_name [lindex $a 1]] [pin_name [lindex $b 1]]}}} $entries]
+}
+
+# Prints each macro clock pin with its tap, buffer, arrival and advance on
+# the register mean, and returns the worst distance from the planned advance.
+proc report_macro_clocks {} {
+  global flow
+  set latency [register_latency clk]
+  set worst 0.0
+  puts [format "%-36s %-24s %-20s %8s %8s" "macro clock pin" "tap" "buffer" "arrival" "advance"]
+  foreach entry [macro_clock_entries] {
+    lassign $entry buffer iterm
+    set time [arrival $iterm]
+    set worst [expr {max($worst, abs($latency - $time - $flow(macro_advance)))}]
+    puts [format "%-36s %-24s %-20s %8.1f %8.1f" [pin_name $iterm] [[[$buffer findITerm A] getNet] getName] \
+      [[$buffer getMaster] getName] $time [expr {$latency - $time}]]
+  }
+  puts [format "Macro clock advance: register mean %.1f ps, worst distance from %d ps is %.1f ps (tolerance %d ps)" \
+    $latency $flow(macro_advance) $worst $flow(macro_tolerance)]
+  return $worst
+}
+
+# Gives each macro clock buffer the cell of the trim list that brings its pin
+# nearest the planned advance, at the parasitics now loaded, and returns the
+# buffers' names. Buffers that share a tap net move each other by well under
+# a picosecond, so one pass is enough.
+proc trim_macro_clocks {} {
+  global flow
+  set target [expr {[register_latency clk] - $flow(macro_advance)}]
+  set names {}
+  foreach entry [macro_clock_entries] {
+    lassign $entry buffer iterm
+    set name [$buffer getName]
+    set best [[$buffer getMaster] getName]
+    set distance [expr {abs([arrival $iterm] - $target)}]
+    foreach cell $flow(macro_trim_cells) {
+      replace_cell $name $cell
+      set trial [expr {abs([arrival $iterm] - $target)}]
+      if {$trial < $distance} {
+        set best $cell
+        set distance $trial
+      }
+    }
+    replace_cell $name $best
+    lappend names $name
+  }
+  return $names
+}
