@@ -81,7 +81,7 @@ $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(STAMPS)/2_floorplan
 	$(call run_stage,2_floorplan,floorplan)
 $(BUILD)/3_pdn.odb $(BUILD)/3_pdn.def &: $(STAMPS)/3_pdn | $(BUILD)/2_floorplan.odb
 	$(call run_stage,3_pdn,pdn)
-$(BUILD)/4_scan.odb $(BUILD)/4_scan.def $(BUILD)/scan_chains.txt &: $(STAMPS)/4_scan | $(BUILD)/3_pdn.odb
+$(BUILD)/4_scan.odb $(BUILD)/4_scan.def $(BUILD)/4_scan.v $(BUILD)/scan_chains.txt &: $(STAMPS)/4_scan | $(BUILD)/3_pdn.odb
 	$(call run_stage,4_scan,scan)
 $(BUILD)/5_place.odb $(BUILD)/5_place.def $(BUILD)/5_place.v &: $(STAMPS)/5_place | $(BUILD)/4_scan.odb
 	$(call run_stage,5_place,place)
@@ -161,8 +161,10 @@ check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/check_flo
 	CHECK_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/5_place.def \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on the turned bank, and for that reason.
-test-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/check_floorplan.tcl tests/cases/turned_bank.tcl
+# The check must fail on the turned bank and on a CGT block in the middle of
+# the core, each for its reason.
+test-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/check_floorplan.tcl tests/cases/turned_bank.tcl \
+                      tests/cases/centred_cgt.tcl
 	@mkdir -p $(BUILD)/tests
 	CASE_INPUT_DEF=$(BUILD)/5_place.def CASE_OUTPUT_DEF=$(BUILD)/tests/turned_bank.def \
 	  $(OPENROAD) tests/cases/turned_bank.tcl > $(BUILD)/tests/turned_bank.log 2>&1
@@ -172,7 +174,14 @@ test-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/chec
 	fi
 	@grep -E '^FAIL cgt_(orientation|pins)' $(BUILD)/tests/check_turned_bank.log
 	@grep -q 'floorplan check failed' $(BUILD)/tests/check_turned_bank.log
-	@echo "check_floorplan fails on the turned bank, as it must"
+	CASE_INPUT_DEF=$(BUILD)/5_place.def CASE_OUTPUT_DEF=$(BUILD)/tests/centred_cgt.def \
+	  $(OPENROAD) tests/cases/centred_cgt.tcl > $(BUILD)/tests/centred_cgt.log 2>&1
+	@if CHECK_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/tests/centred_cgt.def \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/tests/check_centred_cgt.log 2>&1; then \
+	  echo "check_floorplan passed a centred CGT block"; exit 1; \
+	fi
+	@grep -E '^FAIL strip_density +east' $(BUILD)/tests/check_centred_cgt.log
+	@echo "check_floorplan fails on the turned bank and on the centred CGT block, as it must"
 
 # ------------------------------------------------------------------------------
 # Bench, project checks and continuous integration
@@ -191,8 +200,8 @@ ci-function:
 ci-early: $(BUILD)/5_place.def
 	signoff run signoff/cpf.toml --early $(BUILD)/5_place.def --out $(CI_OUT)/early
 
-checks-synth: $(SYNTH_NETLIST)
-	$(PYTHON) scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(BUILD)/5_place.v
+checks-synth: $(SYNTH_NETLIST) $(BUILD)/4_scan.v $(BUILD)/5_place.v
+	$(PYTHON) scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(BUILD)/4_scan.v --netlist $(BUILD)/5_place.v
 	$(PYTHON) scripts/check_vt.py $(SYNTH_NETLIST)
 
 ci: ci-function ci-flow equivalence ci-early checks-synth test-checks

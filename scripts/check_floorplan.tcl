@@ -11,6 +11,7 @@ set target(chains)        8
 set target(chain_balance) 0.02
 set target(itt_gap)       20.0
 set target(top_layer)     M7
+set target(strip_density) 0.80
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
@@ -192,6 +193,39 @@ foreach inst $macros {
   }
   verdict halo [expr {[$halo xMin] > 0 && $intruders == 0}] \
     [format "%s: %.2f um, %d cells inside" [$inst getName] [um [$halo xMin]] $intruders]
+}
+
+# ------------------------------------------------------------------------------
+# Placed density beside the CGT block
+# ------------------------------------------------------------------------------
+
+# The strips west and east of the CGT banks, from the core's south edge to the
+# banks' north edge, hold their standard cells and macros at this density
+# after placement. A block in the middle of the core would have filled the
+# east strip to about 90%, so 80% is taken as the bound.
+proc strip_density {x_min x_max y_min y_max} {
+  set block [ord::get_db_block]
+  set used 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set width  [expr {min([$box xMax], $x_max) - max([$box xMin], $x_min)}]
+    set height [expr {min([$box yMax], $y_max) - max([$box yMin], $y_min)}]
+    if {$width > 0 && $height > 0 && ![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      set used [expr {$used + double($width) * $height}]
+    }
+  }
+  return [expr {$used / (double($x_max - $x_min) * ($y_max - $y_min))}]
+}
+
+if {[llength $banks] == 4} {
+  set cgt_west  [tcl::mathfunc::min {*}[lmap inst $banks {[$inst getBBox] xMin}]]
+  set cgt_north [tcl::mathfunc::max {*}[lmap inst $banks {[$inst getBBox] yMax}]]
+  foreach {strip x_min x_max} [list west [$core xMin] $cgt_west east $cgt_east [$core xMax]] {
+    set density [strip_density $x_min $x_max [$core yMin] $cgt_north]
+    verdict strip_density [expr {$density <= $target(strip_density)}] \
+      [format "%s strip %.1f x %.1f um: %.1f %% placed, bound %.0f %%" $strip [um [expr {$x_max - $x_min}]] \
+        [um [expr {$cgt_north - [$core yMin]}]] [expr {100 * $density}] [expr {100 * $target(strip_density)}]]
+  }
 }
 
 # ------------------------------------------------------------------------------

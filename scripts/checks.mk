@@ -75,7 +75,7 @@ check_verdict = { sed -n '/^ *$(2) /,/^$(1) /p' $(3); \
 $(CHECK_DIR)/scan_chains.args: $(CHECK_DIR)/8_eco.v $(CHECK_SCAN_REPORT) scripts/scan_trace.py
 	$(PYTHON) scripts/scan_trace.py $< --report $(CHECK_SCAN_REPORT) --plusargs $@
 
-.PHONY: check-scan check-reset-x test-check-scan test-check-reset-x test-checks signoff signoff-checks
+.PHONY: check-scan check-reset-x test-check-scan test-check-reset-x test-check-scripts test-checks signoff signoff-checks
 check-scan: $(CHECK_DIR)/scan_chains.args $(CHECK_DIR)/cells.sv $(CHECK_DIR)/8_eco.v tests/scan_shift_tb.sv
 	$(call check_run,scan_shift_tb,$(CHECK_DIR)/8_eco.v,$(CHECK_DIR)/cells.sv,$<,$(CHECK_DIR)/scan_shift.log)
 	@$(call check_verdict,SCAN,chain,$(CHECK_DIR)/scan_shift.log) \
@@ -130,7 +130,27 @@ test-check-reset-x: $(CHECK_TEST_DIR)/unreset_ready.cells.sv tests/reset_x_tb.sv
 	  $(CHECK_TEST_DIR)/unreset_ready.log)" = line_ready
 	@echo "the reset check fails on an unknown line_ready, as it must"
 
-test-checks: test-check-scan test-check-reset-x
+# The Vt share, the cell count and the clock insertion check must each fail
+# on their bad input, and for that reason.
+test-check-scripts: scripts/check_vt.py scripts/cell_count.py scripts/clock_insertion.tcl \
+                    tests/cases/slvt_heavy.v tests/cases/two_modules.v tests/cases/clock_chain.def tests/cases/clock_chain.sdc
+	@mkdir -p $(CHECK_TEST_DIR)
+	@if $(PYTHON) scripts/check_vt.py tests/cases/slvt_heavy.v > $(CHECK_TEST_DIR)/slvt_heavy.log 2>&1; then \
+	  echo "check_vt passed a netlist half SLVT"; exit 1; \
+	fi
+	@grep 'check_vt: FAIL: SLVT 50.0%' $(CHECK_TEST_DIR)/slvt_heavy.log
+	@if $(PYTHON) scripts/cell_count.py tests/cases/two_modules.v > $(CHECK_TEST_DIR)/two_modules.log 2>&1; then \
+	  echo "cell_count counted a hierarchical netlist"; exit 1; \
+	fi
+	@grep 'expected one flat module' $(CHECK_TEST_DIR)/two_modules.log
+	@if CPF_DEF=tests/cases/clock_chain.def CPF_SPEF=placement CPF_SDC=tests/cases/clock_chain.sdc \
+	    $(OPENROAD) scripts/clock_insertion.tcl > $(CHECK_TEST_DIR)/clock_chain.log 2>&1; then \
+	  echo "clock_insertion passed a clock through sixteen buffers"; exit 1; \
+	fi
+	@grep -E '^clk insertion, every sink .* FAIL' $(CHECK_TEST_DIR)/clock_chain.log
+	@echo "the Vt, cell count and clock insertion checks fail on their bad inputs, as they must"
+
+test-checks: test-check-scan test-check-reset-x test-check-scripts
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean build
@@ -166,12 +186,14 @@ signoff-checks:
 	$(call signoff_step,scan,$(MAKE) check-scan)
 	$(call signoff_step,reset_x,$(MAKE) check-reset-x)
 	$(call signoff_step,withdrawn,$(PYTHON) scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) \
-	  --netlist $(BUILD)/8_eco.v --gds $(BUILD)/$(DESIGN).gds)
+	  --netlist $(BUILD)/4_scan.v --netlist $(BUILD)/8_eco.v --gds $(BUILD)/$(DESIGN).gds)
 	$(call signoff_step,vt,$(PYTHON) scripts/check_vt.py $(BUILD)/8_eco.v)
-	$(call signoff_step,clock_insertion,CPF_DEF=$(BUILD)/8_eco.def CPF_SPEF=$(BUILD)/8_eco.spef \
+	$(call signoff_step,clock_ss,CPF_DEF=$(BUILD)/8_eco.def CPF_SPEF=$(BUILD)/8_eco.spef CPF_CORNER=SS \
+	  $(OPENROAD) scripts/clock_insertion.tcl)
+	$(call signoff_step,clock_ff,CPF_DEF=$(BUILD)/8_eco.def CPF_SPEF=$(BUILD)/8_eco.spef CPF_CORNER=FF \
 	  $(OPENROAD) scripts/clock_insertion.tcl)
 	$(call signoff_step,cell_count,$(PYTHON) scripts/cell_count.py $(BUILD)/8_eco.def)
 	$(call signoff_step,floorplan,$(MAKE) check-floorplan)
-	@test $$(grep -c -E ' (pass|FAIL) ' $(SIGNOFF_STEPS)) -eq 8 || { echo "signoff: a step left no result"; exit 1; }
+	@test $$(grep -c -E ' (pass|FAIL) ' $(SIGNOFF_STEPS)) -eq 9 || { echo "signoff: a step left no result"; exit 1; }
 	@! grep -q ' FAIL ' $(SIGNOFF_STEPS) || { echo "signoff: FAIL"; exit 1; }
 	@echo "signoff: every step passed"

@@ -1,9 +1,10 @@
 # ==============================================================================
-# clock_insertion.tcl: clock insertion delay and skew at SS
+# clock_insertion.tcl: clock insertion delay and skew at SS or FF
 # ==============================================================================
 
 # openroad -no_init -exit scripts/clock_insertion.tcl, with CPF_DEF and CPF_SPEF
-# set (CPF_SPEF=placement estimates the wires instead, for a run before routing)
+# set (CPF_SPEF=placement estimates the wires instead, for a run before routing),
+# and CPF_CORNER=FF for the fast corner
 
 set insertion_limit 350.0
 set pclk_window     30.0
@@ -19,6 +20,10 @@ foreach name {CPF_DEF CPF_SPEF} {
     }
 }
 set sdc_file [expr {[info exists ::env(CPF_SDC)] ? $::env(CPF_SDC) : "constraints/func.sdc"}]
+set corner [expr {[info exists ::env(CPF_CORNER)] ? $::env(CPF_CORNER) : "SS"}]
+if {$corner ni {SS FF}} {
+    fail_to_run "CPF_CORNER is $corner, not SS or FF"
+}
 foreach path [list $::env(CPF_DEF) $sdc_file] {
     if {![file readable $path]} {
         fail_to_run "$path cannot be read"
@@ -36,7 +41,7 @@ set macros   {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64}
 if {[catch {
     foreach vt {LVT RVT SLVT} {
         foreach group {SEQ INVBUF SIMPLE AO OA} {
-            read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] 0]
+            read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] 0]
         }
     }
     foreach macro $macros {
@@ -156,7 +161,7 @@ dict for {pin late} $core {
 }
 
 # ------------------------------------------------------------------------------
-# Skew at the port registers
+# Port registers
 # ------------------------------------------------------------------------------
 
 # Scan and reset ports reach every flop or a synchronizer, so they are left out
@@ -180,21 +185,38 @@ foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
     }
 }
 
+# ------------------------------------------------------------------------------
+# Insertion and skew by group of sinks
+# ------------------------------------------------------------------------------
+
+puts ""
+puts [format "%-6s %-16s %6s %8s %8s %8s %8s" clock sinks count min mean max skew]
 foreach clock {clk pclk} {
-    set values {}
+    set groups [dict create "every sink" {} registers {} "port registers" {} macros {}]
     dict for {pin late} [dict get $arrivals $clock] {
-        if {[dict exists $port_registers [file dirname $pin]]} {
-            lappend values $late
+        dict lappend groups "every sink" $late
+        if {[is_macro_pin $pin]} {
+            dict lappend groups macros $late
+        } else {
+            dict lappend groups registers $late
+            if {[dict exists $port_registers [file dirname $pin]]} {
+                dict lappend groups "port registers" $late
+            }
         }
     }
-    if {![llength $values]} {
+    if {![llength [dict get $groups "port registers"]]} {
         fail_to_run "no port register of $clock found"
     }
-    set centre [dict get $register_means $clock]
-    set deviation [tcl::mathfunc::max {*}[lmap value $values { expr {abs($value - $centre)} }]]
-    puts [format "%-34s %8.1f ps  over %d port registers, %.1f ps at most from the mean" "$clock port register skew" \
-        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] [llength $values] $deviation]
+    dict for {group values} $groups {
+        if {![llength $values]} {
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        puts [format "%-6s %-16s %6d %8.1f %8.1f %8.1f %8.1f" $clock $group [llength $values] $low [mean $values] \
+            $high [expr {$high - $low}]]
+    }
 }
 
-puts "clock_insertion: [expr {$failed ? "FAIL" : "PASS"}] at SS, wires from $wires"
+puts "clock_insertion: [expr {$failed ? "FAIL" : "PASS"}] at $corner, wires from $wires"
 exit $failed
