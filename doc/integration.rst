@@ -5,7 +5,21 @@ Call-Target Prefill Engine: Integration Notes
 1. Block
 ========
 
-``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. It is delivered as GDS, a LEF abstract, a Liberty abstract for each corner, the netlist, the SPEF and the SDC of each mode. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. The outline is set from the synthesized netlist (Design Specification, section 7.1). At RTL freeze, with ``LANES`` = 6, it is a core of 186.03 x 149.04 um (27,726 um2) inside a die of 29,192 um2.
+``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. The block was signed off in run r05, built by ``make signoff`` at commit 88f5a4c from the RTL frozen at commit 2f06064. Every measured figure in these notes names the run that gave it.
+
+The size of the block in run r05 is given below. The outline was fixed at RTL freeze (Design Specification, section 7.1), and the die area is held to at most 29,200 um2 from then on.
+
+=============================== =========================================================
+Figure                          Run r05
+=============================== =========================================================
+Die                             190.35 x 153.36 um, 29,192 um2
+Core                            186.03 x 149.04 um, 27,726 um2, 2.16 um inside the die
+Placed standard cells           48,474 (39,845 at synthesis)
+SRAM macros                     8, 8,190.7 um2
+Utilization                     52.9% at the floorplan, 55.8% placed
+Signal routing                  M2 to M7, none on M8 and M9
+Power grid                      M1 and M2 rails, M5 to M9 straps, pins on M9
+=============================== =========================================================
 
 The block has one build parameter, given below. The ID register reports its value.
 
@@ -15,123 +29,196 @@ Parameter   Planned   Legal range  Set by the first synthesis
 ``LANES``   4         3 to 6       6
 =========== ========= ============ ==========================================
 
-The first synthesis at ``LANES`` = 4 gave 32,608 cells and its layout about 41,000 placed cells, 1.26 times the synthesized count. At that ratio 5 lanes (36,084 synthesized) would give about 45,500 placed cells and 6 lanes (39,967) about 50,300, so ``LANES`` is set to 6, the value nearest the planned 50,000 cells.
+The first synthesis at ``LANES`` = 4 gave 32,608 cells, and its layout held 41,608 placed cells, 1.28 times the synthesized count (run r01). At that ratio 5 lanes (36,084 cells at synthesis) would place about 46,000 cells and 6 lanes (39,967) about 51,000, so ``LANES`` is set to 6, the value nearest the planned 50,000 cells. Run r05 placed 48,474 cells at 6 lanes.
 
-2. Clocks and Resets
-====================
+2. Pins
+=======
 
-The block expects the clocks below. Both must run during any reset.
+Signal pins are placed in bit order on the edges below, bit 0 at the west end of the north and south edges and at the north end of the east and west edges. Pins on the north and south edges are on M5 (0.024 x 0.084 um), and pins on the east and west edges on M4 (0.084 x 0.024 um). On the east, south and west edges the ports of an interface follow in the order of their names, so ``btb_ready`` and ``ind_ready`` lie among the payload bits of their ports. Each edge keeps a twentieth of its length free at both ends.
 
-=========== ============ ============================ ==========================================
+The pin groups of run r05 are listed below, each edge in the order in which its pins are placed. The span runs along the edge from the die's lower-left corner and gives the centres of the first and last pins. The LEF abstract gives every pin's shape and place.
+
+======= ===== ================================================================ ===== ===== =======================
+Edge    Layer Pins                                                             Count Dir   Span (um)
+======= ===== ================================================================ ===== ===== =======================
+north   M5    ``line_addr[41:0]``                                              42    in    9.708 to 22.140
+north   M5    ``line_offset[4:0]``, ``line_carry``, ``line_valid``             7     in    22.428 to 24.252
+north   M5    ``line_ready``                                                   1     out   24.588
+north   M5    ``line_data[230:0]``                                             231   in    24.876 to 94.764
+north   M5    ``clk``, ``rst_n``                                               2     in    95.052, 95.340
+north   M5    ``line_data[511:231]``                                           281   in    95.628 to 180.684
+east    M4    ``look_target[47:0]``, ``look_valid``                            49    in    145.404 to 119.196
+east    M4    ``btb_conf``, ``btb_far``, ``btb_link``, ``btb_parity``,         52    out   118.668 to 90.828
+              ``btb_pc``
+east    M4    ``btb_ready``                                                    1     in    90.300
+east    M4    ``btb_target``, ``btb_valid``, ``btb_walk``                      49    out   89.772 to 63.564
+east    M4    ``ind_call``, ``ind_conf``, ``ind_parity``, ``ind_pc``           51    out   63.036 to 35.772
+east    M4    ``ind_ready``                                                    1     in    35.196
+east    M4    ``ind_rvc``, ``ind_slot``, ``ind_target``, ``ind_valid``         50    out   34.668 to 7.932
+south   M5    ``redir_kind``, ``redir_mispredict``, ``redir_parity``,          101   in    10.380 to 180.012
+              ``redir_pc``, ``redir_rvc``, ``redir_target``, ``redir_valid``
+west    M4    ``paddr[11:0]``                                                  12    in    145.020 to 130.428
+west    M4    ``pclk``, ``penable``                                            2     in    129.084, 127.740
+west    M4    ``prdata[31:0]``, ``pready``                                     33    out   126.444 to 83.964
+west    M4    ``presetn``, ``psel``                                            2     in    82.620, 81.324
+west    M4    ``pslverr``                                                      1     out   79.980
+west    M4    ``pstrb[3:0]``, ``pwdata[31:0]``, ``pwrite``                     37    in    78.636 to 30.876
+west    M4    ``scan_en``, ``scan_in[7:0]``                                    9     in    29.580 to 18.924
+west    M4    ``scan_out[7:0]``                                                8     out   17.628 to 8.316
+======= ===== ================================================================ ===== ===== =======================
+
+The block has 1,022 signal pins: 564 on the north edge, 253 on the east, 101 on the south and 104 on the west. The pin pitch is 0.288 to 0.336 um on the north edge, 0.528 to 0.576 um on the east, 1.680 to 1.728 um on the south and 1.296 to 1.344 um on the west. The supply pins are described in section 6.2.
+
+3. Clocks
+=========
+
+The block expects the clocks below.
+
+=========== ============ ============================ =====================================================================
 Clock       ``func``     ``shift``, ``capture``       Relation
-=========== ============ ============================ ==========================================
+=========== ============ ============================ =====================================================================
 ``clk``     1.25 ns      10 ns                        core clock of the fetch unit and predictor
 ``pclk``    10 ns        10 ns                        asynchronous to ``clk`` in ``func``, in phase with it in the test modes
-=========== ============ ============================ ==========================================
+=========== ============ ============================ =====================================================================
 
-The ``clk`` insertion delay inside the block is at most 350 ps at SS, planned at 300 ps, to match the fetch unit and the predictor. The ``pclk`` tree is built to the ``clk`` insertion delay within 30 ps.
+The ``clk`` insertion delay inside the block must stay within 350 ps at SS, so that the clock tree of the chip can balance the block against the fetch unit and the predictor. The ``pclk`` tree is built to the ``clk`` insertion delay within 30 ps, because the test modes time the two clocks against each other. The insertion delays of run r05 at SS are given below, as late arrivals with the 5% derate, from the clock pin of the block to the clock pins of its registers and macros.
 
-``rst_n`` and ``presetn`` are asynchronous and active low, and either may be asserted alone. Each must stay low for its minimum length given in the Interface Specification, section 3.2, which is 45 ns at the nominal clocks. A shorter pulse has no specified outcome. After a core reset ``line_ready`` stays low while the tables are cleared and the configuration is reloaded, for at least 257 cycles after the reset ends (Interface Specification, section 3.5). The lookahead and redirect inputs have no ready signal, and the engine ignores them until ``line_ready`` is high.
+=========================================== ================== =============================
+Quantity                                    SS (r05)           Limit
+=========================================== ================== =============================
+``clk``, latest sink                        231.9 ps           350 ps
+``clk``, mean over 7,849 registers          215.2 ps
+``clk``, registers                          201.8 to 231.9 ps
+``clk``, the ten macro clock pins           158.5 to 178.6 ps
+``pclk``, mean over 62 registers            210.5 ps
+``pclk``, registers                         209.9 to 210.8 ps
+``pclk`` mean less ``clk`` mean             -4.8 ps            within 30 ps
+=========================================== ================== =============================
 
-3. Ports
-========
+The latest ``clk`` sink leaves 118.1 ps below the limit. To balance the block, the tree above should deliver ``clk`` to the pin 215.2 ps earlier than to the registers of the fetch unit and the predictor at SS. The macro clock pins are clocked 36.6 to 56.7 ps ahead of the register mean, which meets the macros' hold requirement without delay cells (Design Specification, section 8). In run r05 the ``pclk`` tree reached its registers through seven delay buffers at its root. The insertion check of run r05 ran at SS only.
 
-Port delays are budgets outside the block, counted from the mean clock arrival at the block's port registers. The maximum delays in ``func`` mode are listed below. The minimum delay is 0 on every port, and the block meets hold against it.
+The port budgets of section 5 count from the mean clock arrival at the registers inside the block, taken by the sign-off timing as the midpoint of the early and late arrivals. In run r05 this was 198.5 ps for ``clk`` and 202.1 ps for ``pclk`` at SS. The port registers of ``clk`` lay within 11.6 ps of that mean at SS (1,279 port registers), and those of ``pclk`` within 4.8 ps.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 40 10 8 12 12
+4. Resets
+=========
 
-   * - Interface
-     - Ports
-     - Edge
-     - Clock
-     - Input
-     - Output
-   * - core clock, reset
-     - ``clk``, ``rst_n``
-     - north, middle
-     -
-     - asynchronous
-     -
-   * - line input
-     - ``line_valid``, ``line_data``, ``line_addr``, ``line_offset``, ``line_carry``, ``line_ready``
-     - north
-     - ``clk``
-     - 560 ps
-     - 560 ps
-   * - lookahead
-     - ``look_valid``, ``look_target``
-     - east
-     - ``clk``
-     - 625 ps
-     -
-   * - redirect
-     - ``redir_*``
-     - south
-     - ``clk``
-     - 675 ps
-     -
-   * - BTB insert
-     - ``btb_*``
-     - east
-     - ``clk``
-     - 500 ps
-     - 500 ps
-   * - indirect insert
-     - ``ind_*``
-     - east
-     - ``clk``
-     - 500 ps
-     - 500 ps
-   * - APB clock, reset
-     - ``pclk``, ``presetn``
-     - west
-     -
-     - asynchronous
-     -
-   * - APB
-     - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``pstrb``, ``prdata``, ``pready``, ``pslverr``
-     - west
-     - ``pclk``
-     - 4 ns
-     - 4 ns
-   * - scan
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - west
-     - ``clk``, ``pclk``
-     - 40% of the period
-     - 40% of the period
+``rst_n`` and ``presetn`` are asynchronous and active low, and either may be asserted alone. Each passes through a two-flop synchronizer in its own domain, and both clocks must run while either is low. The minimum lengths below are those of the Interface Specification, section 3.2. A shorter pulse has no specified outcome.
 
-In the ``shift`` and ``capture`` modes every port has 40% of the 10 ns period each way.
+=========== ============================================ ======================
+Reset       Minimum low time                             At the nominal clocks
+=========== ============================================ ======================
+``rst_n``   4 ``pclk`` periods and 4 ``clk`` periods     45 ns
+``presetn`` 4 ``pclk`` periods and 4 ``clk`` periods     45 ns
+=========== ============================================ ======================
 
-Every input, the clocks included, is assumed to be driven by ``BUFx2_ASAP7_75t_R``, and every output is assumed to drive 5 fF. A neighbour that drives more weakly or loads an output more heavily must have the block's timing checked again with its own figures. Every output of the block comes from a register, or from a register and one gate where a payload is held at 0 while its valid is 0. The line, lookahead and redirect inputs end in registers beside their pins, and the ready inputs end in the skid buffer of each insert port.
+At power-up both resets are asserted with both clocks running and are released in any order after their minimum length. After a core reset the core clears its eight macros in 256 cycles and takes the configuration from the APB domain, and ``line_ready`` rises no earlier than 257 ``clk`` cycles after the synchronized core reset ends (edge R of the Interface Specification, section 3.5). The lookahead and redirect inputs have no ready signal, and the engine ignores them until ``line_ready`` is high. What a reset of one domain does alone is specified in sections 3.3, 3.4 and 7.4 of the Interface Specification.
 
-Pins lie in bit order along their edges, with ``clk`` and ``rst_n`` at the middle of the north edge. The block uses M1 to M7 for signals and M8 and M9 for its power grid. The LEF abstract gives each pin's layer and place.
+In ``func`` each reset pin is bounded to its synchronizer by a maximum delay of one core period (1.25 ns), and hold is not checked because the synchronizer resolves an arrival at any time. Run r05 met that bound with 1,124.6 ps to spare at SS. In the test modes the tester drives both resets as timed inputs (section 5.1).
 
-4. Power
-========
+5. Port Timing
+==============
 
-The block's power is estimated at 30 mW at TT, about 43 mA on each rail at 0.7 V. The macros take 18 mW of it at the full-activity figures below. Both figures are estimates, and the sign-off figure comes from the sustained workload on the final netlist.
+5.1 Budgets assumed of the neighbours
+-------------------------------------
 
-=========================== ======= ============ ============
-Macro                       Count   Each         Total
-=========================== ======= ============ ============
-``fakeram7_64x256``         4       3 mW         12 mW
-``fakeram_256x64``          2       2 mW         4 mW
-``fakeregfile_128x64``      2       1 mW         2 mW
-Total                       8                    18 mW
-=========================== ======= ============ ============
+Port delays are budgets outside the block, counted from the mean clock arrival at the registers inside the block (section 3). The maximum delays in ``func`` mode are listed below. The minimum delay is 0 on every port, and the block meets hold against it.
 
-The block's supply pins are VDD and VSS straps on M9. Its static IR drop is computed with the source model below.
+=================== ======================================================= ======= ======== ========== ==========
+Interface           Ports                                                   Edge    Clock    Input      Output
+=================== ======================================================= ======= ======== ========== ==========
+line input          ``line_valid``, ``line_data``, ``line_addr``,           north   ``clk``  560 ps     560 ps
+                    ``line_offset``, ``line_carry``, ``line_ready``
+lookahead           ``look_valid``, ``look_target``                         east    ``clk``  625 ps
+redirect            ``redir_*``                                             south   ``clk``  675 ps
+BTB insert          ``btb_*``                                               east    ``clk``  500 ps     500 ps
+indirect insert     ``ind_*``                                               east    ``clk``  500 ps     500 ps
+APB                 ``paddr``, ``psel``, ``penable``, ``pwrite``,           west    ``pclk`` 4 ns       4 ns
+                    ``pwdata``, ``pstrb``, ``prdata``, ``pready``,
+                    ``pslverr``
+scan                ``scan_en``, ``scan_in``, ``scan_out``                  west    ``clk``  500 ps     500 ps
+=================== ======================================================= ======= ======== ========== ==========
 
-* Each rail, VDD and VSS, has its own bumps on a 50 um pitch in both directions, so the two rails' bumps are interleaved.
-* Each bump is modelled as the points where the M9 straps of its rail cross its pad footprint, a 16 um pad in the block's analysis, and not as whole straps.
-* The currents are those of the sustained workload, with each macro at the power above.
+The scan ports take 40% of the ``clk`` period each way in ``func``. In the ``shift`` and ``capture`` modes every port, ``rst_n`` and ``presetn`` included, takes 40% of the 10 ns period each way. ``rst_n`` and ``presetn`` are asynchronous in ``func`` (section 4).
 
-At the estimated core of 183 um by 146 um this places about eleven bumps on each rail. The chip allows a static drop of 3% on each rail, and the drops of the levels add. The block's own drop, from the bump footprints to its cells, is planned within 2% of the supply, which leaves 1% to the levels above. Sign-off holds the block to 3%. A level above that feeds the block otherwise, or with other bumps, must compute the block's drop again with its own sources.
+Every input, the clocks included, is assumed to be driven by ``BUFx2_ASAP7_75t_R``, and every output is assumed to drive 5 fF. A neighbour that drives more weakly or loads an output more heavily must have the timing of the block checked again with its own figures.
 
-5. Test
+5.2 What the block guarantees
+-----------------------------
+
+The side of each budget inside the block is given below for run r05, from the sign-off database timed by interface in ``func`` mode. Setup is at SS and hold at FF, the worst corners for each. The latest input is the budget plus the setup slack, the latest time after the mean clock arrival at which an input can still change. The latest output is the time after the mean clock arrival by which an output is valid at its pin, which is the period less the setup uncertainty, the budget and the slack.
+
+=================== ========== ================ =============== ================ ===============
+Interface           Budget     Setup slack, SS  Latest input    Latest output    Hold slack, FF
+=================== ========== ================ =============== ================ ===============
+line inputs         560 ps     188.3 ps         748.3 ps                         12.3 ps
+``line_ready``      560 ps     387.7 ps                         262.3 ps         91.3 ps
+lookahead           625 ps     259.5 ps         884.5 ps                         8.6 ps
+redirect            675 ps     309.0 ps         984.0 ps                         13.6 ps
+ready inputs        500 ps     233.2 ps         733.2 ps                         16.9 ps
+BTB outputs         500 ps     510.3 ps                         199.7 ps         53.4 ps
+indirect outputs    500 ps     455.9 ps                         254.1 ps         59.8 ps
+APB inputs          4 ns       5,080.8 ps       9,080.8 ps                       16.4 ps
+APB outputs         4 ns       5,491.4 ps                       208.6 ps         53.5 ps
+scan inputs         500 ps     342.3 ps         842.3 ps                         23.6 ps
+scan outputs        500 ps     352.1 ps                         357.9 ps         71.5 ps
+=================== ========== ================ =============== ================ ===============
+
+An input may change as early as its hold slack before the mean clock arrival, and an output keeps its value for at least its hold slack after it. The lookahead inputs have the least hold margin, 8.6 ps at FF, so a neighbour whose launching registers are clocked more than 8.6 ps ahead of the mean arrival in the block must delay its outputs by the difference. ``btb_ready`` and ``ind_ready`` are not registered at the pins. They reach the skid buffer, the filter stage and the queue's dequeue in the same cycle (Interface Specification, section 6.6).
+
+Apart from the ready inputs and ``scan_en``, every input that the logic reads passes an input buffer and ends in a register on its own edge, and the 28 input bits listed in section 2.2 of the Interface Specification are read by nothing. Every output is driven through an output buffer from a register, or from a register and one gate where a payload is held at 0 while its valid is 0. No output depends on an input in the same cycle.
+
+6. Power and IR Drop
+====================
+
+6.1 Power
+---------
+
+The sign-off power of run r05 comes from the sustained workload on the routed netlist at TT and 0.7 V, with ``clk`` at 1.25 ns and ``pclk`` at 10 ns over 15,045 core cycles. It is broken down below.
+
+=================================== ==============
+Part                                Power (r05)
+=================================== ==============
+SRAM macros                         40.6 mW
+Sequential cells                    5.8 mW
+Combinational cells                 3.6 mW
+Clock tree                          2.1 mW
+**Total**                           **52.2 mW**
+=================================== ==============
+
+The total is 74.6 mA on each rail, and leakage is 1.1 mW of it. The figure is an estimate, and a pessimistic one. The macros have typical views only, and the sign-off adds their full-activity powers of the Design Specification, section 7.4 (18.0 mW for the eight), to the 22.6 mW that their Liberty views give on the workload. The activity comes from a simulation without cell delays, so glitch power is left out.
+
+6.2 Supply pins and bumps
+-------------------------
+
+The supply pins are M9 straps, 1.6 um wide, that run north to south from y = 2.151 um to y = 151.209 um. VDD has 16 straps at x = 5.16 to 185.16 um and VSS has 15 at x = 11.16 to 179.16 um, each rail on a 12 um pitch. The chip's grid or bumps connect to these straps.
+
+The IR drop of section 6.3 assumes the bump pattern below (``flow/bumps.tcl``, with the source points in ``signoff/cpf_sources.toml``). The bumps lie on a 50 um pitch for each rail, with 16 um pads, on a lattice centred on the die. The rails alternate along a row and shift by one place from row to row, so that each rail's bumps are a full pitch apart along a row and the two rails interleave.
+
+========== ===================================== =====================================
+Row, y     VDD bumps, x                          VSS bumps, x
+========== ===================================== =====================================
+26.68 um   20.175, 70.175, 120.175, 170.175 um   45.175, 95.175, 145.175 um
+76.68 um   45.175, 95.175, 145.175 um            20.175, 70.175, 120.175, 170.175 um
+126.68 um  20.175, 70.175, 120.175, 170.175 um   45.175, 95.175, 145.175 um
+========== ===================================== =====================================
+
+This gives 11 VDD and 10 VSS bumps on the r05 die. Each bump is modelled as ideal supply points where its pad lies over M9 straps of its own rail, up to four points along each such strap a quarter pad apart, and not as whole straps. That makes 93 points on VDD and 58 on VSS. A level above that feeds the block otherwise, or with other bumps, must compute the block's drop again with its own sources.
+
+6.3 Static IR drop
+------------------
+
+The chip allows a static drop of 3% on each rail, and the drops of the levels add. The block's own drop, from the bump pads to its cells, is planned within 2% of the supply, which leaves 1% to the levels above, and sign-off holds the block to 3%. The static drop of run r05, with the bumps of section 6.2 and the currents of section 6.1, is given below.
+
+======== ================ ========================================= ====================
+Rail     Worst drop (r05) Where                                     Share of 0.7 V
+======== ================ ========================================= ====================
+VDD      7.75 mV          indirect filter macro (160.0, 70.9 um)    1.11%
+VSS      9.45 mV          BTB filter macro (160.0, 108.2 um)        1.35%
+======== ================ ========================================= ====================
+
+The worse rail uses 1.35% of the 3%, within the 2% planned for the block, and leaves 1.65% to the levels above. The levels above should still plan with their 1%, because the figure of the block rests on estimated macro powers.
+
+7. Test
 =======
 
 The block has full scan on eight chains, with the test ports below.
@@ -144,7 +231,7 @@ Port            Dir   Width   Use
 ``scan_out``    out   8       chain outputs
 =============== ===== ======= ===============================================================
 
-The test modes are listed below. In both, the tester drives ``clk`` and ``pclk`` at 10 ns in phase.
+The test modes are listed below. In both, the tester drives the two clocks in phase (section 3), and it holds ``rst_n`` and ``presetn`` high while it shifts.
 
 =========== ============= ====================================================================
 Mode        ``scan_en``   Use
@@ -153,4 +240,49 @@ shift       1             data shifted through the chains at 100 MHz
 capture     0             functional capture on both clocks
 =========== ============= ====================================================================
 
-The chains are of equal length within 2%. Each chain step between a ``pclk`` register and a ``clk`` register passes through a lockup latch, and every clock gate passes the clock while ``scan_en`` is 1. The kit's scan flip-flop has an inverted output only, so data inverts along a chain. In the RTL ``scan_out`` is tied to 0, and the chains exist only in the netlist after scan insertion.
+The chains of run r05 are listed below, as traced in the routed netlist. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+========= ======= ================ =====================
+Chains    Flops   Lockup latches   Data at ``scan_out``
+========= ======= ================ =====================
+0, 1      989     0                inverted
+2         989     6                inverted
+3         989     17               inverted
+4         989     3                inverted
+5, 6      989     0                inverted
+7         988     0                as shifted in
+========= ======= ================ =====================
+
+The 7,911 scan flops are stitched by location. The kit's scan flip-flop has an inverted output only, so data inverts at every flop, and a chain with an odd number of flops inverts its data. Each chain step between a ``pclk`` register and a ``clk`` register passes through a lockup latch on the launching register's clock, 26 in all. Every chain ends on a ``clk`` register that is no synchronizer's first stage, because ``scan_out`` is timed against ``clk``. Every clock gate passes the clock while ``scan_en`` is 1. In the RTL ``scan_out`` is tied to 0, and the chains exist only in the netlist after scan insertion.
+
+``scan_en`` reaches its 7,942 pins through a buffer tree of four levels. Each mode fixes ``scan_en`` by case analysis, so its change between shift and capture is not part of the sign-off timing. Timed as a 40% input at 10 ns, it reached the last pin about 450 ps after the port at SS in run r05, and the tester must let it settle before the next clock edge. The shift simulation of run r05 passed 4,216 cycles at 10 ns through every chain of the routed netlist.
+
+8. Views
+========
+
+The block is handed over as the views below. ``make views`` builds them from the final database into ``build/cpf/views``, and the GDS into ``build/cpf``.
+
+================ ================================== ====================== ==============================================
+View             File                               Corner or mode         Content
+================ ================================== ====================== ==============================================
+GDS              ``cpf.gds``                                               layout with the cell layouts merged
+LEF abstract     ``cpf.lef``                                               outline, pins and routing blockages
+Liberty          ``cpf_ss.lib``, ``cpf_ff.lib``     SS, FF                 port timing of the block in ``func``
+Netlist          ``cpf.v``                                                 routed netlist with scan
+Parasitics       ``cpf_ss.spef``, ``cpf_ff.spef``   SS, FF                 extracted wires of the routed database
+Constraints      one SDC for each mode              ``func``, ``shift``,   clocks, port budgets and exceptions
+                                                    ``capture``
+================ ================================== ====================== ==============================================
+
+The LEF abstract blocks every layer that the block uses over its whole outline, so the level above routes nothing over the block and reaches its pins from the edge. The Liberty abstracts are written without the input driver of section 5.1, which the level above supplies with its own cells. Both SPEF files hold the same figures, because the kit has one set of extraction rules. The SRAM macros are empty cells in the GDS, as black boxes whose pins the LEF gives, because the kit ships no layout for them. The chip's GDS merge must supply their layouts.
+
+``make check-views`` times the Liberty abstract at each corner and compares its port slacks, port group by port group, with those of the flat routed layout. The views were not built in run r05, and no slack of the abstracts has been compared yet.
+
+9. Known Limitations
+====================
+
+The limits below are known and accepted.
+
+* The recorder merges 53.75% of the site bundles in the sustained workload (run r05, ``record_rate_pct``). When the line region changes, a fill takes two or three table cycles while lines keep arriving every cycle, so bundles are dropped and counted in DROP_BUNDLE. The scanner's BTB inserts and the line rate of 100% are not affected, but the walker finds fewer records of a callee's region. No target is set for this rate.
+* The SRAM macros have typical-only timing views, which the constraints derate by 10% each way. Slack on every path through a macro, hold at the macro inputs, the macro arcs of both Liberty abstracts, the power and the IR drop are therefore estimates.
+* The clock tree's non-default rule gives double spacing only, on the 91 trunk nets on M5 to M7 in run r05, with the default width. The width tables of these layers have no double width, and the next width is five times the least.
