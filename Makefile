@@ -108,17 +108,32 @@ $(BUILD)/$(DESIGN).png: $(BUILD)/8_eco.def flow/picture.tcl $(FLOW_COMMON)
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEWS := $(BUILD)/views
+VIEWS        := $(BUILD)/views
+VIEW_MODES   := func shift capture
+VIEW_CORNERS := ss ff
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc &: $(BUILD)/8_eco.odb flow/views.tcl $(FLOW_COMMON)
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) \
+              $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
+
+# Stamps as for the stages, so that a view is redone when the content of the
+# layout, its script or the constraints changes
+$(STAMPS)/views: $(STAMPS)/8_eco flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+	$(sum_inputs)
+$(VIEW_CORNERS:%=$(STAMPS)/extract_%): $(STAMPS)/extract_%: $(STAMPS)/8_eco flow/extract.tcl $(FLOW_COMMON) stamp-always
+	$(sum_inputs)
+$(VIEW_CORNERS:%=$(STAMPS)/timing_model_%): $(STAMPS)/timing_model_%: $(STAMPS)/extract_% flow/timing_model.tcl \
+                                            $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+	$(sum_inputs)
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) &: $(STAMPS)/views | $(BUILD)/8_eco.odb
 	$(call run_stage,views,views)
 
-$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/8_eco.odb flow/extract.tcl $(FLOW_COMMON)
+$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef): $(VIEWS)/$(DESIGN)_%.spef: $(STAMPS)/extract_% | $(BUILD)/8_eco.odb
 	@mkdir -p $(LOGS)
 	VIEW_CORNER=$* $(PNR) flow/extract.tcl > $(LOGS)/extract_$*.log 2>&1 || { tail -n 20 $(LOGS)/extract_$*.log; exit 1; }
 
 # One corner per session, or a fast view takes the slow clock-to-output.
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/8_eco.odb $(VIEWS)/$(DESIGN)_%.spef flow/timing_model.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib): $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/timing_model_% | $(VIEWS)/$(DESIGN)_%.spef
 	@mkdir -p $(LOGS)
 	VIEW_CORNER=$* $(PNR) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || { tail -n 20 $(LOGS)/timing_model_$*.log; exit 1; }
 
@@ -148,9 +163,7 @@ eco:       $(BUILD)/8_eco.odb
 gds:       $(BUILD)/$(DESIGN).gds
 picture:   $(BUILD)/$(DESIGN).png
 sources:   signoff/cpf_sources.toml
-views:     $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc \
-           $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef \
-           $(BUILD)/$(DESIGN).gds
+views:     $(VIEW_FILES) $(BUILD)/$(DESIGN).gds
 
 # Synthesis through placement, with the stage's own checks on constraints,
 # macros and supplies, then the floorplan and scan targets, and the proof
