@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# check_withdrawn.py: no withdrawn SRAM in netlists or GDS
+# check_withdrawn.py: no withdrawn SRAM in netlists, GDS, LEF or Liberty
 # ==============================================================================
 
 import argparse
+import re
 import sys
 from collections import Counter
 
@@ -44,18 +45,54 @@ def check_gds(path):
     return macros, found
 
 
+LEF_MACRO = re.compile(r"^\s*MACRO\s+(\S+)")
+LIBERTY_CELL = re.compile(r"^\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)")
+
+
+def check_text(path, declaration):
+    """Names that a LEF or Liberty file declares, and every line naming the withdrawn shape."""
+    names = Counter()
+    found = []
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            match = declaration.match(line)
+            if match:
+                names[match.group(1)] += 1
+            if WITHDRAWN in line:
+                found.append(f"line {number}: {line.strip()}")
+    return names, found
+
+
+def check_lef(path):
+    """Macros of a LEF file, and the lines that name the withdrawn shape."""
+    names, found = check_text(path, LEF_MACRO)
+    if not names:
+        raise NetlistError("no MACRO, so this is not a LEF of cells")
+    return names, found
+
+
+def check_liberty(path):
+    """Cells of a Liberty file, and the lines that name the withdrawn shape."""
+    names, found = check_text(path, LIBERTY_CELL)
+    if not names:
+        raise NetlistError("no cell, so this is not a Liberty library")
+    return names, found
+
+
 def main():
-    parser = argparse.ArgumentParser(description=f"Fail on any {WITHDRAWN} in netlists and GDS.")
+    parser = argparse.ArgumentParser(description=f"Fail on any {WITHDRAWN} in netlists, GDS, LEF and Liberty.")
     parser.add_argument("--netlist", action="append", default=[], help="flat netlist (.v) or DEF, repeatable")
     parser.add_argument("--gds", action="append", default=[], help="GDS file, repeatable")
+    parser.add_argument("--lef", action="append", default=[], help="LEF file, repeatable")
+    parser.add_argument("--liberty", action="append", default=[], help="Liberty file, repeatable")
     args = parser.parse_args()
 
-    if not args.netlist and not args.gds:
-        print("check_withdrawn: give at least one --netlist or --gds", file=sys.stderr)
+    jobs = [(path, check_netlist) for path in args.netlist] + [(path, check_gds) for path in args.gds]
+    if not jobs and not args.lef and not args.liberty:
+        print("check_withdrawn: give at least one --netlist, --gds, --lef or --liberty", file=sys.stderr)
         return 2
 
     failed = False
-    jobs = [(path, check_netlist) for path in args.netlist] + [(path, check_gds) for path in args.gds]
     for path, check in jobs:
         try:
             macros, found = check(path)
@@ -67,6 +104,18 @@ def main():
             return 2
         counts = ", ".join(f"{count} {master}" for master, count in sorted(macros.items()))
         print(f"{path}: {counts}")
+        for item in found:
+            print(f"{path}: withdrawn {WITHDRAWN}: {item}")
+        failed = failed or bool(found)
+
+    # An abstract of the block holds no SRAM, so only its own names are listed
+    for path, check in [(path, check_lef) for path in args.lef] + [(path, check_liberty) for path in args.liberty]:
+        try:
+            names, found = check(path)
+        except (OSError, UnicodeDecodeError, NetlistError) as error:
+            print(f"check_withdrawn: {path}: {error}", file=sys.stderr)
+            return 2
+        print(f"{path}: {', '.join(sorted(names))}")
         for item in found:
             print(f"{path}: withdrawn {WITHDRAWN}: {item}")
         failed = failed or bool(found)

@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk: scan shift, unknowns after reset, and the sign-off run
+# checks.mk: own checks, their bad inputs and the sign-off run
 # ==============================================================================
 
 include tools/checks.mk
@@ -75,7 +75,8 @@ check_verdict = { sed -n '/^ *$(2) /,/^$(1) /p' $(3); \
 $(CHECK_DIR)/scan_chains.args: $(CHECK_DIR)/8_eco.v $(CHECK_SCAN_REPORT) scripts/scan_trace.py
 	$(PYTHON) scripts/scan_trace.py $< --report $(CHECK_SCAN_REPORT) --plusargs $@
 
-.PHONY: check-scan check-reset-x test-check-scan test-check-reset-x test-checks signoff signoff-checks
+.PHONY: check-scan check-reset-x test-check-scan test-check-reset-x test-checks signoff signoff-checks \
+        test-check-withdrawn
 check-scan: $(CHECK_DIR)/scan_chains.args $(CHECK_DIR)/cells.sv $(CHECK_DIR)/8_eco.v tests/scan_shift_tb.sv
 	$(call check_run,scan_shift_tb,$(CHECK_DIR)/8_eco.v,$(CHECK_DIR)/cells.sv,$<,$(CHECK_DIR)/scan_shift.log)
 	@$(call check_verdict,SCAN,chain,$(CHECK_DIR)/scan_shift.log) \
@@ -130,7 +131,30 @@ test-check-reset-x: $(CHECK_TEST_DIR)/unreset_ready.cells.sv tests/reset_x_tb.sv
 	  $(CHECK_TEST_DIR)/unreset_ready.log)" = line_ready
 	@echo "the reset check fails on an unknown line_ready, as it must"
 
-test-checks: test-check-scan test-check-reset-x
+# ------------------------------------------------------------------------------
+# Withdrawn macro
+# ------------------------------------------------------------------------------
+
+# Each input that holds the withdrawn shape must fail for that reason, and the
+# rebanked netlist must pass.
+WITHDRAWN_CASES := netlist=withdrawn_macro.v gds=withdrawn_macro.gds.txt lef=withdrawn_macro.lef \
+                   liberty=withdrawn_macro.lib
+
+test-check-withdrawn: scripts/check_withdrawn.py tests/cases/clean_macro.v \
+                      $(foreach case,$(WITHDRAWN_CASES),tests/cases/$(lastword $(subst =, ,$(case))))
+	@mkdir -p $(CHECK_TEST_DIR)
+	$(PYTHON) scripts/check_withdrawn.py --netlist tests/cases/clean_macro.v
+	@for case in $(WITHDRAWN_CASES); do \
+	  option=$${case%%=*}; input=tests/cases/$${case#*=}; log=$(CHECK_TEST_DIR)/withdrawn_$$option.log; status=0; \
+	  $(PYTHON) scripts/check_withdrawn.py --$$option $$input > $$log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q ': withdrawn fakeram7_256x256: ' $$log; then \
+	    cat $$log; echo "check_withdrawn did not fail on $$input for the withdrawn shape"; exit 1; \
+	  fi; \
+	  grep -m 1 ': withdrawn fakeram7_256x256: ' $$log; \
+	done
+	@echo "check_withdrawn fails on each input that holds the shape, as it must"
+
+test-checks: test-check-scan test-check-reset-x test-check-withdrawn
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean build
