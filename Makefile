@@ -204,7 +204,7 @@ ci-function:
 ci-early: $(BUILD)/5_place.def
 	signoff run signoff/cpf.toml --early $(BUILD)/5_place.def --out $(CI_OUT)/early
 
-checks-synth: $(SYNTH_NETLIST)
+checks-synth: $(SYNTH_NETLIST) check-macro-list
 	$(PYTHON) scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(BUILD)/5_place.v
 	$(PYTHON) scripts/check_vt.py $(SYNTH_NETLIST)
 

@@ -76,7 +76,7 @@ $(CHECK_DIR)/scan_chains.args: $(CHECK_DIR)/8_eco.v $(CHECK_SCAN_REPORT) scripts
 	$(PYTHON) scripts/scan_trace.py $< --report $(CHECK_SCAN_REPORT) --plusargs $@
 
 .PHONY: check-scan check-reset-x test-check-scan test-check-reset-x test-checks signoff signoff-checks \
-        test-check-withdrawn
+        check-macro-list test-check-withdrawn
 check-scan: $(CHECK_DIR)/scan_chains.args $(CHECK_DIR)/cells.sv $(CHECK_DIR)/8_eco.v tests/scan_shift_tb.sv
 	$(call check_run,scan_shift_tb,$(CHECK_DIR)/8_eco.v,$(CHECK_DIR)/cells.sv,$<,$(CHECK_DIR)/scan_shift.log)
 	@$(call check_verdict,SCAN,chain,$(CHECK_DIR)/scan_shift.log) \
@@ -135,13 +135,18 @@ test-check-reset-x: $(CHECK_TEST_DIR)/unreset_ready.cells.sv tests/reset_x_tb.sv
 # Withdrawn macro
 # ------------------------------------------------------------------------------
 
+check-macro-list: scripts/check_macro_list.tcl $(FLOW_COMMON)
+	$(OPENROAD) scripts/check_macro_list.tcl
+
 # Each input that holds the withdrawn shape must fail for that reason, and the
-# rebanked netlist must pass.
+# rebanked netlist must pass. The macro lists must fail on a setup script
+# that keeps the shape.
 WITHDRAWN_CASES := netlist=withdrawn_macro.v gds=withdrawn_macro.gds.txt lef=withdrawn_macro.lef \
                    liberty=withdrawn_macro.lib
 
-test-check-withdrawn: scripts/check_withdrawn.py tests/cases/clean_macro.v \
-                      $(foreach case,$(WITHDRAWN_CASES),tests/cases/$(lastword $(subst =, ,$(case))))
+test-check-withdrawn: scripts/check_withdrawn.py scripts/check_macro_list.tcl tests/cases/clean_macro.v \
+                      $(foreach case,$(WITHDRAWN_CASES),tests/cases/$(lastword $(subst =, ,$(case)))) \
+                      tests/cases/withdrawn_setup.tcl
 	@mkdir -p $(CHECK_TEST_DIR)
 	$(PYTHON) scripts/check_withdrawn.py --netlist tests/cases/clean_macro.v
 	@for case in $(WITHDRAWN_CASES); do \
@@ -152,7 +157,13 @@ test-check-withdrawn: scripts/check_withdrawn.py tests/cases/clean_macro.v \
 	  fi; \
 	  grep -m 1 ': withdrawn fakeram7_256x256: ' $$log; \
 	done
-	@echo "check_withdrawn fails on each input that holds the shape, as it must"
+	@if CHECK_SETUP=tests/cases/withdrawn_setup.tcl $(OPENROAD) scripts/check_macro_list.tcl \
+	    > $(CHECK_TEST_DIR)/withdrawn_setup.log 2>&1; then \
+	  echo "check_macro_list passed a setup that keeps the withdrawn shape"; exit 1; \
+	fi
+	@grep -E '^FAIL macro_(lefs|libs) .*fakeram7_256x256 among them' $(CHECK_TEST_DIR)/withdrawn_setup.log
+	@test "$$(grep -c '^FAIL' $(CHECK_TEST_DIR)/withdrawn_setup.log)" = 2
+	@echo "the withdrawn-macro checks fail on each input that holds the shape, as they must"
 
 test-checks: test-check-scan test-check-reset-x test-check-withdrawn
 
