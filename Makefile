@@ -111,6 +111,7 @@ $(BUILD)/$(DESIGN).png: $(BUILD)/8_eco.def flow/picture.tcl $(FLOW_COMMON)
 VIEWS        := $(BUILD)/views
 VIEW_MODES   := func shift capture
 VIEW_CORNERS := ss ff
+VIEW_CHECKS  := build/checks/views
 
 VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) \
               $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
@@ -138,6 +139,49 @@ $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib): $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/
 	VIEW_CORNER=$* $(PNR) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || { tail -n 20 $(LOGS)/timing_model_$*.log; exit 1; }
 
 # ------------------------------------------------------------------------------
+# View check
+# ------------------------------------------------------------------------------
+
+# Port slack of the routed layout and its budgets for the abstract, per corner
+$(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.stamp): $(VIEW_CHECKS)/flat_%.stamp: $(STAMPS)/extract_% scripts/flat_ports.tcl \
+                                              scripts/port_groups.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+	$(sum_inputs)
+$(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.txt): $(VIEW_CHECKS)/flat_%.txt: $(VIEW_CHECKS)/flat_%.stamp \
+                                            | $(VIEWS)/$(DESIGN)_%.spef $(BUILD)/8_eco.def
+	rm -f $(@:.txt=.sdc)
+	CHECK_CORNER=$* CHECK_FLAT_DEF=$(BUILD)/8_eco.def CHECK_FLAT_SPEF=$(VIEWS)/$(DESIGN)_$*.spef \
+	  CHECK_FLAT_SLACK=$@ CHECK_FLAT_SDC=$(@:.txt=.sdc) \
+	  $(OPENROAD) scripts/flat_ports.tcl > $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); exit 1; }
+
+# $(call CHECK_VIEWS,FOLDER[,CORNER,LIBERTY]) runs the view check with its
+# wrappers in FOLDER, and with LIBERTY in place of that corner's abstract
+CHECK_VIEWS = CHECK_VIEWS_LEF=$(VIEWS)/$(DESIGN).lef CHECK_VIEWS_FLAT=$(VIEW_CHECKS) CHECK_VIEWS_WORK=$(1) \
+              CHECK_VIEWS_LIBS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(if $(filter $(corner),$(2)),$(3),$(VIEWS)/$(DESIGN)_$(corner).lib))" \
+              $(OPENROAD) scripts/check_views.tcl
+
+check-views: $(VIEW_FILES) $(BUILD)/$(DESIGN).gds $(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.txt) \
+             scripts/check_views.tcl scripts/port_groups.tcl scripts/check_withdrawn.py
+	$(PYTHON) scripts/check_withdrawn.py --netlist $(VIEWS)/$(DESIGN).v --gds $(BUILD)/$(DESIGN).gds \
+	  --lef $(VIEWS)/$(DESIGN).lef $(addprefix --liberty ,$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib))
+	$(call CHECK_VIEWS,$(VIEW_CHECKS))
+
+# The check must fail on the SS abstract without the arc from clk to line_ready,
+# on that group alone.
+test-check-views: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.txt) scripts/check_views.tcl \
+                  tests/cases/drop_arc.tcl
+	@mkdir -p $(VIEW_CHECKS)/tests
+	CASE_INPUT_LIB=$(VIEWS)/$(DESIGN)_ss.lib CASE_OUTPUT_LIB=$(VIEW_CHECKS)/tests/$(DESIGN)_ss_no_arc.lib \
+	  $(OPENROAD) tests/cases/drop_arc.tcl > $(VIEW_CHECKS)/tests/drop_arc.log 2>&1
+	@if $(call CHECK_VIEWS,$(VIEW_CHECKS)/tests,ss,$(VIEW_CHECKS)/tests/$(DESIGN)_ss_no_arc.lib) \
+	    > $(VIEW_CHECKS)/tests/check_no_arc.log 2>&1; then \
+	  echo "check_views passed an abstract without the arc to line_ready"; exit 1; \
+	fi
+	@grep -E '^ss +line_ready +[0-9.]+ +missing +- +[0-9.]+ +missing +- +FAIL$$' $(VIEW_CHECKS)/tests/check_no_arc.log
+	@test "$$(grep -c ' FAIL$$' $(VIEW_CHECKS)/tests/check_no_arc.log)" = 1
+	@grep -q '^check_views: FAIL (line_ready at ss)$$' $(VIEW_CHECKS)/tests/check_no_arc.log
+	@echo "check_views fails on the abstract without the arc to line_ready, as it must"
+
+# ------------------------------------------------------------------------------
 # Power sources for the IR check
 # ------------------------------------------------------------------------------
 
@@ -150,7 +194,7 @@ signoff/cpf_sources.toml: $(BUILD)/3_pdn.odb flow/bumps.tcl $(FLOW_COMMON)
 # ------------------------------------------------------------------------------
 
 .PHONY: synth floorplan pdn scan place cts route eco gds picture views sources ci-flow check-floorplan \
-        test-check-floorplan
+        test-check-floorplan check-views test-check-views
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb
