@@ -108,19 +108,78 @@ $(BUILD)/$(DESIGN).png: $(BUILD)/8_eco.def flow/picture.tcl $(FLOW_COMMON)
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEWS := $(BUILD)/views
+VIEWS        := $(BUILD)/views
+VIEW_MODES   := func shift capture
+VIEW_CORNERS := ss ff
+VIEW_CHECKS  := build/checks/views
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc &: $(BUILD)/8_eco.odb flow/views.tcl $(FLOW_COMMON)
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) \
+              $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
+
+# Stamps as for the stages, so that a view is redone when the content of the
+# layout, its script or the constraints changes
+$(STAMPS)/views: $(STAMPS)/8_eco flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+	$(sum_inputs)
+$(VIEW_CORNERS:%=$(STAMPS)/extract_%): $(STAMPS)/extract_%: $(STAMPS)/8_eco flow/extract.tcl $(FLOW_COMMON) stamp-always
+	$(sum_inputs)
+$(VIEW_CORNERS:%=$(STAMPS)/timing_model_%): $(STAMPS)/timing_model_%: $(STAMPS)/extract_% flow/timing_model.tcl \
+                                            $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+	$(sum_inputs)
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) &: $(STAMPS)/views | $(BUILD)/8_eco.odb
 	$(call run_stage,views,views)
 
-$(VIEWS)/$(DESIGN)_%.spef: $(BUILD)/8_eco.odb flow/extract.tcl $(FLOW_COMMON)
+$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef): $(VIEWS)/$(DESIGN)_%.spef: $(STAMPS)/extract_% | $(BUILD)/8_eco.odb
 	@mkdir -p $(LOGS)
 	VIEW_CORNER=$* $(PNR) flow/extract.tcl > $(LOGS)/extract_$*.log 2>&1 || { tail -n 20 $(LOGS)/extract_$*.log; exit 1; }
 
 # One corner per session, or a fast view takes the slow clock-to-output.
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/8_eco.odb $(VIEWS)/$(DESIGN)_%.spef flow/timing_model.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib): $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/timing_model_% | $(VIEWS)/$(DESIGN)_%.spef
 	@mkdir -p $(LOGS)
 	VIEW_CORNER=$* $(PNR) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || { tail -n 20 $(LOGS)/timing_model_$*.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# View check
+# ------------------------------------------------------------------------------
+
+# Port slack of the routed layout and its budgets for the abstract, per corner
+$(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.stamp): $(VIEW_CHECKS)/flat_%.stamp: $(STAMPS)/extract_% scripts/flat_ports.tcl \
+                                              scripts/port_groups.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+	$(sum_inputs)
+$(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.txt): $(VIEW_CHECKS)/flat_%.txt: $(VIEW_CHECKS)/flat_%.stamp \
+                                            | $(VIEWS)/$(DESIGN)_%.spef $(BUILD)/8_eco.def
+	rm -f $(@:.txt=.sdc)
+	CHECK_CORNER=$* CHECK_FLAT_DEF=$(BUILD)/8_eco.def CHECK_FLAT_SPEF=$(VIEWS)/$(DESIGN)_$*.spef \
+	  CHECK_FLAT_SLACK=$@ CHECK_FLAT_SDC=$(@:.txt=.sdc) \
+	  $(OPENROAD) scripts/flat_ports.tcl > $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); exit 1; }
+
+# $(call CHECK_VIEWS,FOLDER[,CORNER,LIBERTY]) runs the view check with its
+# wrappers in FOLDER, and with LIBERTY in place of that corner's abstract
+CHECK_VIEWS = CHECK_VIEWS_LEF=$(VIEWS)/$(DESIGN).lef CHECK_VIEWS_FLAT=$(VIEW_CHECKS) CHECK_VIEWS_WORK=$(1) \
+              CHECK_VIEWS_LIBS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(if $(filter $(corner),$(2)),$(3),$(VIEWS)/$(DESIGN)_$(corner).lib))" \
+              $(OPENROAD) scripts/check_views.tcl
+
+check-views: $(VIEW_FILES) $(BUILD)/$(DESIGN).gds $(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.txt) \
+             scripts/check_views.tcl scripts/port_groups.tcl scripts/check_withdrawn.py
+	$(PYTHON) scripts/check_withdrawn.py --netlist $(VIEWS)/$(DESIGN).v --gds $(BUILD)/$(DESIGN).gds \
+	  --lef $(VIEWS)/$(DESIGN).lef $(addprefix --liberty ,$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib))
+	$(call CHECK_VIEWS,$(VIEW_CHECKS))
+
+# The check must fail on the SS abstract without the arc from clk to line_ready,
+# on that group alone.
+test-check-views: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.txt) scripts/check_views.tcl \
+                  tests/cases/drop_arc.tcl
+	@mkdir -p $(VIEW_CHECKS)/tests
+	CASE_INPUT_LIB=$(VIEWS)/$(DESIGN)_ss.lib CASE_OUTPUT_LIB=$(VIEW_CHECKS)/tests/$(DESIGN)_ss_no_arc.lib \
+	  $(OPENROAD) tests/cases/drop_arc.tcl > $(VIEW_CHECKS)/tests/drop_arc.log 2>&1
+	@if $(call CHECK_VIEWS,$(VIEW_CHECKS)/tests,ss,$(VIEW_CHECKS)/tests/$(DESIGN)_ss_no_arc.lib) \
+	    > $(VIEW_CHECKS)/tests/check_no_arc.log 2>&1; then \
+	  echo "check_views passed an abstract without the arc to line_ready"; exit 1; \
+	fi
+	@grep -E '^ss +line_ready +[0-9.]+ +missing +- +[0-9.]+ +missing +- +FAIL$$' $(VIEW_CHECKS)/tests/check_no_arc.log
+	@test "$$(grep -c ' FAIL$$' $(VIEW_CHECKS)/tests/check_no_arc.log)" = 1
+	@grep -q '^check_views: FAIL (line_ready at ss)$$' $(VIEW_CHECKS)/tests/check_no_arc.log
+	@echo "check_views fails on the abstract without the arc to line_ready, as it must"
 
 # ------------------------------------------------------------------------------
 # Power sources for the IR check
@@ -135,7 +194,7 @@ signoff/cpf_sources.toml: $(BUILD)/3_pdn.odb flow/bumps.tcl $(FLOW_COMMON)
 # ------------------------------------------------------------------------------
 
 .PHONY: synth floorplan pdn scan place cts route eco gds picture views sources ci-flow check-floorplan \
-        test-check-floorplan
+        test-check-floorplan check-views test-check-views
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb
@@ -148,9 +207,7 @@ eco:       $(BUILD)/8_eco.odb
 gds:       $(BUILD)/$(DESIGN).gds
 picture:   $(BUILD)/$(DESIGN).png
 sources:   signoff/cpf_sources.toml
-views:     $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc \
-           $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef \
-           $(BUILD)/$(DESIGN).gds
+views:     $(VIEW_FILES) $(BUILD)/$(DESIGN).gds
 
 # Synthesis through placement, with the stage's own checks on constraints,
 # macros and supplies, then the floorplan and scan targets, and the proof
@@ -200,7 +257,7 @@ ci-function:
 ci-early: $(BUILD)/5_place.def
 	signoff run signoff/cpf.toml --early $(BUILD)/5_place.def --out $(CI_OUT)/early
 
-checks-synth: $(SYNTH_NETLIST) $(BUILD)/4_scan.v $(BUILD)/5_place.v
+checks-synth: $(SYNTH_NETLIST) $(BUILD)/4_scan.v $(BUILD)/5_place.v check-macro-list
 	$(PYTHON) scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(BUILD)/4_scan.v --netlist $(BUILD)/5_place.v
 	$(PYTHON) scripts/check_vt.py $(SYNTH_NETLIST)
 
