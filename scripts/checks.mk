@@ -76,7 +76,7 @@ $(CHECK_DIR)/scan_chains.args: $(CHECK_DIR)/8_eco.v $(CHECK_SCAN_REPORT) scripts
 	$(PYTHON) scripts/scan_trace.py $< --report $(CHECK_SCAN_REPORT) --plusargs $@
 
 .PHONY: check-scan check-reset-x test-check-scan test-check-reset-x test-check-scripts test-checks signoff signoff-checks \
-        check-macro-list test-check-withdrawn
+        check-macro-list test-check-withdrawn release
 check-scan: $(CHECK_DIR)/scan_chains.args $(CHECK_DIR)/cells.sv $(CHECK_DIR)/8_eco.v tests/scan_shift_tb.sv
 	$(call check_run,scan_shift_tb,$(CHECK_DIR)/8_eco.v,$(CHECK_DIR)/cells.sv,$<,$(CHECK_DIR)/scan_shift.log)
 	@$(call check_verdict,SCAN,chain,$(CHECK_DIR)/scan_shift.log) \
@@ -214,6 +214,17 @@ signoff:
 	rm -rf $(BUILD) $(CHECK_DIR)
 	$(MAKE) gds picture sources
 	$(MAKE) signoff-checks
+
+# The release build: the same clean rebuild, the sign-off command with its
+# release bars, which compare the figures with runs/signoff.csv, every own
+# check, and the hand-off views with their check.
+release:
+	rm -rf $(BUILD) $(CHECK_DIR)
+	$(MAKE) gds picture sources
+	$(MAKE) signoff-checks SIGNOFF_RUN="signoff run signoff/$(DESIGN).toml --release"
+	$(MAKE) views
+	$(MAKE) check-views test-check-views
+	@echo "release: every step passed"
 
 signoff-checks:
 	@mkdir -p $(CHECK_DIR)
