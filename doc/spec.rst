@@ -392,7 +392,7 @@ The core clock tree is built from the ``clk`` pin on M5 to M7, with a non-defaul
 
 The insertion limit of 350 ps matches the fetch unit and the predictor. A clock gate adds 29 to 41 ps at SS and the derate adds more, so the 300 ps budget is counted through the gates with the derate.
 
-The macros' clock pins are clocked 50 ps ahead of the registers that drive their inputs. This meets the macros' 50 ps hold requirement without delay cells and gives the read path 50 ps more (section 6.1). The tree builder would otherwise put the macros on a tree of their own, so their clock pins are joined to the register tree after it is built and then advanced.
+The macros' clock pins are clocked 50 ps ahead of the registers that drive their inputs. This meets the macros' 50 ps hold requirement without delay cells and gives the read path 50 ps more (section 6.1). The tree builder would otherwise put the macros on a tree of their own, so their clock pins are joined to the register tree after it is built and then advanced. Each macro clock pin gets a buffer of its own, whose tap on the tree and whose size and Vt flavour are chosen to bring the pin within 10 ps of the planned advance. The choice is made on estimated wires when the tree is built, and the buffer is sized again on the extracted wires of the routed layout.
 
 Clock gates are wrapped integrated clock gates whose test enable is ``scan_en``. They gate the region buffer rows, the queue entries, the walker's row and other registers that load in a minority of cycles. Port registers are never gated, so they share one clock arrival, and the line register loads through a data enable.
 
