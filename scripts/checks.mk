@@ -234,6 +234,7 @@ signoff-checks:
 	$(call signoff_step,reset_x,$(MAKE) check-reset-x)
 	$(call signoff_step,withdrawn,$(PYTHON) scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) \
 	  --netlist $(BUILD)/4_scan.v --netlist $(BUILD)/8_eco.v --gds $(BUILD)/$(DESIGN).gds)
+	$(call signoff_step,macro_list,$(MAKE) check-macro-list)
 	$(call signoff_step,vt,$(PYTHON) scripts/check_vt.py $(BUILD)/8_eco.v)
 	$(call signoff_step,clock_ss,CPF_DEF=$(BUILD)/8_eco.def CPF_SPEF=$(BUILD)/8_eco.spef CPF_CORNER=SS \
 	  $(OPENROAD) scripts/clock_insertion.tcl)
@@ -241,6 +242,6 @@ signoff-checks:
 	  $(OPENROAD) scripts/clock_insertion.tcl)
 	$(call signoff_step,cell_count,$(PYTHON) scripts/cell_count.py $(BUILD)/8_eco.def)
 	$(call signoff_step,floorplan,$(MAKE) check-floorplan)
-	@test $$(grep -c -E ' (pass|FAIL) ' $(SIGNOFF_STEPS)) -eq 9 || { echo "signoff: a step left no result"; exit 1; }
+	@test $$(grep -c -E ' (pass|FAIL) ' $(SIGNOFF_STEPS)) -eq 10 || { echo "signoff: a step left no result"; exit 1; }
 	@! grep -q ' FAIL ' $(SIGNOFF_STEPS) || { echo "signoff: FAIL"; exit 1; }
 	@echo "signoff: every step passed"
