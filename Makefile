@@ -153,9 +153,10 @@ $(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.txt): $(VIEW_CHECKS)/flat_%.txt: $(VIEW_C
 	  CHECK_FLAT_SLACK=$@ CHECK_FLAT_SDC=$(@:.txt=.sdc) \
 	  $(OPENROAD) scripts/flat_ports.tcl > $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); exit 1; }
 
-# $(call CHECK_VIEWS,FOLDER[,CORNER,LIBERTY]) runs the view check with its
-# wrappers in FOLDER, and with LIBERTY in place of that corner's abstract
-CHECK_VIEWS = CHECK_VIEWS_LEF=$(VIEWS)/$(DESIGN).lef CHECK_VIEWS_FLAT=$(VIEW_CHECKS) CHECK_VIEWS_WORK=$(1) \
+# $(call CHECK_VIEWS,FOLDER[,CORNER,LIBERTY[,LEF]]) runs the view check with
+# its wrappers in FOLDER, with LIBERTY in place of that corner's abstract and
+# LEF in place of the LEF abstract
+CHECK_VIEWS = CHECK_VIEWS_LEF=$(or $(4),$(VIEWS)/$(DESIGN).lef) CHECK_VIEWS_FLAT=$(VIEW_CHECKS) CHECK_VIEWS_WORK=$(1) \
               CHECK_VIEWS_LIBS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(if $(filter $(corner),$(2)),$(3),$(VIEWS)/$(DESIGN)_$(corner).lib))" \
               $(OPENROAD) scripts/check_views.tcl
 
@@ -166,9 +167,10 @@ check-views: $(VIEW_FILES) $(BUILD)/$(DESIGN).gds $(VIEW_CORNERS:%=$(VIEW_CHECKS
 	$(call CHECK_VIEWS,$(VIEW_CHECKS))
 
 # The check must fail on the SS abstract without the arc from clk to line_ready,
-# on that group alone.
+# on that group alone, and on a LEF abstract with its supply pins and
+# blockages wrong.
 test-check-views: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.txt) scripts/check_views.tcl \
-                  tests/cases/drop_arc.tcl
+                  tests/cases/drop_arc.tcl tests/cases/open_lef.tcl
 	@mkdir -p $(VIEW_CHECKS)/tests
 	CASE_INPUT_LIB=$(VIEWS)/$(DESIGN)_ss.lib CASE_OUTPUT_LIB=$(VIEW_CHECKS)/tests/$(DESIGN)_ss_no_arc.lib \
 	  $(OPENROAD) tests/cases/drop_arc.tcl > $(VIEW_CHECKS)/tests/drop_arc.log 2>&1
@@ -179,7 +181,15 @@ test-check-views: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.txt) scri
 	@grep -E '^ss +line_ready +[0-9.]+ +missing +- +[0-9.]+ +missing +- +FAIL$$' $(VIEW_CHECKS)/tests/check_no_arc.log
 	@test "$$(grep -c ' FAIL$$' $(VIEW_CHECKS)/tests/check_no_arc.log)" = 1
 	@grep -q '^check_views: FAIL (line_ready at ss)$$' $(VIEW_CHECKS)/tests/check_no_arc.log
-	@echo "check_views fails on the abstract without the arc to line_ready, as it must"
+	CASE_INPUT_LEF=$(VIEWS)/$(DESIGN).lef CASE_OUTPUT_LEF=$(VIEW_CHECKS)/tests/$(DESIGN)_open.lef \
+	  $(OPENROAD) tests/cases/open_lef.tcl > $(VIEW_CHECKS)/tests/open_lef.log 2>&1
+	@if $(call CHECK_VIEWS,$(VIEW_CHECKS)/tests/open,,,$(VIEW_CHECKS)/tests/$(DESIGN)_open.lef) \
+	    > $(VIEW_CHECKS)/tests/check_open_lef.log 2>&1; then \
+	  echo "check_views passed a LEF with VSS on M8 and M3 open"; exit 1; \
+	fi
+	@grep -E '^FAIL supply_pins ' $(VIEW_CHECKS)/tests/check_open_lef.log
+	@grep -E '^FAIL blockages ' $(VIEW_CHECKS)/tests/check_open_lef.log
+	@echo "check_views fails on the abstract without the arc to line_ready and on the open LEF, as it must"
 
 # ------------------------------------------------------------------------------
 # Power sources for the IR check
