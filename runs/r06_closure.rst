@@ -32,28 +32,28 @@ Power, IR drop                 52.2 mW, 1.35% (9.45 mV), both estimates
 2. Worst paths by class
 =======================
 
-Each class of path is a path group of its own from the placement stage on. The worst setup path of each class at SS in ``func`` is listed below, with the places of its ends in um from the die's lower-left corner.
+Each class of path is a path group of its own from the placement stage on. The worst setup path of each class at SS in ``func`` is listed below, with its largest stage delay and the places of its ends in um from the die's lower-left corner.
 
-============= ======== ================================================== ===================================================
-Class         Slack    Startpoint (x, y)                                  Endpoint (x, y)
-============= ======== ================================================== ===================================================
-core          +62.3    ``u_cgt.result_row[110]`` (48.9, 91.8)             ``u_record.g_row[1].records[46]`` (50.8, 113.9)
-macro inputs  +80.4    ``u_queue.g_entry[6].data_q[99]`` (150.7, 118.3)   ``u_filter_btb.u_ram.u_macro/ren_in`` (155.8, 91.6)
-CGT read      +513.9   ``u_cgt.u_bank3.u_macro/rd_out[222]`` (75.4, 31.1) ``u_cgt.result_hit[3]`` (53.8, 59.1)
-other reads   +253.8   ``u_itt.u_slot0.u_macro/rd_out[35]`` (128.7, 8.2)  ``u_itt.u_slot1.u_macro/wd_in[5]`` (169.5, 8.2)
-line inputs   +177.6   ``line_valid`` (24.2, 153.3)                       ``u_scan.held_parcel[70]`` (54.8, 143.1)
-line_ready    +353.4   ``line_ready_q`` (71.6, 129.3)                     ``line_ready`` (24.6, 153.3)
-look inputs   +259.2   ``look_valid`` (190.3, 119.2)                      ``look_valid_q`` (74.6, 128.8)
-redir inputs  +318.1   ``redir_target[43]`` (173.2, 0.0)                  ``redir_q[49]`` (168.5, 2.7)
-btb payload   +479.2   ``u_filter_btb.out_q[61]`` (171.9, 83.4)           ``btb_pc[8]`` (190.3, 111.6)
-btb_ready     +209.9   ``btb_ready`` (190.3, 90.3)                        ``u_filter_btb.u_p_gate.u_icg/ENA`` (147.8, 58.0)
-ind payload   +416.8   ``u_filter_ind.out_q[22]`` (165.7, 27.0)           ``ind_target[16]`` (190.3, 24.8)
-ind_ready     +233.2   ``ind_ready`` (190.3, 35.2)                        ``u_filter_ind.out_q[82]`` (168.2, 52.6)
-APB inputs    +5,072.6 ``paddr[9]`` (0.0, 133.1)                          ``u_regs.enables_q[2]`` (3.4, 85.9)
-APB outputs   +5,490.2 ``u_regs.prdata_q[17]`` (2.3, 84.0)                ``prdata[17]`` (0.0, 103.9)
-crossing data +147.5   ``u_cdc.transfer_q[1]`` (7.7, 93.4)                ``u_cdc.snapshot_q[31]`` (6.9, 89.1)
-synchronizers +928.0   ``u_sync_rst.stage2_q`` (71.2, 132.6)              ``u_cdc.u_sync_core_reset.stage1_q`` (5.8, 88.6)
-============= ======== ================================================== ===================================================
+============= ======== ============================ ================================================== ===================================================
+Class         Slack    Largest stage (ps)           Startpoint (x, y)                                  Endpoint (x, y)
+============= ======== ============================ ================================================== ===================================================
+core          +62.3    flop clock-to-output, 128.9  ``u_cgt.result_row[110]`` (48.9, 91.8)             ``u_record.g_row[1].records[46]`` (50.8, 113.9)
+macro inputs  +80.4    flop clock-to-output, 113.7  ``u_queue.g_entry[6].data_q[99]`` (150.7, 118.3)   ``u_filter_btb.u_ram.u_macro/ren_in`` (155.8, 91.6)
+CGT read      +513.9   macro clock-to-output, 239.8 ``u_cgt.u_bank3.u_macro/rd_out[222]`` (75.4, 31.1) ``u_cgt.result_hit[3]`` (53.8, 59.1)
+other reads   +253.8   macro clock-to-output, 239.8 ``u_itt.u_slot0.u_macro/rd_out[35]`` (128.7, 8.2)  ``u_itt.u_slot1.u_macro/wd_in[5]`` (169.5, 8.2)
+line inputs   +177.6   BUFx2 repair buffer, 76.2    ``line_valid`` (24.2, 153.3)                       ``u_scan.held_parcel[70]`` (54.8, 143.1)
+line_ready    +353.4   flop clock-to-output, 145.9  ``line_ready_q`` (71.6, 129.3)                     ``line_ready`` (24.6, 153.3)
+look inputs   +259.2   INVx1 repair inverter, 76.1  ``look_valid`` (190.3, 119.2)                      ``look_valid_q`` (74.6, 128.8)
+redir inputs  +318.1   BUFx4 hold buffer, 40.7      ``redir_target[43]`` (173.2, 0.0)                  ``redir_q[49]`` (168.5, 2.7)
+btb payload   +479.2   flop clock-to-output, 135.6  ``u_filter_btb.out_q[61]`` (171.9, 83.4)           ``btb_pc[8]`` (190.3, 111.6)
+btb_ready     +209.9   AND2x2, 67.9                 ``btb_ready`` (190.3, 90.3)                        ``u_filter_btb.u_p_gate.u_icg/ENA`` (147.8, 58.0)
+ind payload   +416.8   flop clock-to-output, 129.7  ``u_filter_ind.out_q[22]`` (165.7, 27.0)           ``ind_target[16]`` (190.3, 24.8)
+ind_ready     +233.2   BUFx3 repair buffer, 93.4    ``ind_ready`` (190.3, 35.2)                        ``u_filter_ind.out_q[82]`` (168.2, 52.6)
+APB inputs    +5,072.6 AND3x1, 77.4                 ``paddr[9]`` (0.0, 133.1)                          ``u_regs.enables_q[2]`` (3.4, 85.9)
+APB outputs   +5,490.2 flop clock-to-output, 121.7  ``u_regs.prdata_q[17]`` (2.3, 84.0)                ``prdata[17]`` (0.0, 103.9)
+crossing data +147.5   OA332x1, 89.0                ``u_cdc.transfer_q[1]`` (7.7, 93.4)                ``u_cdc.snapshot_q[31]`` (6.9, 89.1)
+synchronizers +928.0   BUFx2 hold buffer, 68.7      ``u_sync_rst.stage2_q`` (71.2, 132.6)              ``u_cdc.u_sync_core_reset.stage1_q`` (5.8, 88.6)
+============= ======== ============================ ================================================== ===================================================
 
 The core's worst path runs from the CGT result row through 28 cells of the recorder's merge into a record row, 22 um north of the result register. Its largest stage is the result flop's clock-to-output (128.9 ps, fanout five), and no other stage takes more than 73 ps. The crossing paths are held to the maximum delay of 1,250 ps without clock latency, and the worst of them, the transfer word into the counter snapshot, passes the counter read multiplexer.
 
