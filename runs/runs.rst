@@ -13,6 +13,7 @@ r03   495635d   6       global route   +61.4 (CTS)  0     +5.2 (CTS)   3 edges  
 r04   9347def   6       sign-off       +49.0 (ECO)  0     +7.5 (ECO)   0          0         27,726    FAIL (2 checks)
 r05   88f5a4c   6       sign-off       +33.7        0     +8.6         0          0         27,726    48,474, PASS
 r06   3e4d3a2   6       sign-off       +84.8        0     +7.6         0          0         27,726    48,674, PASS
+r07   66b5ffc   6       release        +84.8        0     +7.6         0          0         27,726    48,674, PASS
 ===== ========= ======= ============== ============ ===== ============ ========== ========= ========= ================
 
-The layout picture runs/cpf.png is run r06's, drawn by the flow's picture stage and reduced to 480 pixels wide. runs/signoff.csv holds the figures that run r06 recorded with ``--record``. Run r06 was built from a fresh clone with the locked limits beside it.
+The layout picture runs/cpf.png is run r06's, drawn by the flow's picture stage and reduced to 480 pixels wide. runs/signoff.csv holds the figures that run r06 recorded with ``--record``. Runs r06 and r07 were built from fresh clones with the locked limits beside them. Run r07 is release 1.0 (``make release``, tag ``v1.0``), and its layout equals run r06's, so the picture serves both.
