@@ -126,7 +126,7 @@ The macros' 50 ps hold requirement is met at FF by 41.6 ps or more without delay
 
 In run r05 the macro clock advance was 40.3 to 58.2 ps at the tree stage and 36.6 to 56.7 ps routed, so ``u_itt.u_slot1`` lay 13.4 ps from the planned 50 ps. Its buffer was already the fastest of the list, and routing moved it further: its tap wire was 6.5 ps slower than the estimate, and the register mean 3.9 ps earlier. No later trim could move it.
 
-The tap trials now use buffers from the middle of the trim list, 10 to 40 ps slower than the fastest, so that a later trim can move a pin either way. The last trim of the tree stage, and a new one in the ECO stage on the extracted wires, choose among seven sizes in three Vt flavours, which fill the steps of up to 18 ps between the sizes. An attempt that also tried taps far from each macro moved five macros onto the fastest buffer at the tree stage (40.7 to 45.3 ps), and was dropped.
+The tap trials now use buffers from the middle of the trim list, 10 to 40 ps slower than the fastest, so that a later trim can move a pin either way. The last trim of the tree stage, and a new one in the ECO stage on the extracted wires, choose among seven sizes in three Vt flavours, which fill the steps of up to 18 ps between the sizes. An attempt that also tried taps far from each macro left six macros on the fastest buffer at the tree stage and every macro 40.7 to 45.3 ps ahead, all on the late side of the plan, and was dropped.
 
 The macro clock pins of run r06 are listed below: the tap and buffer that the tree stage chose, and the advance on the register mean at the tree stage and routed, at SS.
 
@@ -143,7 +143,7 @@ Macro clock pin                     Tap                   Buffer                
 ``u_itt.u_slot1.u_macro/clk``       ``clknet_leaf_3_clk`` BUFx6f_ASAP7_75t_SL    43.4     42.8
 =================================== ===================== ====================== ======== ========
 
-Each filter's write clock is within 0.1 ps of its read clock. The ECO stage's trim kept every buffer, since no other cell came nearer the target on the extracted wires. Every macro is now within the 10 ps tolerance, the farthest being ``u_filter_ind`` (+7.0 ps) and ``u_itt.u_slot1`` (-7.2 ps). Four macros still sit on the fastest buffer, so a later change that delays the register tree by more than about 3 ps would push them out again.
+Each filter's write clock is within 0.1 ps of its read clock. The ECO stage's trim kept every buffer, since no other cell came nearer the target on the extracted wires. Every macro is now within the 10 ps tolerance, the farthest being ``u_filter_ind`` (+7.0 ps) and ``u_itt.u_slot1`` (-7.2 ps). Six pins on five macros still sit on the fastest buffer, and ``u_itt.u_slot1`` has 2.8 ps left to the tolerance, so a later change that delays the register tree by more than that would push it out again.
 
 The clock insertion check gave the figures below, in ps, over each group of sinks.
 
