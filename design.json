@@ -60,6 +60,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
+      "+test=dense +pclk_phase_ns=0.64",
       "+test=reset_core +pclk_phase_ns=0.52",
       "+test=reset_apb +pclk_phase_ns=0.91",
       "+test=reset_both +pclk_phase_ns=0.33",
