@@ -291,14 +291,18 @@ The candidate's row is h[6:0] and its entry in the row is h[7]. The candidate hi
 6.1 Recorder
 ------------
 
-The recorder holds a region buffer of two rows. Each row has a valid bit, a set number, the set's four records and a dirty bit, and one bit marks the least recently used row. Bundles enter a two-entry first-in first-out buffer at edge t + 4. A bundle that finds two bundles held there, counted before that edge, is dropped and counted in DROP_BUNDLE.
+The recorder holds a bundle buffer of four entries and a region buffer of two rows. Each row has a valid bit, a set number, the set's four records, a dirty bit and a fill state, and one bit marks the least recently used row. A bundle enters the buffer at edge t + 4 if fewer than four bundles are held there, counted before that edge. Otherwise it is dropped and counted in DROP_BUNDLE. Bundles leave the buffer in the order in which they entered.
 
-The recorder handles the oldest held bundle as follows.
+A row is idle while no fill is in progress in it. A valid idle row is said to hold its set. In each cycle the recorder takes the steps below, each judged on the state at the start of the cycle.
 
-1. Hit. If a valid row holds the bundle's set, the bundle is merged into that row at the end of the cycle, the row becomes dirty and most recently used, and the bundle leaves the buffer. This takes one cycle.
-2. Miss. The victim is the first invalid row, else the least recently used row. A valid and dirty victim is first written back to its set, which needs a grant of the table, and is then clean. The recorder then reads the bundle's set, which needs a grant. In the cycle after the read's result arrives (cycle c + 2 for a read granted in cycle c), the victim row takes the set number and the merged records, becomes valid, dirty and most recently used, and the bundle leaves the buffer.
+1. Merge. If a row holds the oldest bundle's set, the bundle is merged into that row at the end of the cycle and leaves the buffer. The row becomes most recently used. It becomes dirty if the merge raised a conf or replaced a record, and otherwise keeps its dirty bit.
+2. Fill start. A fill is started for the first held bundle, in buffer order, whose set is neither held by a row nor the fill set of a row with a fill in progress. Only that bundle is considered. Its victim is chosen among the idle rows, leaving out, for a bundle other than the oldest, a valid row whose set is the set of a held bundle. The victim is the first invalid candidate, else the least recently used candidate, else the only candidate. With no candidate, no fill starts in this cycle. The victim's fill set becomes the bundle's set.
+3. Write-back. A fill whose victim was valid and dirty at its start first writes the victim's records back to the victim's set. This needs a grant of the table, and the row is then clean.
+4. Read. The fill then reads its fill set, which needs a grant. For a read granted in cycle c, the row takes the fill set and the records from the result register at the end of cycle c + 2, and becomes valid, clean, idle and most recently used. Until then the row keeps its set, valid bit and records, but holds no set for the recorder.
 
-Requests that are not granted are repeated in the next cycle. A miss with a clean victim can request its read in the same cycle in which the miss is found, and so can a write-back.
+A fill makes its first request in the cycle in which it starts, and each request is repeated until granted. The recorder presents one request a cycle to the table: that of the fill that started first, else that of the other fill. A bundle whose set is being filled waits in the buffer and is merged after the install. A later fill of a set that an earlier fill is writing back reads it after the write-back, because the earlier fill's requests go first. When an install and a merge end in the same cycle, the installed row becomes most recently used.
+
+``CTRL.RECORD`` only decides whether bundles enter the buffer. Held bundles, fills in progress and the rows go on as above when it is cleared. A core reset empties the buffer, makes both rows invalid and clean and ends every fill, and a read then in flight is not installed. Records merged into a row and not written back are lost at a core reset, and the table is cleared by the start-up that follows it (section 3.5).
 
 The merge takes the bundle's sites in lane order. For each site:
 
@@ -343,7 +347,7 @@ btb_walk       1                                                   ind_slot     
 6.3 Lookup of a buffered set
 ----------------------------
 
-When the walker looks up a set that a valid row of the region buffer holds at the start of the cycle, the table is not read. The row's records as they stood at the start of that cycle are compared and delivered through the same result register with the same latency, and the access still takes the cycle's grant. A merge made in the same cycle is not seen by that lookup.
+When the walker looks up a set that a valid row of the region buffer holds as its set at the start of the cycle, the table is not read. This includes a row with a fill in progress, which keeps its old set until the install. The row's records as they stood at the start of that cycle are compared and delivered through the same result register with the same latency, and the access still takes the cycle's grant. A merge or an install made in the same cycle is not seen by that lookup. A lookup of a set that is the fill set of a row reads the table.
 
 6.4 Trainer
 -----------
@@ -434,6 +438,12 @@ Case                                                            Outcome
 walker lookup and recorder access in one cycle                  walker first, the recorder repeats its request
 walker lookup of a set held in the region buffer                served from the row as it stood at the start of the cycle
 walker lookup of a set whose write-back was granted earlier      served from the victim row, which equals the table, until the fill is installed
+walker lookup of a set being filled                             served from a row that still holds it as its old set, else read from the table
+bundle of a set whose fill is in progress                       waits in the buffer and is merged after the install
+fill of a set whose write-back by the other fill is pending     its read follows that write-back, since the older fill's requests go first
+recorder's two fills requesting in one cycle                    the fill that started first is presented; the other repeats its request
+install and merge ending in one cycle                           the installed row becomes most recently used
+bundle pushed at an edge at which the oldest bundle leaves      counted against the four bundles held before that edge
 training and lookup of one index in one cycle                   trainer's write first; a lookup against a trainer read goes first
 lookup that waits behind a trainer's write of one index          sees the written slot
 two inserts of one hash in adjacent cycles                      the second hits the first's entry and is dropped

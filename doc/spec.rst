@@ -27,9 +27,10 @@ SLVT share                       at most 25% of cells
 Outline                          rectangle of width to height 1.25, starting utilization 53%
 Routing                          signals on M1 to M7, M8 and M9 for power only
 Static IR drop                   within 3% on each rail
+Record rate                      at least 85% of the site bundles of the sustained workload
 ================================ ==================================================================
 
-The RTL was frozen at commit 2f06064, after the bench, coverage and mutants passed on it. A later RTL change needs a reason from a report, a review or a failing test, written in its commit. The figures in this document are planned or estimated, and measured figures are kept with the runs.
+The RTL was frozen at commit 2f06064, after the bench, coverage and mutants passed on it. A later RTL change needs a reason from a report, a review or a failing test, written in its commit. Release 1.1 changes the recorder, for the reason that section 3.1 gives. The figures in this document are planned or estimated, except the model's figures in section 3.1, and measured figures are kept with the runs.
 
 2. Units
 ========
@@ -50,8 +51,8 @@ The engine is divided into the units below. The cell counts are estimates of syn
      - first ``LANES`` sites after the entry parcel, lane muxes, immediates, target adders
      - 8,500
    * - ``cpf_record``
-     - bundle buffer, two-row region buffer, merge and table updates
-     - 4,000
+     - four-entry bundle buffer, two-row region buffer with a fill in each row, merge and table requests
+     - 5,000
    * - ``cpf_cgt``
      - four bank wrappers, bank select, 4:1 bank mux, four-way tag compare, result register
      - 2,500
@@ -104,12 +105,37 @@ Work is dropped at the five points below, each with its counter.
 =========== ========================================================= ===============
 Unit        Condition                                                 Counter
 =========== ========================================================= ===============
-recorder    a site bundle finds two bundles waiting                   DROP_BUNDLE
+recorder    a site bundle finds four bundles waiting                  DROP_BUNDLE
 walker      a lookahead request finds two requests held               DROP_LOOK
 trainer     a redirect finds two redirects held                       DROP_REDIR
 trainer     a redirect fails its parity check                         DROP_PARITY
 queue       a candidate finds no free entry                           DROP_QUEUE
 =========== ========================================================= ===============
+
+3.1 Recorder
+------------
+
+Release 1.0 recorded 53.75% of the site bundles of the sustained workload and 30.57% in the dense run, which has about 3.4 times the sites (section 10.2). Its recorder handled one miss at a time, and a bundle that found two bundles held was dropped. A miss with a dirty victim held the oldest bundle for four cycles (write-back, read, wait and install), while 46% of the lines brought a bundle and 86% of the recorded bundles missed. The model classes each dropped bundle by what the oldest bundle did in the cycle of the drop. The release 1.0 design gave the classes below.
+
+======================================= =========== ===========
+Oldest bundle in the cycle of the drop  Sustained   Dense
+======================================= =========== ===========
+request refused for a walker lookup     34          170
+write-back                              69          168
+read requested or in flight             1,673       5,099
+install                                 1,142       2,710
+merge                                   0           0
+**Dropped**                             **2,918**   **8,147**
+======================================= =========== ===========
+
+The table's port was not the limit. A recorder that took every bundle at the edge at which it arrived, with the same two rows, would need 8,112 table grants in the sustained run. That is 59% of the 13,672 cycles that the walker's lookups leave free, and the dense run would need 11,508 of 13,925. The loss came from serving each miss behind the oldest bundle, so release 1.1 overlaps the misses.
+
+* The bundle buffer holds four bundles. A fill started when a bundle arrives installs three or four cycles later, which four entries cover at the workload's arrival rate.
+* Each of the two rows can hold a fill in progress, so two misses overlap, and a fill is started for a later bundle while the oldest waits. A row that a held bundle needs is not taken as a victim for a later bundle.
+* The fill installs the row as read, and the bundle is merged from the row in a later cycle. The merge's source is then always a row, which takes the merge off the table's read path (section 6.1).
+* A row becomes dirty only when a merge changes it. A merge that raises no conf and replaces no record (a set whose records have reached conf 3) leaves the row clean, so its eviction needs no write-back.
+
+The region buffer keeps two rows, so the walker's lookup of a buffered set and the result register's input are unchanged. The rules at full buffers, resets and mode changes are given in the Interface Specification, section 6.1.
 
 4. Memories
 ===========
@@ -440,6 +466,8 @@ The bench runs are planned as follows.
      - Content
    * - workload
      - a line in every cycle of generated RV64GC code with calls, far calls, indirect calls and jumps, compressed instructions and sites that straddle lines, with predicted calls and redirects, giving the figures below and the activity for power
+   * - dense
+     - the workload's traffic with about 3.4 times the sites (one site in about 7 instructions), giving the dense-call record rate
    * - resets
      - each reset alone and both together at their minimum length, in mid-traffic, from a random start state and in each cycle of a configuration transfer and of a counter read, with an access in the first cycle after each reset ends
    * - back-pressure
@@ -460,8 +488,10 @@ Figure                      Meaning                                             
 =========================== ======================================================================== =============
 ``line_rate_pct``           lines accepted over the cycles in which one was offered, in percent      100
 ``insert_latency_cycles``   edges from a line's acceptance to its first BTB insert on an idle engine at most 7
-``record_rate_pct``         site bundles merged over bundles offered to the recorder, in percent     reported
+``record_rate_pct``         site bundles merged over bundles offered to the recorder, in percent     at least 85
 =========================== ======================================================================== =============
+
+The dense run prints ``dense_record_rate_pct``, the same ratio, which is reported with no floor.
 
 10.3 Acceptance
 ---------------
@@ -479,7 +509,7 @@ The whole build and check are run by::
 
 This rebuilds the block from a clean checkout to GDS and the hand-off views, ECOs included, and runs the command and then the project's own checks. The block is signed off when one such run gives SIGNOFF PASS and the project's checks pass. Until then each miss is listed as pending with its figure and cause.
 
-The locked limits hold the clock periods and uncertainties by mode, the port budgets by mode, the driver and load of every port, the 1.25 ns bound on crossings, the 3% IR limit, signals no higher than M7, the macro powers, and the goals of 100% line rate and 7 cycles of latency. Their cell setting of 100,000 is a ceiling against a runaway synthesis, at twice the estimate, because synthesis settings alone move the count by half. The targets that the command does not measure are held by the project's own checks below.
+The locked limits hold the clock periods and uncertainties by mode, the port budgets by mode, the driver and load of every port, the 1.25 ns bound on crossings, the 3% IR limit, signals no higher than M7, the macro powers, and the goals of 100% line rate and 7 cycles of latency. The block's own configuration adds the goal of at least 85% on the record rate. Their cell setting of 100,000 is a ceiling against a runaway synthesis, at twice the estimate, because synthesis settings alone move the count by half. The targets that the command does not measure are held by the project's own checks below.
 
 .. list-table::
    :header-rows: 1
