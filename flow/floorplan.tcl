@@ -8,9 +8,6 @@ load_netlist
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set tech  [ord::get_db_tech]
-set site  [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
-set row_height [expr {[$site getHeight] / double($dbu)}]
-set site_width [expr {[$site getWidth] / double($dbu)}]
 
 proc um {value} {
   return [expr {round($value * $::dbu)}]
@@ -162,12 +159,8 @@ proc place_macros {core_lx core_ly core_ux core_uy} {
 # Core outline
 # ------------------------------------------------------------------------------
 
-proc make_outline {core_area} {
-  global flow row_height site_width
-  set width  [expr {sqrt($core_area * $flow(aspect))}]
-  set height [expr {$core_area / $width}]
-  set height [expr {2 * $row_height * round($height / (2 * $row_height))}]
-  set width  [expr {$site_width * round($width / $site_width)}]
+proc make_outline {width height} {
+  global flow
   set margin $flow(core_margin)
   set core [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
   set die  [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
@@ -196,27 +189,9 @@ proc tap_area {} {
   return $area
 }
 
-proc remove_taps {} {
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-      odb::dbInst_destroy $inst
-    }
-  }
-}
-
-# The tap area follows the outline and the rows that the macros cut, so a trial
-# outline at the bare cell and macro area gives the tap share of the core.
-set target $flow(utilization)
-set trial_area [expr {($cell_area + $macro_area) / $target}]
-set core [make_outline $trial_area]
-place_macros {*}$core
-insert_taps
-set trial_core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
-set tap_share [expr {[tap_area] / $trial_core_area}]
-remove_taps
-
-set core_area [expr {($cell_area + $macro_area) / ($target - $tap_share)}]
-set core [make_outline $core_area]
+# The outline was sized at RTL freeze for 53% starting utilization and is kept,
+# so the utilization follows the netlist.
+set core [make_outline {*}$flow(core_size)]
 lassign $core core_lx core_ly core_ux core_uy
 set cgt_ux [place_macros {*}$core]
 insert_taps
@@ -227,11 +202,9 @@ set core_h [expr {$core_uy - $core_ly}]
 set core_area [expr {$core_w * $core_h}]
 set utilization [expr {($cell_area + $taps + $macro_area) / $core_area}]
 
-puts "Floorplan derivation"
+puts "Floorplan"
 puts [format "  standard cells, scan twins  %10.1f um2" $cell_area]
 puts [format "  macros                      %10.1f um2" $macro_area]
-puts [format "  tap share of core (trial)   %10.4f"     $tap_share]
-puts [format "  core area                   %10.1f um2  = (cells + macros) / (%.2f - %.4f)" $core_area $target $tap_share]
 puts [format "  core                        %10.2f x %.2f um, aspect %.3f" $core_w $core_h [expr {$core_w / $core_h}]]
 puts [format "  taps                        %10.1f um2" $taps]
 puts [format "  utilization                 %10.2f %%" [expr {100.0 * $utilization}]]

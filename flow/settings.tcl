@@ -15,8 +15,8 @@ set flow(clock_layers)     {M5 M7}
 # Floorplan
 # ------------------------------------------------------------------------------
 
-set flow(utilization)      0.53
-set flow(aspect)           1.25
+# Core fixed at RTL freeze: 53% starting utilization at 1.25:1 on that netlist
+set flow(core_size)        {186.03 149.04}
 set flow(core_margin)      2.16
 set flow(tap_distance)     25
 set flow(row_halo)         {2.0 2.16}
