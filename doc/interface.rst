@@ -264,7 +264,7 @@ Bits      Field    Meaning
 [63:32]   disp     displacement in parcels, signed
 ========= ======== ===========================================================
 
-In each cycle the access is granted to the first of these that requests it: the walker's lookup, the recorder's write-back, the recorder's fill read.
+In each cycle the access is granted to the first of these that requests it: the walker's lookup, the recorder's request (a write-back or a fill read, section 6.1).
 
 5.2 Indirect-target table
 -------------------------
@@ -295,7 +295,7 @@ The recorder holds a bundle buffer of four entries and a region buffer of two ro
 
 A row is idle while no fill is in progress in it. A valid idle row is said to hold its set. In each cycle the recorder takes the steps below, each judged on the state at the start of the cycle.
 
-1. Merge. If a row holds the oldest bundle's set, the bundle is merged into that row at the end of the cycle and leaves the buffer. The row becomes most recently used. It becomes dirty if the merge raised a conf or replaced a record, and otherwise keeps its dirty bit.
+1. Merge. If a row holds the oldest bundle's set, the bundle is merged into that row at the end of the cycle and leaves the buffer. The row becomes most recently used. It becomes dirty if the merge applied rule 2 or 3 below to any site, or rule 1 to a record below conf 3, and otherwise keeps its dirty bit.
 2. Fill start. A fill is started for the first held bundle, in buffer order, whose set is neither held by a row nor the fill set of a row with a fill in progress. Only that bundle is considered. Its victim is chosen among the idle rows, leaving out, for a bundle other than the oldest, a valid row whose set is the set of a held bundle. The victim is the first invalid candidate, else the least recently used candidate, else the only candidate. With no candidate, no fill starts in this cycle. The victim's fill set becomes the bundle's set.
 3. Write-back. A fill whose victim was valid and dirty at its start first writes the victim's records back to the victim's set. This needs a grant of the table, and the row is then clean.
 4. Read. The fill then reads its fill set, which needs a grant. For a read granted in cycle c, the row takes the fill set and the records from the result register at the end of cycle c + 2, and becomes valid, clean, idle and most recently used. Until then the row keeps its set, valid bit and records, but holds no set for the recorder.
@@ -347,7 +347,7 @@ btb_walk       1                                                   ind_slot     
 6.3 Lookup of a buffered set
 ----------------------------
 
-When the walker looks up a set that a valid row of the region buffer holds as its set at the start of the cycle, the table is not read. This includes a row with a fill in progress, which keeps its old set until the install. The row's records as they stood at the start of that cycle are compared and delivered through the same result register with the same latency, and the access still takes the cycle's grant. A merge or an install made in the same cycle is not seen by that lookup. A lookup of a set that is the fill set of a row reads the table.
+When the walker looks up a set that a valid row of the region buffer has as its set at the start of the cycle, with or without a fill in progress, the table is not read. A row with a fill in progress keeps its old set until the install. The row's records as they stood at the start of that cycle are compared and delivered through the same result register with the same latency, and the access still takes the cycle's grant. A merge or an install made in the same cycle is not seen by that lookup. A lookup of a set that no valid row has as its set reads the table, also when the set is a row's fill set.
 
 6.4 Trainer
 -----------
@@ -436,7 +436,8 @@ Requests that meet on one row, entry or port have the outcomes below, which foll
 Case                                                            Outcome
 =============================================================== ==========================================================
 walker lookup and recorder access in one cycle                  walker first, the recorder repeats its request
-walker lookup of a set held in the region buffer                served from the row as it stood at the start of the cycle
+walker lookup of a set in a valid row of the region buffer      served from the row as it stood at the start of the cycle
+walker lookup of a victim's set before its write-back           served from the victim row, which is newer than the table
 walker lookup of a set whose write-back was granted earlier      served from the victim row, which equals the table, until the fill is installed
 walker lookup of a set being filled                             served from a row that still holds it as its old set, else read from the table
 bundle of a set whose fill is in progress                       waits in the buffer and is merged after the install

@@ -72,7 +72,7 @@ The engine is divided into the units below. The cell counts are estimates of syn
      - APB registers, handshake between the clocks, event counters
      - 2,500
 
-The units total 42,000 cells at synthesis. Scan replacement, port buffers, the clock tree, hold repair in every mode and timing repair are expected to add about 35%, for about 57,000 placed cells. Each lane, with its queue write port, adds about 3,500 cells. ``LANES`` is set after the first synthesis and placement have been counted, to the value that comes nearest 50,000 placed cells, and every lane that is kept delivers its candidates. On these estimates alone three lanes would come nearer, so the choice rests on the counted figures.
+The units total 43,000 cells at synthesis. Scan replacement, port buffers, the clock tree, hold repair in every mode and timing repair are expected to add about 35%, for about 58,000 placed cells. Each lane, with its queue write port, adds about 3,500 cells. ``LANES`` is set after the first synthesis and placement have been counted, to the value that comes nearest 50,000 placed cells, and every lane that is kept delivers its candidates. On these estimates alone three lanes would come nearer, so the choice rests on the counted figures.
 
 SRAMs, clock gates and synchronizers are used only through their wrappers (``cpf_sram_64x256``, ``cpf_sram_256x64``, ``cpf_rf_128x64``, ``cpf_clock_gate`` and ``cpf_sync``).
 
@@ -133,7 +133,7 @@ The table's port was not the limit. A recorder that took every bundle at the edg
 * The bundle buffer holds four bundles. A fill started when a bundle arrives installs three or four cycles later, which four entries cover at the workload's arrival rate.
 * Each of the two rows can hold a fill in progress, so two misses overlap, and a fill is started for a later bundle while the oldest waits. A row that a held bundle needs is not taken as a victim for a later bundle.
 * The fill installs the row as read, and the bundle is merged from the row in a later cycle. The merge's source is then always a row, which takes the merge off the table's read path (section 6.1).
-* A row becomes dirty only when a merge changes it. A merge that raises no conf and replaces no record (a set whose records have reached conf 3) leaves the row clean, so its eviction needs no write-back.
+* A row becomes dirty only when a merge changes a record, by a new site, new fields or a conf below 3 that rises. A merge that only meets records at conf 3 leaves the row clean, so its eviction needs no write-back.
 
 The region buffer keeps two rows, so the walker's lookup of a buffered set and the result register's input are unchanged. The rules at full buffers, resets and mode changes are given in the Interface Specification, section 6.1.
 
