@@ -105,6 +105,22 @@ $(BUILD)/$(DESIGN).png: $(BUILD)/8_eco.def flow/picture.tcl $(FLOW_COMMON)
 	  $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -n 20 $(LOGS)/picture.log; exit 1; }
 
 # ------------------------------------------------------------------------------
+# Hold buffer report
+# ------------------------------------------------------------------------------
+
+# A saved layout is reported with HOLD_LAYOUT=FOLDER. The report is written
+# into this build folder either way, and anew at every call, because it may
+# come from another layout than the last time.
+HOLD_LAYOUT ?= $(BUILD)
+
+hold-report: $(HOLD_LAYOUT)/8_eco.odb flow/hold_buffers.tcl scripts/port_groups.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	HOLD_DB=$< HOLD_SPEF=$(HOLD_LAYOUT)/8_eco.spef HOLD_CELLS=$(HOLD_LAYOUT)/reports/8_eco_cells.txt \
+	  HOLD_REPORT=$(BUILD)/reports/hold_buffers.rpt $(PNR) flow/hold_buffers.tcl > $(LOGS)/hold_buffers.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/hold_buffers.log; exit 1; }
+	@tail -n 1 $(LOGS)/hold_buffers.log
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
@@ -203,8 +219,8 @@ signoff/cpf_sources.toml: $(BUILD)/3_pdn.odb flow/bumps.tcl $(FLOW_COMMON)
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn scan place cts route eco gds picture views sources ci-flow check-floorplan \
-        test-check-floorplan check-views test-check-views
+.PHONY: synth floorplan pdn scan place cts route eco gds picture views sources hold-report ci-flow \
+        check-floorplan test-check-floorplan check-views test-check-views
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb

@@ -1,0 +1,305 @@
+# ==============================================================================
+# hold_buffers.tcl: hold buffers of the routed layout by path class
+# ==============================================================================
+
+set corners {ff}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. scripts port_groups.tcl]
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+foreach name {HOLD_DB HOLD_SPEF HOLD_CELLS HOLD_REPORT SDC_FUNC SDC_SHIFT SDC_CAPTURE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "hold_buffers: $name is not set"
+  }
+}
+foreach name {HOLD_DB HOLD_SPEF HOLD_CELLS SDC_FUNC SDC_SHIFT SDC_CAPTURE} {
+  if {![file readable $::env($name)]} {
+    error "hold_buffers: $name $::env($name) cannot be read"
+  }
+}
+set started [clock milliseconds]
+
+# ------------------------------------------------------------------------------
+# Layout at FF in every mode
+# ------------------------------------------------------------------------------
+
+# The constraints are read before the parasitics, as the ECO stage reads them,
+# because the port budgets take their reference register from the timing
+# at that moment.
+read_corners
+read_db $::env(HOLD_DB)
+design_settings
+load_modes {func shift capture}
+read_spef $::env(HOLD_SPEF)
+set scenes {ff shift_ff capture_ff}
+set modes  {func shift capture}
+
+# Adders leave some carry and sum outputs open or on nets without loads, and
+# those are the only drivers allowed to go without parasitics.
+set block [ord::get_db_block]
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set missing {}
+foreach line [split [string trim $annotation] \n] {
+  if {[regexp {^Found ([0-9]+) (partially )?unannotated drivers\.$} $line]} {
+    continue
+  }
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    error "hold_buffers: unparsed line in the parasitic annotation: $line"
+  }
+  set net [[[$block findInst [file dirname $name]] findITerm [file tail $name]] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend missing $name
+  }
+}
+if {[llength $missing]} {
+  error "hold_buffers: [llength $missing] drivers with loads have no parasitics in $::env(HOLD_SPEF),\
+         [lindex $missing 0] among them"
+}
+
+# ------------------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------------------
+
+# Hold repair names its buffers hold<N>, and report_cell_count counts them so.
+# Every such cell must be a buffer, and the stage's own count must agree.
+set units [$block getDbUnitsPerMicron]
+set buffers {}
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr cell_count
+  set name [$inst getName]
+  if {![string match hold* $name]} {
+    continue
+  }
+  if {![get_property [get_lib_cells -of_objects [get_cells $name]] is_buffer]} {
+    error "hold_buffers: $name is a [$master getName], not a buffer"
+  }
+  dict set buffers $name [list [$master getName] [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]]
+}
+
+set in [open $::env(HOLD_CELLS)]
+set counted ""
+foreach line [split [string trim [read $in]] \n] {
+  if {![regexp {^\S+\s+[0-9]+ cells\s+([0-9]+) hold buffers\s+[0-9]+ macros$} $line -> counted]} {
+    error "hold_buffers: unparsed line in $::env(HOLD_CELLS): $line"
+  }
+}
+close $in
+if {$counted ne [dict size $buffers]} {
+  error "hold_buffers: [dict size $buffers] hold buffers in the database, $::env(HOLD_CELLS) counts '$counted'"
+}
+
+# ------------------------------------------------------------------------------
+# Path classes
+# ------------------------------------------------------------------------------
+
+# Input port groups, with the scan and reset inputs that the view check leaves out
+set input_groups {}
+foreach {group direction patterns} $port_groups {
+  if {$direction eq "input"} {
+    lappend input_groups $group $patterns
+  }
+}
+lappend input_groups scan_in {scan_en scan_in*} resets {rst_n presetn}
+
+# A path from an input port belongs to the port's group wherever it ends.
+# Among register paths, a scan step wins over a crossing, because the
+# lockup latches carry the chains between the clocks.
+proc path_class {path} {
+  global input_groups flow
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  if {[get_property $start is_port]} {
+    set port [get_full_name $start]
+    foreach {group patterns} $input_groups {
+      foreach pattern $patterns {
+        if {[string match $pattern $port]} {
+          return $group
+        }
+      }
+    }
+    return unclassified
+  }
+  if {[get_property $end is_port]} {
+    return unclassified
+  }
+  set master [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $end]]] getMaster]
+  if {[$master isBlock]} {
+    return macro_in
+  }
+  if {[get_name $end] eq "SI" || [$master getName] eq $flow(lockup_cell)} {
+    return scan_step
+  }
+  set launch [get_name [get_property $path startpoint_clock]]
+  set capture [get_name [get_property $path endpoint_clock]]
+  if {$launch ne $capture} {
+    return crossing
+  }
+  if {$launch eq "clk"} {
+    return core
+  }
+  if {$launch eq "pclk"} {
+    return apb
+  }
+  return unclassified
+}
+
+set class_names [concat [dict keys $input_groups] {scan_step core apb crossing macro_in unclassified}]
+
+# ------------------------------------------------------------------------------
+# Worst hold paths through each buffer
+# ------------------------------------------------------------------------------
+
+# Each endpoint behind a buffer gives its worst hold path through the buffer
+# in each mode. The buffer serves every class of these paths, and is counted
+# under the class of the worst of them.
+set path_limit 10000
+set trace {}
+set slacks {}
+foreach name [dict keys $buffers] {
+  set classes {}
+  set worst ""
+  foreach scene $scenes mode $modes {
+    set paths [find_timing_paths -through [get_pins $name/Y] -path_delay min -scenes $scene \
+                 -group_path_count $path_limit -endpoint_path_count 1]
+    if {[llength $paths] >= $path_limit} {
+      error "hold_buffers: $name has $path_limit or more endpoints in $mode"
+    }
+    foreach path $paths {
+      set class [path_class $path]
+      if {$class ni $classes} {
+        lappend classes $class
+      }
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack $class $mode [get_full_name [get_property $path startpoint]] \
+                                            [get_full_name [get_property $path endpoint]]]
+      }
+      dict lappend slacks $class,$mode $slack
+    }
+  }
+  if {$worst eq ""} {
+    set worst [list "" unclassified - - -]
+    set classes unclassified
+  }
+  dict set trace $name [list $worst $classes]
+}
+
+# ------------------------------------------------------------------------------
+# Totals
+# ------------------------------------------------------------------------------
+
+set total [dict size $buffers]
+set total_area 0.0
+set overlaps {}
+foreach class $class_names {
+  set count($class) 0
+  set area($class) 0.0
+  set cells($class) {}
+  set shared($class) 0
+}
+dict for {name entry} $trace {
+  lassign $entry worst classes
+  set class [lindex $worst 1]
+  lassign [dict get $buffers $name] master cell_area
+  incr count($class)
+  set area($class) [expr {$area($class) + $cell_area}]
+  dict incr cells($class) $master
+  set total_area [expr {$total_area + $cell_area}]
+  if {[llength $classes] > 1} {
+    incr shared($class)
+    dict incr overlaps [list [lmap item $class_names {expr {$item in $classes ? $item : [continue]}}] $class]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set out [open $::env(HOLD_REPORT) w]
+puts $out "Hold buffers of $::env(HOLD_DB) by path class, timed at FF with $::env(HOLD_SPEF)"
+puts $out [format "%d hold buffers of %d cells, %.2f um2" $total $cell_count $total_area]
+puts $out ""
+puts $out "A path from an input port is in the class of its port group. Otherwise scan_step is a register or"
+puts $out "lockup latch into the next scan input, core and apb are registers of clk or of pclk into data inputs,"
+puts $out "crossing is clk into pclk or back, and macro_in ends at an SRAM pin. Each buffer is counted once, under"
+puts $out "the class of the worst hold path through it over the modes (func first where they tie). Shared is how"
+puts $out "many of those also serve paths of another class. Area is in um2."
+puts $out ""
+puts $out [format "%-12s %7s %6s %9s %7s  %s" class buffers share area shared cells]
+foreach class $class_names {
+  set masters [join [lmap {master number} [lsort -stride 2 -index 0 $cells($class)] {list $master $number}] ", "]
+  puts $out [format "%-12s %7d %5.1f%% %9.2f %7d  %s" $class $count($class) \
+               [expr {100.0 * $count($class) / $total}] $area($class) $shared($class) $masters]
+}
+puts $out [format "%-12s %7d %5.1f%% %9.2f %7d" total $total 100.0 $total_area \
+             [tcl::mathop::+ {*}[lmap class $class_names {set shared($class)}]]]
+
+puts $out ""
+puts $out "Buffers that serve paths of several classes"
+puts $out [format "%-40s %-12s %7s" classes "counted as" buffers]
+if {![dict size $overlaps]} {
+  puts $out "none"
+}
+foreach {key number} [lsort -stride 2 -integer -index 1 -decreasing $overlaps] {
+  lassign $key classes class
+  puts $out [format "%-40s %-12s %7d" [join $classes " + "] $class $number]
+}
+
+puts $out ""
+puts $out "Worst hold slack of the paths of each class through the buffers, by mode (ps)"
+puts $out [format "%-12s %9s %9s %9s" class {*}$modes]
+foreach class $class_names {
+  set row {}
+  foreach mode $modes {
+    if {[dict exists $slacks $class,$mode]} {
+      lappend row [format %.1f [tcl::mathfunc::min {*}[dict get $slacks $class,$mode]]]
+    } else {
+      lappend row -
+    }
+  }
+  puts $out [format "%-12s %9s %9s %9s" $class {*}$row]
+}
+
+# Buffer, cell, class, mode, slack, other classes, startpoint and endpoint
+set columns "%-12s %-18s %-12s %-8s %8s  %-20s %s -> %s"
+proc buffer_row {name} {
+  global buffers trace columns
+  lassign [dict get $trace $name] worst classes
+  lassign $worst slack class mode start end
+  set others [lsearch -all -inline -not -exact $classes $class]
+  return [format $columns $name [lindex [dict get $buffers $name] 0] $class $mode \
+            [expr {$slack eq "" ? "no path" : [format %.1f $slack]}] [expr {[llength $others] ? [join $others ,] : "-"}] \
+            $start $end]
+}
+
+puts $out ""
+puts $out "Unclassified buffers and their worst hold path (slack in ps)"
+if {$count(unclassified) == 0} {
+  puts $out "none"
+}
+foreach name [lsort -dictionary [dict keys $trace]] {
+  if {[lindex [dict get $trace $name] 0 1] eq "unclassified"} {
+    puts $out [buffer_row $name]
+  }
+}
+
+puts $out ""
+puts $out "Every hold buffer with the worst hold path through it (slack in ps)"
+puts $out [format $columns buffer cell class mode slack "also serves" startpoint endpoint]
+foreach name [lsort -dictionary [dict keys $trace]] {
+  puts $out [buffer_row $name]
+}
+close $out
+
+puts [format "Hold buffers: %d in %d classes, report %s, %.1f s" $total \
+        [llength [lmap class $class_names {expr {$count($class) ? 1 : [continue]}}]] $::env(HOLD_REPORT) \
+        [expr {([clock milliseconds] - $started) / 1000.0}]]
