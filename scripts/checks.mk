@@ -212,7 +212,7 @@ SIGNOFF_RUN ?= signoff run signoff/$(DESIGN).toml
 
 signoff:
 	rm -rf $(BUILD) $(CHECK_DIR)
-	$(MAKE) gds picture sources
+	$(MAKE) gds picture sources hold-report
 	$(MAKE) signoff-checks
 
 # The release build: the same clean rebuild, the sign-off command with its
@@ -220,7 +220,7 @@ signoff:
 # check, and the hand-off views with their check.
 release:
 	rm -rf $(BUILD) $(CHECK_DIR)
-	$(MAKE) gds picture sources
+	$(MAKE) gds picture sources hold-report
 	$(MAKE) signoff-checks SIGNOFF_RUN="signoff run signoff/$(DESIGN).toml --release"
 	$(MAKE) views
 	$(MAKE) check-views test-check-views
