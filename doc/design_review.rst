@@ -5,7 +5,7 @@ Call-Target Prefill Engine: Design Review
 1. Findings
 ===========
 
-The plan of the block was reviewed before design work in independent passes that had only the statement of work and the plan. Each pass worked concrete cases through it, recomputed its budgets and reported only faults that it could show with a failing case. Findings R1 to R12 come from the first review and R13 to R15 from a second review of the plan. The plan and the specifications were corrected for every finding except R12.
+The plan of the block was reviewed before design work in independent passes that had only the statement of work and the plan. Each pass worked concrete cases through it, recomputed its budgets and reported only faults that it could show with a failing case. Findings R1 to R12 come from the first review and R13 to R15 from a second review of the plan. Findings R16 to R21 come from a review of the release 1.1 recorder (Design Specification, section 3.1, and Interface Specification, sections 6.1, 6.3 and 7.5), made against the rest of both specifications at resets, mode changes and full buffers. The plan and the specifications were corrected for every finding except R12 and R20.
 
 The findings are listed below with the fix, or the reason for none, and the test or run that covers each.
 
@@ -93,3 +93,33 @@ The findings are listed below with the fix, or the reason for none, and the test
      - medium
      - ``btb_pc`` is the JALR's address for both the scanner and the walker, and the record keeps the AUIPC's offset. (Interface Specification, sections 4.4 and 6.2.)
      - Bench run review cases (far calls found by the scanner and by the walker, checked against the model).
+   * - R16
+     - The rule that a merge dirties its row only when it "raised a conf or replaced a record" left open whether a site at a known offset with new kind, aux or disp dirties it, since that update sets conf to 1. Two readings then differ at the ports: the one that keeps the row clean loses the new displacement at eviction, and a later walker lookup offers the old target, with every later grant one cycle earlier.
+     - high
+     - The row becomes dirty when the merge applies rule 2 or 3 to any site, or rule 1 to a record below conf 3 (Interface Specification, section 6.1). The Design Specification, section 3.1, says the same.
+     - Bench run recorder (a merge that leaves its row clean, and that row's eviction without a write-back), and the workload and random runs, where rule 2 updates occur, all checked against the model cycle by cycle.
+   * - R17
+     - Section 6.1 said that only a valid idle row holds its set, while section 6.3 served the walker from a row with a fill in progress. The outcome table covered a lookup of a victim's set only after its write-back. A lookup of a dirty victim's set before its write-back, the one case in which the table is stale, had no row, so a reader of the outcome table could read the table and offer stale records.
+     - medium
+     - Section 6.3 serves a lookup from any valid row that has the set as its set, with or without a fill, and reads the table only for a set that no valid row has. The outcome table gains the row for a victim's set before its write-back.
+     - Bench run recorder (lookups of a victim's set before and after its write-back, of a fill set in the victim row and in the table, and in the install cycle).
+   * - R18
+     - The table's grant order in section 5.1 listed the recorder's write-back ahead of its fill read, while section 6.1 presents the older fill's request first, so an older fill's read goes before a younger fill's write-back.
+     - low
+     - Section 5.1 names the walker's lookup and then the recorder's one request (section 6.1).
+     - Bench run recorder (both fills requesting in one cycle, and a read of a set that the other fill wrote back).
+   * - R19
+     - The units table gave the recorder 5,000 cells, but the total stayed at 42,000 cells and 57,000 placed cells.
+     - low
+     - The totals read 43,000 and 58,000.
+     - Cell count by unit at synthesis in run r08.
+   * - R20
+     - The oldest bundle's victim ignores the needs of later bundles: it may evict a dirty row that the next bundle needs while a clean row that no bundle needs stands idle, which costs a write-back and a read.
+     - low
+     - No change. A replay of the bundle streams of the sustained and dense runs through a cycle model of the recorder, with and without a preference for such a row, gave the same sustained record rate and 0.3 points more on the dense run, which does not justify a further rule.
+     - Figures of the workload and dense runs (record rate and drop causes).
+   * - R21
+     - The Integration Notes and the README still said that no target is set for the record rate and gave the dense rate as about 27%.
+     - low
+     - Both state the 85% floor and the measured rates of release 1.1.
+     - README and Integration Notes, section 9, at release 1.1.
