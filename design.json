@@ -66,6 +66,7 @@
       "+test=reset_both +pclk_phase_ns=0.33",
       "+test=backpressure +pclk_phase_ns=1.07",
       "+test=meet +pclk_phase_ns=0.41",
+      "+test=record +pclk_phase_ns=0.23",
       "+test=apb +pclk_phase_ns=0.77",
       "+test=directed +pclk_phase_ns=1.19",
       "+test=random +seed=1 +pclk_phase_ns=0.52",
