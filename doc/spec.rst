@@ -115,18 +115,22 @@ queue       a candidate finds no free entry                           DROP_QUEUE
 3.1 Recorder
 ------------
 
-Release 1.0 recorded 53.75% of the site bundles of the sustained workload and 30.57% in the dense run, which has about 3.4 times the sites (section 10.2). Its recorder handled one miss at a time, and a bundle that found two bundles held was dropped. A miss with a dirty victim held the oldest bundle for four cycles (write-back, read, wait and install), while 46% of the lines brought a bundle and 86% of the recorded bundles missed. The model classes each dropped bundle by what the oldest bundle did in the cycle of the drop. The release 1.0 design gave the classes below.
+Release 1.0 recorded 53.75% of the site bundles of the sustained workload and 30.57% in the dense run, which has about 3.4 times the sites (section 10.2). Its recorder handled one miss at a time, and a bundle that found two bundles held was dropped. A miss with a dirty victim held the oldest bundle for four cycles (write-back, read, wait and install), while 46% of the lines brought a bundle and 86% of the recorded bundles missed. The model classes each dropped bundle by what the oldest bundle did in the cycle of the drop. The classes are given below for the release 1.0 design and, for comparison, for release 1.1, which the rest of this section describes.
 
-======================================= =========== ===========
-Oldest bundle in the cycle of the drop  Sustained   Dense
-======================================= =========== ===========
-request refused for a walker lookup     34          170
-write-back                              69          168
-read requested or in flight             1,673       5,099
-install                                 1,142       2,710
-merge                                   0           0
-**Dropped**                             **2,918**   **8,147**
-======================================= =========== ===========
+======================================= =========== =========== =========== ===========
+Oldest bundle in the cycle of the drop  1.0         1.0 dense   1.1         1.1 dense
+======================================= =========== =========== =========== ===========
+request refused for a walker lookup     34          170         0           2
+write-back                              69          168         0           1
+read requested or in flight             1,673       5,099       12          526
+install                                 1,142       2,710       77          1,388
+merge                                   0           0           259         2,596
+**Dropped**                             **2,918**   **8,147**   **348**     **4,513**
+**Recorded**                            **53.75%**  **30.57%**  **94.48%**  **61.54%**
+Write-backs                             2,917       3,232       1,019       3,392
+======================================= =========== =========== =========== ===========
+
+In release 1.1 the oldest bundle never waits for a fill to start, because it either merges or has its own fill, so the model's class for that case stays empty. Most of the remaining drops in the dense run fall while the oldest bundle merges, behind a buffer that the fills of two rows have filled.
 
 The table's port was not the limit. A recorder that took every bundle at the edge at which it arrived, with the same two rows, would need 8,112 table grants in the sustained run. That is 59% of the 13,672 cycles that the walker's lookups leave free, and the dense run would need 11,508 of 13,925. The loss came from serving each miss behind the oldest bundle, so release 1.1 overlaps the misses.
 
@@ -473,7 +477,9 @@ The bench runs are planned as follows.
    * - back-pressure
      - ready patterns on each insert port
    * - meeting points
-     - every case of the Interface Specification, section 7.5
+     - every case of the Interface Specification, section 7.5, except the recorder's
+   * - recorder
+     - each rule of the Interface Specification, section 6.1, and the recorder's cases of section 7.5, built from a known state after a core reset, with walker lookups in every cycle around the fills, resets and ``CTRL.RECORD`` cleared in mid-fill, and full buffers
    * - drop points
      - each of the five drop points, with the counters read back
    * - APB traffic
