@@ -41,6 +41,9 @@ proc define_path_groups {modes} {
     # and counter snapshot
     group_path -name cdc_sync    -to   [get_cells {u_cdc.u_sync_*.stage1_q*}]
     group_path -name cdc_data    -from [get_cells {u_cdc.transfer_q* u_cdc.snapshot_q*}]
+
+    # Recorder: its bundle buffer, rows, fills and merge
+    group_path -name recorder    -to   [get_cells {u_record.*}]
   }
   set_mode [lindex $modes 0]
 }

@@ -95,3 +95,12 @@ reason = "lockup latches on chain steps between pclk and clk registers"
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Goals of the block beyond the locked limits
+# ------------------------------------------------------------------------------
+
+# Record rate floor of the Design Specification, section 10.2
+[[goal]]
+figure = "bench_record_rate_pct"
+min    = 85.0
