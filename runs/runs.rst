@@ -14,6 +14,7 @@ r04   9347def   6       sign-off       +49.0 (ECO)  0     +7.5 (ECO)   0        
 r05   88f5a4c   6       sign-off       +33.7        0     +8.6         0          0         27,726    48,474, PASS
 r06   3e4d3a2   6       sign-off       +84.8        0     +7.6         0          0         27,726    48,674, PASS
 r07   66b5ffc   6       release        +84.8        0     +7.6         0          0         27,726    48,674, PASS
+r08   ad693bd   6       sign-off       +60.5        0     +7.3         0          0         27,726    52,685, FAIL
 ===== ========= ======= ============== ============ ===== ============ ========== ========= ========= ================
 
-The layout picture runs/cpf.png is run r06's, drawn by the flow's picture stage and reduced to 480 pixels wide. runs/signoff.csv holds the figures that run r06 recorded with ``--record``. Runs r06 and r07 were built from fresh clones with the locked limits beside them. Run r07 is release 1.0 (``make release``, tag ``v1.0``), and its layout equals run r06's, so the picture serves both.
+The layout picture runs/cpf.png is run r08's, drawn by the flow's picture stage and reduced to 480 pixels wide. runs/signoff.csv holds the figures that run r08 recorded with ``--record``. Runs r06 to r08 were built from fresh clones with the locked limits beside them. Run r07 is release 1.0 (``make release``, tag ``v1.0``), and its layout equals run r06's. Run r08 is the first full run of release 1.1, with the recorder of the Design Specification, section 3.1. It failed on one check, the netlist simulation from all ones, whose reference model reports its start state before its reset has cleared it.
