@@ -283,7 +283,13 @@ and the other 22 items are the same for the other eleven bench runs on both netl
 
 The message comes from a check that the release 1.1 model makes in every engine cycle (model/cpf_model.sv), that two valid rows never hold one set. The model has its own two-flop synchronizer on ``rst_n``, which also starts at 1 in a run from all ones. For the first two edges the model therefore runs its engine cycle on its start state, in which both rows are valid with set ff, and the check fires before the model's reset clears the rows. Runs from a random start do not meet that state, and the bench runs on the RTL pass. The fault lies in the model's check and not in either netlist. Run r07 passed the same simulations from all ones, before the check was added with the release 1.1 model.
 
-The fix is to make the check only once the model has been through its reset. It is not part of commit ad693bd, so release 1.1 needs a further run after it.
+The fix makes both of the model's recorder checks only once the model has been through its reset (commit 8e160b2). The same commit adds the two items that commit ad693bd had left out: the ``recorder`` path group of the stage reports and the goal of at least 85% on the record rate in the block's configuration. With it, ``signoff run --only bench,gatesim,goals`` on this run's layout (``-D layout=`` this build) gave::
+
+  PASS  bench        16 of 16 items passed, 142 s
+  PASS  gatesim      24 of 24 items passed, 314 s
+  ERROR goals        3 of 4 items passed, 0 s
+
+The goals check passed the record-rate goal (94.48%, at least 85) with the line rate and the latency. Its error is the die-area goal, whose figure that subset of checks does not measure, so the die area stands on the whole run above. The release run r09 rebuilds the block at a commit after the fix and runs every check.
 
 8.2 Own checks
 --------------
@@ -309,8 +315,8 @@ floorplan  pass   54.37% at 1.248:1, strips 19.7% and 54.5%, chains balanced
 
 These points were not checked, or rest on estimates.
 
-- Release 1.1 is not signed off, because the netlist simulation failed at the all-ones start for the reason of section 8.1.
-- The sign-off configuration at commit ad693bd sets no goal on the record rate, so the command did not judge the 85% floor of the Design Specification (section 10.2). The bench measured 94.48% on the RTL and on every netlist run of the workload.
+- This run did not sign release 1.1 off, because the netlist simulation failed at the all-ones start for the reason of section 8.1. The simulations passed on this layout after the fix.
+- The sign-off configuration at commit ad693bd sets no goal on the record rate, so this run's command did not judge the 85% floor of the Design Specification (section 10.2). The bench measured 94.48% on the RTL and on every netlist run of the workload, and the goal passed in the check after the fix.
 - ``make signoff`` builds no hand-off views, so the views and their check were not run for release 1.1.
 - The stage report has no path group for the recorder. Its figures come from the timing session, which reads the ``shift`` hold of the core 1.2 ps above the stage report.
 - The paths above are the flow's, on its own extraction, and its worst setup slack reads 10.6 ps below the sign-off's. The sign-off's own reports were not broken down by class.
