@@ -5,7 +5,7 @@ Call-Target Prefill Engine: Integration Notes
 1. Block
 ========
 
-``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. These notes cover release 1.1. The RTL was frozen at commit 2f06064, and release 1.1 changes its recorder (Design Specification, section 3.1). Release 1.1 was built and checked in run r08, by ``make signoff`` from a fresh clone of commit ad693bd. That run passed every check but one, the netlist simulation from an all-ones start, which failed on a check in the reference model and not on the netlists, so release 1.1 is not yet signed off. Every measured figure in these notes names the run that gave it.
+``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. These notes cover release 1.1. The RTL was frozen at commit 2f06064, and release 1.1 changes its recorder (Design Specification, section 3.1). Release 1.1 was built and checked in run r08, by ``make signoff`` from a fresh clone of commit ad693bd, and released in run r09, by ``make release`` from a fresh clone of commit a40c1ce, which gave SIGNOFF PASS under the release bars with every own check and the view check passing. Both runs built the same layout (equal DEF checksums). Every measured figure in these notes names the run that gave it.
 
 The size of the block in run r08 is given below. The outline was fixed at RTL freeze (Design Specification, section 7.1), and the die area is held to at most 29,200 um2 from then on.
 
@@ -146,26 +146,26 @@ Every input, the clocks included, is assumed to be driven by ``BUFx2_ASAP7_75t_R
 5.2 What the block guarantees
 -----------------------------
 
-The side of each budget inside the block is given below for the layout of release 1.0, as ``make check-views`` timed it in run r07 on the extracted routed layout in ``func`` mode (the scan ports from the flow's ECO-stage report). Run r08 built no views, so these figures have not yet been measured on the layout of release 1.1, and run r09 will renew them. Setup is at SS and hold at FF, the worst corners for each. The latest input is the budget plus the setup slack, the latest time after the mean clock arrival at which an input can still change. The latest output is the time after the mean clock arrival by which an output is valid at its pin, which is the period less the setup uncertainty, the budget and the slack.
+The side of each budget inside the block is given below for the layout of release 1.1, as ``make check-views`` timed it in run r09 on the extracted routed layout in ``func`` mode (the scan ports from the flow's ECO-stage report). Setup is at SS and hold at FF, the worst corners for each. The latest input is the budget plus the setup slack, the latest time after the mean clock arrival at which an input can still change. The latest output is the time after the mean clock arrival by which an output is valid at its pin, which is the period less the setup uncertainty, the budget and the slack.
 
 =================== ========== ================ =============== ================ ===============
 Interface           Budget     Setup slack, SS  Latest input    Latest output    Hold slack, FF
 =================== ========== ================ =============== ================ ===============
-line inputs         560 ps     176.9 ps         736.9 ps                         12.5 ps
-``line_ready``      560 ps     378.1 ps                         271.9 ps         98.2 ps
-lookahead           625 ps     258.0 ps         883.0 ps                         17.2 ps
-redirect            675 ps     317.0 ps         992.0 ps                         14.1 ps
-``btb_ready``       500 ps     208.7 ps         708.7 ps                         33.2 ps
-``ind_ready``       500 ps     242.8 ps         742.8 ps                         17.7 ps
-BTB outputs         500 ps     504.1 ps                         205.9 ps         54.4 ps
-indirect outputs    500 ps     431.8 ps                         278.2 ps         63.4 ps
-APB inputs          4 ns       5,072.5 ps       9,072.5 ps                       16.7 ps
-APB outputs         4 ns       5,494.4 ps                       205.6 ps         54.1 ps
-scan inputs         500 ps     100.3 ps         600.3 ps                         30.2 ps
-scan outputs        500 ps     341.9 ps                         368.1 ps         57.1 ps
+line inputs         560 ps     200.4 ps         760.4 ps                         11.1 ps
+``line_ready``      560 ps     365.8 ps                         284.2 ps         92.7 ps
+lookahead           625 ps     209.5 ps         834.5 ps                         17.8 ps
+redirect            675 ps     301.6 ps         976.6 ps                         10.1 ps
+``btb_ready``       500 ps     194.6 ps         694.6 ps                         36.5 ps
+``ind_ready``       500 ps     134.6 ps         634.6 ps                         30.0 ps
+BTB outputs         500 ps     497.2 ps                         212.8 ps         53.7 ps
+indirect outputs    500 ps     394.0 ps                         316.0 ps         54.2 ps
+APB inputs          4 ns       5,003.9 ps       9,003.9 ps                       8.7 ps
+APB outputs         4 ns       5,484.0 ps                       216.0 ps         55.6 ps
+scan inputs         500 ps     159.3 ps         659.3 ps                         22.8 ps
+scan outputs        500 ps     305.2 ps                         404.8 ps         55.4 ps
 =================== ========== ================ =============== ================ ===============
 
-An input may change as early as its hold slack before the mean clock arrival, and an output keeps its value for at least its hold slack after it. The line inputs have the least hold margin, 12.5 ps at FF, so a neighbour whose launching registers are clocked more than 12.5 ps ahead of the mean arrival in the block must delay its outputs by the difference. ``btb_ready`` and ``ind_ready`` are not registered at the pins. They reach the skid buffer, the filter stage and the queue's dequeue in the same cycle (Interface Specification, section 6.6).
+An input may change as early as its hold slack before the mean clock arrival, and an output keeps its value for at least its hold slack after it. The APB inputs have the least hold margin, 8.7 ps at FF, and the redirect and line inputs follow with 10.1 and 11.1 ps, so a neighbour whose launching registers are clocked more than its interface's margin ahead of the mean arrival in the block must delay its outputs by the difference. ``btb_ready`` and ``ind_ready`` are not registered at the pins. They reach the skid buffer, the filter stage and the queue's dequeue in the same cycle (Interface Specification, section 6.6).
 
 Apart from the ready inputs and ``scan_en``, every input that the logic reads passes an input buffer and ends in a register on its own edge, and the 28 input bits listed in section 2.2 of the Interface Specification are read by nothing. Every output is driven through an output buffer from a register, or from a register and one gate where a payload is held at 0 while its valid is 0. No output depends on an input in the same cycle.
 
@@ -277,7 +277,7 @@ Constraints      ``cpf_func.sdc``, ``cpf_shift.sdc``,             ``func``, ``sh
 
 The LEF abstract has the signal pins of section 2 on M5 (north and south) and M4 (east and west), and the VDD and VSS straps of section 6.2 as pins on M9. It blocks M1 to M8 over the whole outline, so the level above routes nothing over the block, reaches its signal pins from the edge and joins its supplies on M9. Each Liberty abstract is written in a session of its own, with only its corner loaded, and without the input driver of section 5.1, which the level above supplies with its own cells. It is written in ``func`` mode, so it holds no arcs for ``scan_*``, ``rst_n`` and ``presetn``. The arcs through the SRAM macros rest on their typical-only views and are estimates. Both SPEF files hold the same figures, because the kit has one set of extraction rules. The SDC files carry the port budgets as input and output delays referred to a register inside the block (``-reference_pin``), as the block was timed, so they serve the block's own timing and not a top's. The SRAM macros are empty cells in the GDS, as black boxes whose pins the LEF gives, because the kit ships no layout for them. The chip's GDS merge must supply their layouts.
 
-``make check-views`` reads the LEF and the Liberty abstract of each corner into the timer, with the block as one cell in a small wrapper, the same input drivers, output loads and port budgets, and the same 5% derate, since the abstract's clock-to-output arcs do not hold it. The wrapper's clock runs from its port through the same driver to the block's ``clk`` pin, and each budget is moved by the clock arrival of the register that the flat timing refers it to. The check then compares each port group's worst setup and hold slack with that of the flat routed layout. A group must agree within 2 ps, which covers the table interpolation of the abstract (0.7 ps at most on the layout of release 1.0 in run r07). ``btb_ready`` and ``ind_ready`` may read up to 20 ps worse in the abstract, never better, because the abstract carries the layout tool's own delays on their wide fanouts, which differ from the open timer's by up to 18 ps on one gate. On the layout of release 1.0, in run r07, every group agreed within 0.7 ps, except the hold of ``btb_ready`` (17.6 ps worse at SS and 9.0 ps at FF) and the setup of ``ind_ready`` (11.2 ps worse at SS). The check fails on an abstract from which the arc from ``clk`` to ``line_ready`` has been removed (``make test-check-views``). The check also holds the netlist, the GDS, the LEF and both Liberty abstracts to the withdrawn macro. Run r08 did not build the views, so the views and the check have yet to be run on the layout of release 1.1, in run r09.
+``make check-views`` reads the LEF and the Liberty abstract of each corner into the timer, with the block as one cell in a small wrapper, the same input drivers, output loads and port budgets, and the same 5% derate, since the abstract's clock-to-output arcs do not hold it. The wrapper's clock runs from its port through the same driver to the block's ``clk`` pin, and each budget is moved by the clock arrival of the register that the flat timing refers it to. The check then compares each port group's worst setup and hold slack with that of the flat routed layout. A group must agree within 2 ps, which covers the table interpolation of the abstract (1.1 ps at most on the layout of release 1.1 in run r09). ``btb_ready`` and ``ind_ready`` may read up to 20 ps worse in the abstract, never better, because the abstract carries the layout tool's own delays on their wide fanouts, which differ from the open timer's by up to 18 ps on one gate. On the layout of release 1.1, in run r09, every group agreed within 1.1 ps, the ready inputs included (0.6 ps at most). On the layout of release 1.0, in run r07, the hold of ``btb_ready`` had read 17.6 ps worse at SS and the setup of ``ind_ready`` 11.2 ps worse. The check fails on an abstract from which the arc from ``clk`` to ``line_ready`` has been removed (``make test-check-views``). The check also holds the netlist, the GDS, the LEF and both Liberty abstracts to the withdrawn macro.
 
 9. Known Limitations
 ====================

@@ -15,6 +15,7 @@ r05   88f5a4c   6       sign-off       +33.7        0     +8.6         0        
 r06   3e4d3a2   6       sign-off       +84.8        0     +7.6         0          0         27,726    48,674, PASS
 r07   66b5ffc   6       release        +84.8        0     +7.6         0          0         27,726    48,674, PASS
 r08   ad693bd   6       sign-off       +60.5        0     +7.3         0          0         27,726    52,685, FAIL
+r09   a40c1ce   6       release        +60.5        0     +7.3         0          0         27,726    52,685, PASS
 ===== ========= ======= ============== ============ ===== ============ ========== ========= ========= ================
 
-The layout picture runs/cpf.png is run r08's, drawn by the flow's picture stage and reduced to 480 pixels wide. runs/signoff.csv holds the figures that run r08 recorded with ``--record``. Runs r06 to r08 were built from fresh clones with the locked limits beside them. Run r07 is release 1.0 (``make release``, tag ``v1.0``), and its layout equals run r06's. Run r08 is the first full run of release 1.1, with the recorder of the Design Specification, section 3.1. It failed on one check, the netlist simulation from all ones, whose reference model reports its start state before its reset has cleared it.
+The layout picture runs/cpf.png is run r08's, drawn by the flow's picture stage and reduced to 480 pixels wide, and serves run r09 too. runs/signoff.csv holds the figures that run r08 recorded with ``--record``. Runs r06 to r09 were built from fresh clones with the locked limits beside them. Run r07 is release 1.0 (``make release`` at commit 66b5ffc), and its layout equals run r06's. Run r08 is the first full run of release 1.1, with the recorder of the Design Specification, section 3.1. It failed on one check, the netlist simulation from all ones, whose reference model reported its start state before its reset had cleared it; the model was corrected in commit 8e160b2. Run r09 is release 1.1 (``make release`` at commit a40c1ce), and its layout equals run r08's.
