@@ -2,7 +2,7 @@
 Run r07: release 1.0
 =====================================================
 
-``make release`` rebuilt the block from a fresh clone of commit 66b5ffc, tagged ``v1.0``, with the locked limits beside it. It ran the sign-off command with ``--release``, which also compares the main figures with runs/signoff.csv of run r06, then every own check, ``make views`` and ``make check-views`` with its bad inputs. The whole run took 54.6 minutes on eight threads: synthesis and the flow to GDS about 13 minutes, the command 30.0 minutes, the own checks 7.5 minutes and the views with their check about 4 minutes. The command's last line was::
+``make release`` rebuilt the block from a fresh clone of commit 66b5ffc, with the locked limits beside it. It ran the sign-off command with ``--release``, which also compares the main figures with runs/signoff.csv of run r06, then every own check, ``make views`` and ``make check-views`` with its bad inputs. The whole run took 54.6 minutes on eight threads: synthesis and the flow to GDS about 13 minutes, the command 30.0 minutes, the own checks 7.5 minutes and the views with their check about 4 minutes. The command's last line was::
 
   SIGNOFF PASS cpf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
