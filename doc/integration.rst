@@ -275,7 +275,15 @@ Constraints      ``cpf_func.sdc``, ``cpf_shift.sdc``,             ``func``, ``sh
                  ``cpf_capture.sdc``                              ``capture``
 ================ ================================================ ====================== ==============================================
 
-The LEF abstract has the signal pins of section 2 on M5 (north and south) and M4 (east and west), and the VDD and VSS straps of section 6.2 as pins on M9. It blocks M1 to M8 over the whole outline, so the level above routes nothing over the block, reaches its signal pins from the edge and joins its supplies on M9. Each Liberty abstract is written in a session of its own, with only its corner loaded, and without the input driver of section 5.1, which the level above supplies with its own cells. It is written in ``func`` mode, so it holds no arcs for ``scan_*``, ``rst_n`` and ``presetn``. The arcs through the SRAM macros rest on their typical-only views and are estimates. Both SPEF files hold the same figures, because the kit has one set of extraction rules. The SDC files carry the port budgets as input and output delays referred to a register inside the block (``-reference_pin``), as the block was timed, so they serve the block's own timing and not a top's. The SRAM macros are empty cells in the GDS, as black boxes whose pins the LEF gives, because the kit ships no layout for them. The chip's GDS merge must supply their layouts.
+The LEF abstract has the signal pins of section 2 on M5 (north and south) and M4 (east and west), and the VDD and VSS straps of section 6.2 as pins on M9. It blocks M1 to M8 over the whole outline, so the level above routes nothing over the block, reaches its signal pins from the edge and joins its supplies on M9. Each Liberty abstract is written in a session of its own, with only its corner loaded, and without the input driver of section 5.1, which the level above supplies with its own cells. It is written in ``func`` mode, so it holds no arcs for ``scan_*``, ``rst_n`` and ``presetn``. The arcs through the SRAM macros rest on their typical-only views and are estimates. Both SPEF files hold the same figures, because the kit has one set of extraction rules. The SRAM macros are empty cells in the GDS, as black boxes whose pins the LEF gives, because the kit ships no layout for them. The chip's GDS merge must supply their layouts.
+
+8.1 Timing at chip level
+------------------------
+
+A chip-level team times the block with its Liberty abstracts and its LEF, one abstract for each corner. Each arc of an abstract counts from the block's ``clk`` or ``pclk`` pin, so the chip's own constraints and clock tree time every path that crosses the block's pins, and the tree's latency into the block is already inside the arcs. The SDC views are not read at chip level. They carry the port budgets of section 5.1 as input and output delays referred to a register inside the block (``-reference_pin``), as the block was timed, and that register exists only in the block's netlist. They serve the block's own timing: a retiming of the netlist and SPEF views at the block level, an ECO of the block, and the check of the views below. A flat timing run of the chip with the block's netlist and SPEF uses the chip's constraints alone.
+
+8.2 View check
+--------------
 
 ``make check-views`` reads the LEF and the Liberty abstract of each corner into the timer, with the block as one cell in a small wrapper, the same input drivers, output loads and port budgets, and the same 5% derate, since the abstract's clock-to-output arcs do not hold it. The wrapper's clock runs from its port through the same driver to the block's ``clk`` pin, and each budget is moved by the clock arrival of the register that the flat timing refers it to. The check then compares each port group's worst setup and hold slack with that of the flat routed layout. A group must agree within 2 ps, which covers the table interpolation of the abstract (1.1 ps at most on the layout of release 1.1 in run r09). ``btb_ready`` and ``ind_ready`` may read up to 20 ps worse in the abstract, never better, because the abstract carries the layout tool's own delays on their wide fanouts, which differ from the open timer's by up to 18 ps on one gate. On the layout of release 1.1, in run r09, every group agreed within 1.1 ps, the ready inputs included (0.6 ps at most). On the layout of release 1.0, in run r07, the hold of ``btb_ready`` had read 17.6 ps worse at SS and the setup of ``ind_ready`` 11.2 ps worse. The check fails on an abstract from which the arc from ``clk`` to ``line_ready`` has been removed (``make test-check-views``). The check also holds the netlist, the GDS, the LEF and both Liberty abstracts to the withdrawn macro.
 
