@@ -76,6 +76,12 @@ foreach net [$block getNets] {
 puts "Clock trunk nets with the wide rule: $trunks"
 
 # ------------------------------------------------------------------------------
+# Scan order
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# ------------------------------------------------------------------------------
 # APB clock latency
 # ------------------------------------------------------------------------------
 
@@ -308,7 +314,7 @@ estimate_parasitics -placement
 
 repair_timing -setup
 match_pclk
-repair_timing -hold -hold_margin $flow(hold_margin)
+repair_timing -hold -hold_margin $flow(hold_margin,cts)
 detailed_placement
 check_placement -verbose
 connect_supplies

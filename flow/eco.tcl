@@ -22,9 +22,11 @@ proc extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$name.spef
-  foreach corner $corners {
-    read_spef -corner $corner $build_dir/$name.spef
-  }
+
+  # One file serves every scene. Read for a named corner, it would reach
+  # only that corner's scene of the first mode, and the test modes would be
+  # timed without wires.
+  read_spef $build_dir/$name.spef
 }
 
 extract 8_eco_before
@@ -77,7 +79,7 @@ report_macro_clocks
 
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $flow(hold_margin)
+repair_timing -hold -hold_margin $flow(hold_margin,eco)
 detailed_placement
 
 foreach inst [$block getInsts] {

@@ -7,7 +7,10 @@
 # ------------------------------------------------------------------------------
 
 set flow(vt_flavours)      {L R SL}
-set flow(dont_use)         {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDFL* ICGx*DC*}
+
+# The 0.33 diffusion sizes drive too weakly to use. The other fractional
+# cells, the hold delay cells among them, are free.
+set flow(dont_use)         {*x1p*_ASAP7* *xp33*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDFL* ICGx*DC*}
 set flow(signal_layers)    {M2 M7}
 set flow(clock_layers)     {M5 M7}
 
@@ -88,7 +91,18 @@ set flow(macro_tap_reach)     30
 set flow(macro_tolerance)     10
 set flow(pclk_match)          15
 set flow(pclk_delay_cell)     BUFx4_ASAP7_75t_SL
-set flow(hold_margin)         5
+
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+
+# Hold margins by stage. Each covers the tenth percentile of the extracted
+# hold slack less the stage's estimate at the register inputs, 2.6 ps from
+# placement and 2.7 ps from global routes. The ECO stage times the extracted
+# wires and keeps 1 ps for the difference from the sign-off extraction.
+set flow(hold_margin,cts)     3
+set flow(hold_margin,route)   3
+set flow(hold_margin,eco)     1
 
 # ------------------------------------------------------------------------------
 # Routing
