@@ -70,7 +70,7 @@ $(STAMPS)/4_scan: $(STAMPS)/3_pdn flow/scan.tcl $(FLOW_COMMON) stamp-always
 	$(sum_inputs)
 $(STAMPS)/5_place: $(STAMPS)/4_scan flow/place.tcl flow/checks.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
 	$(sum_inputs)
-$(STAMPS)/6_cts: $(STAMPS)/5_place flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+$(STAMPS)/6_cts: $(STAMPS)/5_place flow/cts.tcl flow/scan_order.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
 	$(sum_inputs)
 $(STAMPS)/7_route: $(STAMPS)/6_cts flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
 	$(sum_inputs)
@@ -81,11 +81,11 @@ $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(STAMPS)/2_floorplan
 	$(call run_stage,2_floorplan,floorplan)
 $(BUILD)/3_pdn.odb $(BUILD)/3_pdn.def &: $(STAMPS)/3_pdn | $(BUILD)/2_floorplan.odb
 	$(call run_stage,3_pdn,pdn)
-$(BUILD)/4_scan.odb $(BUILD)/4_scan.def $(BUILD)/4_scan.v $(BUILD)/scan_chains.txt &: $(STAMPS)/4_scan | $(BUILD)/3_pdn.odb
+$(BUILD)/4_scan.odb $(BUILD)/4_scan.def $(BUILD)/4_scan.v $(BUILD)/4_scan_chains.txt &: $(STAMPS)/4_scan | $(BUILD)/3_pdn.odb
 	$(call run_stage,4_scan,scan)
 $(BUILD)/5_place.odb $(BUILD)/5_place.def $(BUILD)/5_place.v &: $(STAMPS)/5_place | $(BUILD)/4_scan.odb
 	$(call run_stage,5_place,place)
-$(BUILD)/6_cts.odb $(BUILD)/6_cts.def &: $(STAMPS)/6_cts | $(BUILD)/5_place.odb
+$(BUILD)/6_cts.odb $(BUILD)/6_cts.def $(BUILD)/scan_chains.txt &: $(STAMPS)/6_cts | $(BUILD)/5_place.odb
 	$(call run_stage,6_cts,cts)
 $(BUILD)/7_route.odb $(BUILD)/7_route.def &: $(STAMPS)/7_route | $(BUILD)/6_cts.odb
 	$(call run_stage,7_route,route)
@@ -244,10 +244,10 @@ check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/check_flo
 	CHECK_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/5_place.def \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on the turned bank and on a CGT block in the middle of
-# the core, each for its reason.
+# The check must fail on the turned bank, on a CGT block in the middle of
+# the core and on a floorplan over its utilization, each for its reason.
 test-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/check_floorplan.tcl tests/cases/turned_bank.tcl \
-                      tests/cases/centred_cgt.tcl
+                      tests/cases/centred_cgt.tcl tests/cases/crowded_floorplan.tcl
 	@mkdir -p $(BUILD)/tests
 	CASE_INPUT_DEF=$(BUILD)/5_place.def CASE_OUTPUT_DEF=$(BUILD)/tests/turned_bank.def \
 	  $(OPENROAD) tests/cases/turned_bank.tcl > $(BUILD)/tests/turned_bank.log 2>&1
@@ -264,7 +264,14 @@ test-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/chec
 	  echo "check_floorplan passed a centred CGT block"; exit 1; \
 	fi
 	@grep -E '^FAIL strip_density +east' $(BUILD)/tests/check_centred_cgt.log
-	@echo "check_floorplan fails on the turned bank and on the centred CGT block, as it must"
+	CASE_INPUT_DEF=$(BUILD)/2_floorplan.def CASE_OUTPUT_DEF=$(BUILD)/tests/crowded_floorplan.def \
+	  $(OPENROAD) tests/cases/crowded_floorplan.tcl > $(BUILD)/tests/crowded_floorplan.log 2>&1
+	@if CHECK_FLOORPLAN_DEF=$(BUILD)/tests/crowded_floorplan.def CHECK_PLACED_DEF=$(BUILD)/5_place.def \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/tests/check_crowded_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed a crowded floorplan"; exit 1; \
+	fi
+	@grep -E '^FAIL utilization' $(BUILD)/tests/check_crowded_floorplan.log
+	@echo "check_floorplan fails on the turned bank, the centred CGT block and the crowded floorplan, as it must"
 
 # ------------------------------------------------------------------------------
 # Bench, project checks and continuous integration

@@ -343,7 +343,7 @@ connect_supplies
 # Report
 # ------------------------------------------------------------------------------
 
-set report [open $build_dir/scan_chains.txt w]
+set report [open $build_dir/4_scan_chains.txt w]
 set lengths {}
 for {set k 0} {$k < $chain_count} {incr k} {
   set chain [lindex $chains $k]
