@@ -56,10 +56,8 @@ lassign $target(core) frozen_w frozen_h
 verdict outline [expr {abs($core_w - $frozen_w) < 0.001 && abs($core_h - $frozen_h) < 0.001}] \
   [format "%.2f x %.2f um core, fixed at RTL freeze at %.2f x %.2f um" $core_w $core_h $frozen_w $frozen_h]
 
-# The outline was sized for the target at RTL freeze, so the utilization of a
-# later netlist is reported and not judged.
-puts [format "NOTE %-22s %.2f %% of the core, %.0f %% at RTL freeze" utilization [expr {100 * $utilization}] \
-  [expr {100 * $target(utilization)}]]
+verdict utilization [expr {$utilization <= $target(utilization)}] \
+  [format "%.2f %% of the core, at most %.1f %%" [expr {100 * $utilization}] [expr {100 * $target(utilization)}]]
 
 set aspect [expr {$core_w / $core_h}]
 verdict aspect [expr {abs($aspect - $target(aspect)) <= $target(aspect_slack)}] \
