@@ -113,9 +113,11 @@ $(BUILD)/$(DESIGN).png: $(BUILD)/8_eco.def flow/picture.tcl $(FLOW_COMMON)
 # come from another layout than the last time.
 HOLD_LAYOUT ?= $(BUILD)
 
-hold-report: $(HOLD_LAYOUT)/8_eco.odb flow/hold_buffers.tcl scripts/port_groups.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+hold-report: $(HOLD_LAYOUT)/8_eco.odb $(HOLD_LAYOUT)/6_cts.def $(HOLD_LAYOUT)/7_route.def flow/hold_buffers.tcl \
+             scripts/port_groups.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	HOLD_DB=$< HOLD_SPEF=$(HOLD_LAYOUT)/8_eco.spef HOLD_CELLS=$(HOLD_LAYOUT)/reports/8_eco_cells.txt \
+	  HOLD_CTS_DEF=$(HOLD_LAYOUT)/6_cts.def HOLD_ROUTE_DEF=$(HOLD_LAYOUT)/7_route.def \
 	  HOLD_REPORT=$(BUILD)/reports/hold_buffers.rpt $(PNR) flow/hold_buffers.tcl > $(LOGS)/hold_buffers.log 2>&1 \
 	  || { tail -n 20 $(LOGS)/hold_buffers.log; exit 1; }
 	@tail -n 1 $(LOGS)/hold_buffers.log

@@ -11,12 +11,12 @@ source [file join [file dirname [info script]] .. scripts port_groups.tcl]
 # Inputs
 # ------------------------------------------------------------------------------
 
-foreach name {HOLD_DB HOLD_SPEF HOLD_CELLS HOLD_REPORT SDC_FUNC SDC_SHIFT SDC_CAPTURE} {
+foreach name {HOLD_DB HOLD_SPEF HOLD_CELLS HOLD_CTS_DEF HOLD_ROUTE_DEF HOLD_REPORT SDC_FUNC SDC_SHIFT SDC_CAPTURE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "hold_buffers: $name is not set"
   }
 }
-foreach name {HOLD_DB HOLD_SPEF HOLD_CELLS SDC_FUNC SDC_SHIFT SDC_CAPTURE} {
+foreach name {HOLD_DB HOLD_SPEF HOLD_CELLS HOLD_CTS_DEF HOLD_ROUTE_DEF SDC_FUNC SDC_SHIFT SDC_CAPTURE} {
   if {![file readable $::env($name)]} {
     error "hold_buffers: $name $::env($name) cannot be read"
   }
@@ -95,6 +95,59 @@ foreach line [split [string trim [read $in]] \n] {
 close $in
 if {$counted ne [dict size $buffers]} {
   error "hold_buffers: [dict size $buffers] hold buffers in the database, $::env(HOLD_CELLS) counts '$counted'"
+}
+
+# ------------------------------------------------------------------------------
+# Stage of insertion
+# ------------------------------------------------------------------------------
+
+# Hold buffers among the components of a stage's DEF
+proc def_hold_buffers {path} {
+  set in [open $path]
+  set names {}
+  set inside 0
+  while {[gets $in line] >= 0} {
+    if {!$inside} {
+      set inside [regexp {^COMPONENTS } $line]
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      break
+    } elseif {[regexp {^\s*-\s+(hold\S*)\s} $line -> name]} {
+      dict set names $name 1
+    }
+  }
+  close $in
+  if {!$inside} {
+    error "hold_buffers: $path has no COMPONENTS section"
+  }
+  return $names
+}
+
+# A buffer belongs to the first stage whose database holds it. A name that
+# leaves the layout and comes back would be counted at the wrong stage, so
+# every buffer of the clock tree stage must still be there after routing.
+set stages {6_cts 7_route 8_eco}
+set cts_buffers [def_hold_buffers $::env(HOLD_CTS_DEF)]
+set route_buffers [def_hold_buffers $::env(HOLD_ROUTE_DEF)]
+foreach name [dict keys $cts_buffers] {
+  if {![dict exists $route_buffers $name] && [dict exists $buffers $name]} {
+    error "hold_buffers: $name is in $::env(HOLD_CTS_DEF) and the database but not in $::env(HOLD_ROUTE_DEF)"
+  }
+}
+set removed 0
+foreach name [dict keys [dict merge $cts_buffers $route_buffers]] {
+  if {![dict exists $buffers $name]} {
+    incr removed
+  }
+}
+set stage_of {}
+foreach name [dict keys $buffers] {
+  if {[dict exists $cts_buffers $name]} {
+    dict set stage_of $name 6_cts
+  } elseif {[dict exists $route_buffers $name]} {
+    dict set stage_of $name 7_route
+  } else {
+    dict set stage_of $name 8_eco
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -206,10 +259,17 @@ foreach class $class_names {
   set cells($class) {}
   set shared($class) 0
 }
+foreach stage $stages {
+  set stage_count($stage) 0
+  set stage_area($stage) 0.0
+}
 dict for {name entry} $trace {
   lassign $entry worst classes
   set class [lindex $worst 1]
   lassign [dict get $buffers $name] master cell_area
+  set stage [dict get $stage_of $name]
+  incr stage_count($stage)
+  set stage_area($stage) [expr {$stage_area($stage) + $cell_area}]
   incr count($class)
   set area($class) [expr {$area($class) + $cell_area}]
   dict incr cells($class) $master
@@ -269,14 +329,25 @@ foreach class $class_names {
   puts $out [format "%-12s %9s %9s %9s" $class {*}$row]
 }
 
-# Buffer, cell, class, mode, slack, other classes, startpoint and endpoint
-set columns "%-12s %-18s %-12s %-8s %8s  %-20s %s -> %s"
+puts $out ""
+puts $out "Hold buffers by the stage that inserted them, which is the first of the clock tree stage (6_cts),"
+puts $out "the repair after global routing (7_route) and the ECO (8_eco) whose database holds the buffer."
+puts $out "$removed buffers of the earlier stages are gone from this layout."
+puts $out [format "%-12s %7s %6s %9s" stage buffers share area]
+foreach stage $stages {
+  puts $out [format "%-12s %7d %5.1f%% %9.2f" $stage $stage_count($stage) [expr {100.0 * $stage_count($stage) / $total}] \
+               $stage_area($stage)]
+}
+puts $out [format "%-12s %7d %5.1f%% %9.2f" total $total 100.0 $total_area]
+
+# Buffer, cell, stage, class, mode, slack, other classes, startpoint and endpoint
+set columns "%-12s %-18s %-8s %-12s %-8s %8s  %-20s %s -> %s"
 proc buffer_row {name} {
-  global buffers trace columns
+  global buffers trace columns stage_of
   lassign [dict get $trace $name] worst classes
   lassign $worst slack class mode start end
   set others [lsearch -all -inline -not -exact $classes $class]
-  return [format $columns $name [lindex [dict get $buffers $name] 0] $class $mode \
+  return [format $columns $name [lindex [dict get $buffers $name] 0] [dict get $stage_of $name] $class $mode \
             [expr {$slack eq "" ? "no path" : [format %.1f $slack]}] [expr {[llength $others] ? [join $others ,] : "-"}] \
             $start $end]
 }
@@ -294,12 +365,13 @@ foreach name [lsort -dictionary [dict keys $trace]] {
 
 puts $out ""
 puts $out "Every hold buffer with the worst hold path through it (slack in ps)"
-puts $out [format $columns buffer cell class mode slack "also serves" startpoint endpoint]
+puts $out [format $columns buffer cell stage class mode slack "also serves" startpoint endpoint]
 foreach name [lsort -dictionary [dict keys $trace]] {
   puts $out [buffer_row $name]
 }
 close $out
 
-puts [format "Hold buffers: %d in %d classes, report %s, %.1f s" $total \
-        [llength [lmap class $class_names {expr {$count($class) ? 1 : [continue]}}]] $::env(HOLD_REPORT) \
+puts [format "Hold buffers: %d in %d classes, %s by stage, report %s, %.1f s" $total \
+        [llength [lmap class $class_names {expr {$count($class) ? 1 : [continue]}}]] \
+        [join [lmap stage $stages {set stage_count($stage)}] /] $::env(HOLD_REPORT) \
         [expr {([clock milliseconds] - $started) / 1000.0}]]
