@@ -208,6 +208,51 @@ proc path_class {path} {
 set class_names [concat [dict keys $input_groups] {scan_step core apb crossing macro_in unclassified}]
 
 # ------------------------------------------------------------------------------
+# Causes
+# ------------------------------------------------------------------------------
+
+# Skew and need of a hold check in ps. The skew is the capture clock arrival,
+# less the reconvergence pessimism, minus the launch clock arrival, or minus
+# the arrival at the port for a path from an input. The need is the library
+# hold time plus the uncertainty. The timer gives the uncertainty only inside
+# its own skew figure, so it is taken back out of the required time.
+proc hold_terms {path} {
+  set required [sta::time_sta_ui [$path data_required_time]]
+  set capture [sta::time_sta_ui [$path target_clk_arrival]]
+  set crpr [sta::time_sta_ui [$path check_crpr]]
+  set library [sta::time_sta_ui [$path margin]]
+  set uncertainty [expr {$required - $capture - $crpr - $library}]
+  if {[get_property [get_property $path startpoint] is_port]} {
+    set launch [get_property [lindex [get_property $path points] 0] arrival]
+    set skew [expr {$capture + $crpr - $launch}]
+  } else {
+    set skew [expr {-[sta::time_sta_ui [$path clk_skew]] - $uncertainty}]
+  }
+  return [list $skew [expr {$library + $uncertainty}]]
+}
+
+proc hold_cause {path skew need} {
+  if {[get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port]} {
+    return port_budget
+  }
+  expr {$skew > $need ? "late_capture" : "short_path"}
+}
+
+set cause_names {late_capture short_path port_budget no_path}
+
+proc median {values} {
+  if {![llength $values]} {
+    return -
+  }
+  set sorted [lsort -real $values]
+  set middle [expr {[llength $sorted] / 2}]
+  if {[llength $sorted] % 2} {
+    return [format %.1f [lindex $sorted $middle]]
+  }
+  format %.1f [expr {([lindex $sorted $middle-1] + [lindex $sorted $middle]) / 2.0}]
+}
+
+# ------------------------------------------------------------------------------
 # Worst hold paths through each buffer
 # ------------------------------------------------------------------------------
 
@@ -233,14 +278,15 @@ foreach name [dict keys $buffers] {
       }
       set slack [get_property $path slack]
       if {$worst eq "" || $slack < [lindex $worst 0]} {
+        lassign [hold_terms $path] skew need
         set worst [list $slack $class $mode [get_full_name [get_property $path startpoint]] \
-                                            [get_full_name [get_property $path endpoint]]]
+                        [get_full_name [get_property $path endpoint]] $skew $need [hold_cause $path $skew $need]]
       }
       dict lappend slacks $class,$mode $slack
     }
   }
   if {$worst eq ""} {
-    set worst [list "" unclassified - - -]
+    set worst [list "" unclassified - - - "" "" no_path]
     set classes unclassified
   }
   dict set trace $name [list $worst $classes]
@@ -263,13 +309,30 @@ foreach stage $stages {
   set stage_count($stage) 0
   set stage_area($stage) 0.0
 }
+foreach cause $cause_names {
+  set cause_count($cause) 0
+  set cause_area($cause) 0.0
+  foreach list {skew need slack} {
+    set cause_values($cause,$list) {}
+  }
+}
+set by_cause {}
 dict for {name entry} $trace {
   lassign $entry worst classes
-  set class [lindex $worst 1]
+  lassign $worst slack class mode start end skew need cause
   lassign [dict get $buffers $name] master cell_area
   set stage [dict get $stage_of $name]
   incr stage_count($stage)
   set stage_area($stage) [expr {$stage_area($stage) + $cell_area}]
+  incr cause_count($cause)
+  set cause_area($cause) [expr {$cause_area($cause) + $cell_area}]
+  if {$slack ne ""} {
+    lappend cause_values($cause,skew) $skew
+    lappend cause_values($cause,need) $need
+    lappend cause_values($cause,slack) $slack
+  }
+  dict incr by_cause $class,$cause
+  dict incr by_cause $stage,$cause
   incr count($class)
   set area($class) [expr {$area($class) + $cell_area}]
   dict incr cells($class) $master
@@ -330,6 +393,44 @@ foreach class $class_names {
 }
 
 puts $out ""
+puts $out "Hold buffers by the cause of the worst hold path through them. The skew of a path is the capture"
+puts $out "clock arrival, less the clock reconvergence pessimism, minus the launch clock arrival. The need is"
+puts $out "the library hold time plus the hold uncertainty, which the data path would have to cover if both"
+puts $out "clocks arrived together. The path is taken as routed, buffers included, but they enter neither term."
+puts $out "  late_capture  The path starts at a register and its skew is larger than its need, so the capture"
+puts $out "                clock arriving late is the main share of the delay that the buffers add."
+puts $out "  short_path    The path starts at a register and its skew is at most its need. The data path is"
+puts $out "                shorter than the hold time and uncertainty even with the clocks close together."
+puts $out "  port_budget   The path starts at an input port (or ends at an output). Its launch is the arrival"
+puts $out "                at the port, the input delay after the mean clock arrival at the port registers,"
+puts $out "                and the skew is the capture clock arrival against it."
+puts $out "  no_path       No hold path is timed through the buffer."
+puts $out "Skew, need and slack are medians over the buffers of each cause, in ps."
+puts $out [format "%-12s %7s %6s %9s %7s %7s %7s" cause buffers share area skew need slack]
+foreach cause $cause_names {
+  puts $out [format "%-12s %7d %5.1f%% %9.2f %7s %7s %7s" $cause $cause_count($cause) \
+               [expr {100.0 * $cause_count($cause) / $total}] $cause_area($cause) \
+               {*}[lmap list {skew need slack} {median $cause_values($cause,$list)}]]
+}
+puts $out [format "%-12s %7d %5.1f%% %9.2f" total $total 100.0 $total_area]
+
+# Rows of a table by cause, for the classes or the stages
+proc cause_rows {out keys} {
+  global by_cause cause_names
+  puts $out [format "%-12s %12s %12s %12s %12s" "" {*}$cause_names]
+  foreach key $keys {
+    set row [lmap cause $cause_names {expr {[dict exists $by_cause $key,$cause] ? [dict get $by_cause $key,$cause] : 0}}]
+    if {[tcl::mathop::+ {*}$row]} {
+      puts $out [format "%-12s %12d %12d %12d %12d" $key {*}$row]
+    }
+  }
+}
+
+puts $out ""
+puts $out "Hold buffers of each class by cause (classes without buffers left out)"
+cause_rows $out $class_names
+
+puts $out ""
 puts $out "Hold buffers by the stage that inserted them, which is the first of the clock tree stage (6_cts),"
 puts $out "the repair after global routing (7_route) and the ECO (8_eco) whose database holds the buffer."
 puts $out "$removed buffers of the earlier stages are gone from this layout."
@@ -340,20 +441,25 @@ foreach stage $stages {
 }
 puts $out [format "%-12s %7d %5.1f%% %9.2f" total $total 100.0 $total_area]
 
-# Buffer, cell, stage, class, mode, slack, other classes, startpoint and endpoint
-set columns "%-12s %-18s %-8s %-12s %-8s %8s  %-20s %s -> %s"
+puts $out ""
+puts $out "Hold buffers of each stage by cause"
+cause_rows $out $stages
+
+# Buffer, cell, stage, class, cause, mode, slack, skew, other classes,
+# startpoint and endpoint
+set columns "%-12s %-18s %-8s %-12s %-12s %-8s %8s %7s  %-20s %s -> %s"
 proc buffer_row {name} {
   global buffers trace columns stage_of
   lassign [dict get $trace $name] worst classes
-  lassign $worst slack class mode start end
+  lassign $worst slack class mode start end skew need cause
   set others [lsearch -all -inline -not -exact $classes $class]
-  return [format $columns $name [lindex [dict get $buffers $name] 0] [dict get $stage_of $name] $class $mode \
-            [expr {$slack eq "" ? "no path" : [format %.1f $slack]}] [expr {[llength $others] ? [join $others ,] : "-"}] \
-            $start $end]
+  return [format $columns $name [lindex [dict get $buffers $name] 0] [dict get $stage_of $name] $class $cause $mode \
+            [expr {$slack eq "" ? "no path" : [format %.1f $slack]}] [expr {$skew eq "" ? "-" : [format %.1f $skew]}] \
+            [expr {[llength $others] ? [join $others ,] : "-"}] $start $end]
 }
 
 puts $out ""
-puts $out "Unclassified buffers and their worst hold path (slack in ps)"
+puts $out "Unclassified buffers and their worst hold path (slack and skew in ps)"
 if {$count(unclassified) == 0} {
   puts $out "none"
 }
@@ -364,8 +470,8 @@ foreach name [lsort -dictionary [dict keys $trace]] {
 }
 
 puts $out ""
-puts $out "Every hold buffer with the worst hold path through it (slack in ps)"
-puts $out [format $columns buffer cell stage class mode slack "also serves" startpoint endpoint]
+puts $out "Every hold buffer with the worst hold path through it (slack and skew in ps)"
+puts $out [format $columns buffer cell stage class cause mode slack skew "also serves" startpoint endpoint]
 foreach name [lsort -dictionary [dict keys $trace]] {
   puts $out [buffer_row $name]
 }
