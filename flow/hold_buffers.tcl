@@ -253,6 +253,53 @@ proc median {values} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock groups
+# ------------------------------------------------------------------------------
+
+# The group of a register is the clock gate (ICG) nearest above its clock pin,
+# or the ungated tree of its clock port. The tree between them holds only
+# buffers and inverters, and any other cell stops the report.
+proc clock_group {instance} {
+  global group_of_net
+  set inst [[ord::get_db_block] findInst $instance]
+  set pins [lmap iterm [$inst getITerms] {expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? $iterm : [continue]}}]
+  if {[llength $pins] != 1} {
+    error "hold_buffers: $instance has [llength $pins] clock pins"
+  }
+  set net [[lindex $pins 0] getNet]
+  set nets {}
+  while {![info exists group_of_net([$net getName])]} {
+    lappend nets [$net getName]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set ports [$net getBTerms]
+      if {[llength $ports] != 1} {
+        error "hold_buffers: the clock net [$net getName] of $instance has no driver"
+      }
+      set group_of_net([$net getName]) "ungated [[lindex $ports 0] getName]"
+    } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+      set group_of_net([$net getName]) [string map {\\ ""} [$driver getName]]
+    } else {
+      set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $inputs] != 1} {
+        error "hold_buffers: the clock of $instance passes [$driver getName], neither a buffer nor a clock gate"
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  set group $group_of_net([$net getName])
+  foreach name $nets {
+    set group_of_net($name) $group
+  }
+  return $group
+}
+
+# ------------------------------------------------------------------------------
 # Worst hold paths through each buffer
 # ------------------------------------------------------------------------------
 
@@ -317,6 +364,12 @@ foreach cause $cause_names {
   }
 }
 set by_cause {}
+set step_pairs {}
+foreach groups {"one group" "two groups" total} {
+  set step_values($groups,slack) {}
+  set step_values($groups,skew) {}
+  set step_late($groups) 0
+}
 dict for {name entry} $trace {
   lassign $entry worst classes
   lassign $worst slack class mode start end skew need cause
@@ -333,6 +386,23 @@ dict for {name entry} $trace {
   }
   dict incr by_cause $class,$cause
   dict incr by_cause $stage,$cause
+
+  if {$class eq "scan_step"} {
+    set launch [clock_group [file dirname $start]]
+    set capture [clock_group [file dirname $end]]
+    set groups [expr {$launch eq $capture ? "one group" : "two groups"}]
+    lappend step_values($groups,slack) $slack
+    lappend step_values($groups,skew) $skew
+    lappend step_values(total,slack) $slack
+    lappend step_values(total,skew) $skew
+    if {$cause eq "late_capture"} {
+      incr step_late($groups)
+      incr step_late(total)
+    }
+    if {$launch ne $capture} {
+      dict lappend step_pairs [list $launch $capture] $skew
+    }
+  }
   incr count($class)
   set area($class) [expr {$area($class) + $cell_area}]
   dict incr cells($class) $master
@@ -444,6 +514,30 @@ puts $out [format "%-12s %7d %5.1f%% %9.2f" total $total 100.0 $total_area]
 puts $out ""
 puts $out "Hold buffers of each stage by cause"
 cause_rows $out $stages
+
+puts $out ""
+puts $out "Scan-step buffers by the clock groups of the launch and capture registers of their worst hold path."
+puts $out "The group of a register is the clock gate (ICG) nearest above it in the clock tree, or the ungated"
+puts $out "tree of its clock port. Slack and skew are medians in ps."
+puts $out [format "%-12s %7s %6s %13s %7s %7s" registers buffers share late_capture slack skew]
+foreach groups {"one group" "two groups" total} {
+  set number [llength $step_values($groups,slack)]
+  puts $out [format "%-12s %7d %5.1f%% %13d %7s %7s" $groups $number \
+               [expr {$count(scan_step) ? 100.0 * $number / $count(scan_step) : 0.0}] $step_late($groups) \
+               [median $step_values($groups,slack)] [median $step_values($groups,skew)]]
+}
+
+puts $out ""
+puts $out "Pairs of clock groups with the most scan-step buffers between them (skew is the median in ps)"
+puts $out [format "%-44s %-44s %7s %7s" launch capture buffers skew]
+set pairs [lsort -integer -decreasing -index 1 [lmap {key values} $step_pairs {list $key [llength $values] $values}]]
+if {![llength $pairs]} {
+  puts $out "none"
+}
+foreach pair [lrange $pairs 0 9] {
+  lassign $pair key number values
+  puts $out [format "%-44s %-44s %7d %7s" {*}$key $number [median $values]]
+}
 
 # Buffer, cell, stage, class, cause, mode, slack, skew, other classes,
 # startpoint and endpoint
