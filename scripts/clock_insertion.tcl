@@ -218,5 +218,70 @@ foreach clock {clk pclk} {
     }
 }
 
+# ------------------------------------------------------------------------------
+# clk registers by clock gate
+# ------------------------------------------------------------------------------
+
+# The group of a register is the clock gate (ICG) nearest above its clock pin,
+# or the ungated tree of its clock port. The tree between them holds only
+# buffers and inverters, and any other cell stops the check.
+proc clock_group {pin} {
+    global group_of_net
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set nets {}
+    while {![info exists group_of_net([$net getName])]} {
+        lappend nets [$net getName]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            set ports [$net getBTerms]
+            if {[llength $ports] != 1} {
+                fail_to_run "the clock net [$net getName] of [get_full_name $pin] has no driver"
+            }
+            set group_of_net([$net getName]) "ungated [[lindex $ports 0] getName]"
+        } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+            set group_of_net([$net getName]) [string map {\\ ""} [$driver getName]]
+        } else {
+            set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $inputs] != 1} {
+                fail_to_run "the clock of [get_full_name $pin] passes [$driver getName], neither a buffer nor a clock gate"
+            }
+            set net [[lindex $inputs 0] getNet]
+        }
+    }
+    set group $group_of_net([$net getName])
+    foreach name $nets {
+        set group_of_net($name) $group
+    }
+    return $group
+}
+
+set gate_groups [dict create]
+foreach pin [all_registers -rise_clock clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {![is_macro_pin $name]} {
+        dict lappend gate_groups [clock_group $pin] [dict get $arrivals clk $name]
+    }
+}
+set clk_mean [dict get $register_means clk]
+set rows {}
+dict for {group values} $gate_groups {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    lappend rows [list $group [llength $values] $low [mean $values] $high [expr {$high - $low}] \
+        [expr {[mean $values] - $clk_mean}]]
+}
+
+puts ""
+puts "clk registers by clock gate, latest group mean first"
+puts [format "%-40s %6s %8s %8s %8s %8s %9s" group count min mean max spread "from mean"]
+foreach row [lsort -real -decreasing -index 6 $rows] {
+    puts [format "%-40s %6d %8.1f %8.1f %8.1f %8.1f %+9.1f" {*}$row]
+}
+
 puts "clock_insertion: [expr {$failed ? "FAIL" : "PASS"}] at $corner, wires from $wires"
 exit $failed
