@@ -132,9 +132,12 @@ test-check-reset-x: $(CHECK_TEST_DIR)/unreset_ready.cells.sv tests/reset_x_tb.sv
 	@echo "the reset check fails on an unknown line_ready, as it must"
 
 # The Vt share, the cell count and the clock insertion check must each fail
-# on their bad input, and for that reason.
+# on their bad input, and for that reason. The clock check has two, a clock
+# through sixteen buffers and a register behind a delayed clock gate, which
+# must fail on the register skew alone.
 test-check-scripts: scripts/check_vt.py scripts/cell_count.py scripts/clock_insertion.tcl \
-                    tests/cases/slvt_heavy.v tests/cases/two_modules.v tests/cases/clock_chain.def tests/cases/clock_chain.sdc
+                    tests/cases/slvt_heavy.v tests/cases/two_modules.v tests/cases/clock_chain.def tests/cases/clock_chain.sdc \
+                    tests/cases/clock_skew.def
 	@mkdir -p $(CHECK_TEST_DIR)
 	@if $(PYTHON) scripts/check_vt.py tests/cases/slvt_heavy.v > $(CHECK_TEST_DIR)/slvt_heavy.log 2>&1; then \
 	  echo "check_vt passed a netlist half SLVT"; exit 1; \
@@ -149,6 +152,13 @@ test-check-scripts: scripts/check_vt.py scripts/cell_count.py scripts/clock_inse
 	  echo "clock_insertion passed a clock through sixteen buffers"; exit 1; \
 	fi
 	@grep -E '^clk insertion, every sink .* FAIL' $(CHECK_TEST_DIR)/clock_chain.log
+	@if CPF_DEF=tests/cases/clock_skew.def CPF_SPEF=placement CPF_SDC=tests/cases/clock_chain.sdc \
+	    $(OPENROAD) scripts/clock_insertion.tcl > $(CHECK_TEST_DIR)/clock_skew.log 2>&1; then \
+	  echo "clock_insertion passed a register behind a delayed clock gate"; exit 1; \
+	fi
+	@grep -E '^clk register skew .* FAIL' $(CHECK_TEST_DIR)/clock_skew.log
+	@test "$$(grep -c ' limit .* FAIL' $(CHECK_TEST_DIR)/clock_skew.log)" = 1
+	@grep -E '^u_gate +1 ' $(CHECK_TEST_DIR)/clock_skew.log
 	@echo "the Vt, cell count and clock insertion checks fail on their bad inputs, as they must"
 
 

@@ -8,6 +8,7 @@
 
 set insertion_limit 350.0
 set pclk_window     30.0
+set skew_limit      25.0
 
 proc fail_to_run {message} {
     puts "clock_insertion: FAIL: $message"
@@ -133,11 +134,13 @@ puts [format "%-34s %8.1f ps  limit %5.0f  %s  (%s)" "clk insertion, every sink"
 
 # Registers only, for the means
 set register_means {}
+set register_arrivals {}
 foreach clock {clk pclk} {
     set values {}
     dict for {pin late} [dict get $arrivals $clock] {
         if {![is_macro_pin $pin]} {
             lappend values $late
+            dict set register_arrivals $clock $pin $late
         }
     }
     dict set register_means $clock [mean $values]
@@ -152,6 +155,30 @@ if {$verdict ne "pass"} {
     set failed 1
 }
 puts [format "%-34s %8.1f ps  limit %5.0f  %s" "pclk mean against clk mean" $gap $pclk_window $verdict]
+
+# Skew over the clk registers, held at SS only
+set earliest_pin ""
+set latest_pin ""
+dict for {pin late} [dict get $register_arrivals clk] {
+    if {$earliest_pin eq "" || $late < $earliest} {
+        set earliest $late
+        set earliest_pin $pin
+    }
+    if {$latest_pin eq "" || $late > $latest} {
+        set latest $late
+        set latest_pin $pin
+    }
+}
+set skew [expr {$latest - $earliest}]
+if {$corner eq "SS"} {
+    set verdict [expr {$skew <= $skew_limit ? "pass" : "FAIL"}]
+    if {$verdict ne "pass"} {
+        set failed 1
+    }
+} else {
+    set verdict "at SS only"
+}
+puts [format "%-34s %8.1f ps  limit %5.0f  %s  (%s to %s)" "clk register skew" $skew $skew_limit $verdict $earliest_pin $latest_pin]
 
 # Macros against the registers that drive them
 dict for {pin late} $core {
@@ -263,8 +290,8 @@ proc clock_group {pin} {
 set gate_groups [dict create]
 foreach pin [all_registers -rise_clock clk -clock_pins] {
     set name [get_full_name $pin]
-    if {![is_macro_pin $name]} {
-        dict lappend gate_groups [clock_group $pin] [dict get $arrivals clk $name]
+    if {[dict exists $register_arrivals clk $name]} {
+        dict lappend gate_groups [clock_group $pin] [dict get $register_arrivals clk $name]
     }
 }
 set clk_mean [dict get $register_means clk]
@@ -278,9 +305,9 @@ dict for {group values} $gate_groups {
 
 puts ""
 puts "clk registers by clock gate, latest group mean first"
-puts [format "%-40s %6s %8s %8s %8s %8s %9s" group count min mean max spread "from mean"]
+puts [format "%-40s %6s %8s %8s %8s %8s %10s" group count min mean max spread "from mean"]
 foreach row [lsort -real -decreasing -index 6 $rows] {
-    puts [format "%-40s %6d %8.1f %8.1f %8.1f %8.1f %+9.1f" {*}$row]
+    puts [format "%-40s %6d %8.1f %8.1f %8.1f %8.1f %+10.1f" {*}$row]
 }
 
 puts "clock_insertion: [expr {$failed ? "FAIL" : "PASS"}] at $corner, wires from $wires"
