@@ -1,5 +1,5 @@
 # ==============================================================================
-# hold_buffers.tcl: hold buffers of the routed layout by path class
+# hold_buffers.tcl: hold buffers of the routed layout by class, cause and stage
 # ==============================================================================
 
 set corners {ff}
