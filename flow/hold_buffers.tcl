@@ -1,5 +1,5 @@
 # ==============================================================================
-# hold_buffers.tcl: hold buffers of the routed layout by path class
+# hold_buffers.tcl: hold buffers of the routed layout by class, cause and stage
 # ==============================================================================
 
 set corners {ff}
@@ -11,12 +11,12 @@ source [file join [file dirname [info script]] .. scripts port_groups.tcl]
 # Inputs
 # ------------------------------------------------------------------------------
 
-foreach name {HOLD_DB HOLD_SPEF HOLD_CELLS HOLD_REPORT SDC_FUNC SDC_SHIFT SDC_CAPTURE} {
+foreach name {HOLD_DB HOLD_SPEF HOLD_CELLS HOLD_CTS_DEF HOLD_ROUTE_DEF HOLD_REPORT SDC_FUNC SDC_SHIFT SDC_CAPTURE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "hold_buffers: $name is not set"
   }
 }
-foreach name {HOLD_DB HOLD_SPEF HOLD_CELLS SDC_FUNC SDC_SHIFT SDC_CAPTURE} {
+foreach name {HOLD_DB HOLD_SPEF HOLD_CELLS HOLD_CTS_DEF HOLD_ROUTE_DEF SDC_FUNC SDC_SHIFT SDC_CAPTURE} {
   if {![file readable $::env($name)]} {
     error "hold_buffers: $name $::env($name) cannot be read"
   }
@@ -98,6 +98,59 @@ if {$counted ne [dict size $buffers]} {
 }
 
 # ------------------------------------------------------------------------------
+# Stage of insertion
+# ------------------------------------------------------------------------------
+
+# Hold buffers among the components of a stage's DEF
+proc def_hold_buffers {path} {
+  set in [open $path]
+  set names {}
+  set inside 0
+  while {[gets $in line] >= 0} {
+    if {!$inside} {
+      set inside [regexp {^COMPONENTS } $line]
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      break
+    } elseif {[regexp {^\s*-\s+(hold\S*)\s} $line -> name]} {
+      dict set names $name 1
+    }
+  }
+  close $in
+  if {!$inside} {
+    error "hold_buffers: $path has no COMPONENTS section"
+  }
+  return $names
+}
+
+# A buffer belongs to the first stage whose database holds it. A name that
+# leaves the layout and comes back would be counted at the wrong stage, so
+# every buffer of the clock tree stage must still be there after routing.
+set stages {6_cts 7_route 8_eco}
+set cts_buffers [def_hold_buffers $::env(HOLD_CTS_DEF)]
+set route_buffers [def_hold_buffers $::env(HOLD_ROUTE_DEF)]
+foreach name [dict keys $cts_buffers] {
+  if {![dict exists $route_buffers $name] && [dict exists $buffers $name]} {
+    error "hold_buffers: $name is in $::env(HOLD_CTS_DEF) and the database but not in $::env(HOLD_ROUTE_DEF)"
+  }
+}
+set removed 0
+foreach name [dict keys [dict merge $cts_buffers $route_buffers]] {
+  if {![dict exists $buffers $name]} {
+    incr removed
+  }
+}
+set stage_of {}
+foreach name [dict keys $buffers] {
+  if {[dict exists $cts_buffers $name]} {
+    dict set stage_of $name 6_cts
+  } elseif {[dict exists $route_buffers $name]} {
+    dict set stage_of $name 7_route
+  } else {
+    dict set stage_of $name 8_eco
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Path classes
 # ------------------------------------------------------------------------------
 
@@ -155,6 +208,98 @@ proc path_class {path} {
 set class_names [concat [dict keys $input_groups] {scan_step core apb crossing macro_in unclassified}]
 
 # ------------------------------------------------------------------------------
+# Causes
+# ------------------------------------------------------------------------------
+
+# Skew and need of a hold check in ps. The skew is the capture clock arrival,
+# less the reconvergence pessimism, minus the launch clock arrival, or minus
+# the arrival at the port for a path from an input. The need is the library
+# hold time plus the uncertainty. The timer gives the uncertainty only inside
+# its own skew figure, so it is taken back out of the required time.
+proc hold_terms {path} {
+  set required [sta::time_sta_ui [$path data_required_time]]
+  set capture [sta::time_sta_ui [$path target_clk_arrival]]
+  set crpr [sta::time_sta_ui [$path check_crpr]]
+  set library [sta::time_sta_ui [$path margin]]
+  set uncertainty [expr {$required - $capture - $crpr - $library}]
+  if {[get_property [get_property $path startpoint] is_port]} {
+    set launch [get_property [lindex [get_property $path points] 0] arrival]
+    set skew [expr {$capture + $crpr - $launch}]
+  } else {
+    set skew [expr {-[sta::time_sta_ui [$path clk_skew]] - $uncertainty}]
+  }
+  return [list $skew [expr {$library + $uncertainty}]]
+}
+
+proc hold_cause {path skew need} {
+  if {[get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port]} {
+    return port_budget
+  }
+  expr {$skew > $need ? "late_capture" : "short_path"}
+}
+
+set cause_names {late_capture short_path port_budget no_path}
+
+proc median {values} {
+  if {![llength $values]} {
+    return -
+  }
+  set sorted [lsort -real $values]
+  set middle [expr {[llength $sorted] / 2}]
+  if {[llength $sorted] % 2} {
+    return [format %.1f [lindex $sorted $middle]]
+  }
+  format %.1f [expr {([lindex $sorted $middle-1] + [lindex $sorted $middle]) / 2.0}]
+}
+
+# ------------------------------------------------------------------------------
+# Clock groups
+# ------------------------------------------------------------------------------
+
+# The group of a register is the clock gate (ICG) nearest above its clock pin,
+# or the ungated tree of its clock port. The tree between them holds only
+# buffers and inverters, and any other cell stops the report.
+proc clock_group {instance} {
+  global group_of_net
+  set inst [[ord::get_db_block] findInst $instance]
+  set pins [lmap iterm [$inst getITerms] {expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? $iterm : [continue]}}]
+  if {[llength $pins] != 1} {
+    error "hold_buffers: $instance has [llength $pins] clock pins"
+  }
+  set net [[lindex $pins 0] getNet]
+  set nets {}
+  while {![info exists group_of_net([$net getName])]} {
+    lappend nets [$net getName]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set ports [$net getBTerms]
+      if {[llength $ports] != 1} {
+        error "hold_buffers: the clock net [$net getName] of $instance has no driver"
+      }
+      set group_of_net([$net getName]) "ungated [[lindex $ports 0] getName]"
+    } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+      set group_of_net([$net getName]) [string map {\\ ""} [$driver getName]]
+    } else {
+      set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $inputs] != 1} {
+        error "hold_buffers: the clock of $instance passes [$driver getName], neither a buffer nor a clock gate"
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  set group $group_of_net([$net getName])
+  foreach name $nets {
+    set group_of_net($name) $group
+  }
+  return $group
+}
+
+# ------------------------------------------------------------------------------
 # Worst hold paths through each buffer
 # ------------------------------------------------------------------------------
 
@@ -180,14 +325,15 @@ foreach name [dict keys $buffers] {
       }
       set slack [get_property $path slack]
       if {$worst eq "" || $slack < [lindex $worst 0]} {
+        lassign [hold_terms $path] skew need
         set worst [list $slack $class $mode [get_full_name [get_property $path startpoint]] \
-                                            [get_full_name [get_property $path endpoint]]]
+                        [get_full_name [get_property $path endpoint]] $skew $need [hold_cause $path $skew $need]]
       }
       dict lappend slacks $class,$mode $slack
     }
   }
   if {$worst eq ""} {
-    set worst [list "" unclassified - - -]
+    set worst [list "" unclassified - - - "" "" no_path]
     set classes unclassified
   }
   dict set trace $name [list $worst $classes]
@@ -206,10 +352,57 @@ foreach class $class_names {
   set cells($class) {}
   set shared($class) 0
 }
+foreach stage $stages {
+  set stage_count($stage) 0
+  set stage_area($stage) 0.0
+}
+foreach cause $cause_names {
+  set cause_count($cause) 0
+  set cause_area($cause) 0.0
+  foreach list {skew need slack} {
+    set cause_values($cause,$list) {}
+  }
+}
+set by_cause {}
+set step_pairs {}
+foreach groups {"one group" "two groups" total} {
+  set step_values($groups,slack) {}
+  set step_values($groups,skew) {}
+  set step_late($groups) 0
+}
 dict for {name entry} $trace {
   lassign $entry worst classes
-  set class [lindex $worst 1]
+  lassign $worst slack class mode start end skew need cause
   lassign [dict get $buffers $name] master cell_area
+  set stage [dict get $stage_of $name]
+  incr stage_count($stage)
+  set stage_area($stage) [expr {$stage_area($stage) + $cell_area}]
+  incr cause_count($cause)
+  set cause_area($cause) [expr {$cause_area($cause) + $cell_area}]
+  if {$slack ne ""} {
+    lappend cause_values($cause,skew) $skew
+    lappend cause_values($cause,need) $need
+    lappend cause_values($cause,slack) $slack
+  }
+  dict incr by_cause $class,$cause
+  dict incr by_cause $stage,$cause
+
+  if {$class eq "scan_step"} {
+    set launch [clock_group [file dirname $start]]
+    set capture [clock_group [file dirname $end]]
+    set groups [expr {$launch eq $capture ? "one group" : "two groups"}]
+    lappend step_values($groups,slack) $slack
+    lappend step_values($groups,skew) $skew
+    lappend step_values(total,slack) $slack
+    lappend step_values(total,skew) $skew
+    if {$cause eq "late_capture"} {
+      incr step_late($groups)
+      incr step_late(total)
+    }
+    if {$launch ne $capture} {
+      dict lappend step_pairs [list $launch $capture] $skew
+    }
+  }
   incr count($class)
   set area($class) [expr {$area($class) + $cell_area}]
   dict incr cells($class) $master
@@ -269,20 +462,98 @@ foreach class $class_names {
   puts $out [format "%-12s %9s %9s %9s" $class {*}$row]
 }
 
-# Buffer, cell, class, mode, slack, other classes, startpoint and endpoint
-set columns "%-12s %-18s %-12s %-8s %8s  %-20s %s -> %s"
-proc buffer_row {name} {
-  global buffers trace columns
-  lassign [dict get $trace $name] worst classes
-  lassign $worst slack class mode start end
-  set others [lsearch -all -inline -not -exact $classes $class]
-  return [format $columns $name [lindex [dict get $buffers $name] 0] $class $mode \
-            [expr {$slack eq "" ? "no path" : [format %.1f $slack]}] [expr {[llength $others] ? [join $others ,] : "-"}] \
-            $start $end]
+puts $out ""
+puts $out "Hold buffers by the cause of the worst hold path through them. The skew of a path is the capture"
+puts $out "clock arrival, less the clock reconvergence pessimism, minus the launch clock arrival. The need is"
+puts $out "the library hold time plus the hold uncertainty, which the data path would have to cover if both"
+puts $out "clocks arrived together. The path is taken as routed, buffers included, but they enter neither term."
+puts $out "  late_capture  The path starts at a register and its skew is larger than its need, so the capture"
+puts $out "                clock arriving late is the main share of the delay that the buffers add."
+puts $out "  short_path    The path starts at a register and its skew is at most its need. The data path is"
+puts $out "                shorter than the hold time and uncertainty even with the clocks close together."
+puts $out "  port_budget   The path starts at an input port (or ends at an output). Its launch is the arrival"
+puts $out "                at the port, the input delay after the mean clock arrival at the port registers,"
+puts $out "                and the skew is the capture clock arrival against it."
+puts $out "  no_path       No hold path is timed through the buffer."
+puts $out "Skew, need and slack are medians over the buffers of each cause, in ps."
+puts $out [format "%-12s %7s %6s %9s %7s %7s %7s" cause buffers share area skew need slack]
+foreach cause $cause_names {
+  puts $out [format "%-12s %7d %5.1f%% %9.2f %7s %7s %7s" $cause $cause_count($cause) \
+               [expr {100.0 * $cause_count($cause) / $total}] $cause_area($cause) \
+               {*}[lmap list {skew need slack} {median $cause_values($cause,$list)}]]
+}
+puts $out [format "%-12s %7d %5.1f%% %9.2f" total $total 100.0 $total_area]
+
+# Rows of a table by cause, for the classes or the stages
+proc cause_rows {out keys} {
+  global by_cause cause_names
+  puts $out [format "%-12s %12s %12s %12s %12s" "" {*}$cause_names]
+  foreach key $keys {
+    set row [lmap cause $cause_names {expr {[dict exists $by_cause $key,$cause] ? [dict get $by_cause $key,$cause] : 0}}]
+    if {[tcl::mathop::+ {*}$row]} {
+      puts $out [format "%-12s %12d %12d %12d %12d" $key {*}$row]
+    }
+  }
 }
 
 puts $out ""
-puts $out "Unclassified buffers and their worst hold path (slack in ps)"
+puts $out "Hold buffers of each class by cause (classes without buffers left out)"
+cause_rows $out $class_names
+
+puts $out ""
+puts $out "Hold buffers by the stage that inserted them, which is the first of the clock tree stage (6_cts),"
+puts $out "the repair after global routing (7_route) and the ECO (8_eco) whose database holds the buffer."
+puts $out "$removed buffers of the earlier stages are gone from this layout."
+puts $out [format "%-12s %7s %6s %9s" stage buffers share area]
+foreach stage $stages {
+  puts $out [format "%-12s %7d %5.1f%% %9.2f" $stage $stage_count($stage) [expr {100.0 * $stage_count($stage) / $total}] \
+               $stage_area($stage)]
+}
+puts $out [format "%-12s %7d %5.1f%% %9.2f" total $total 100.0 $total_area]
+
+puts $out ""
+puts $out "Hold buffers of each stage by cause"
+cause_rows $out $stages
+
+puts $out ""
+puts $out "Scan-step buffers by the clock groups of the launch and capture registers of their worst hold path."
+puts $out "The group of a register is the clock gate (ICG) nearest above it in the clock tree, or the ungated"
+puts $out "tree of its clock port. Slack and skew are medians in ps."
+puts $out [format "%-12s %7s %6s %13s %7s %7s" registers buffers share late_capture slack skew]
+foreach groups {"one group" "two groups" total} {
+  set number [llength $step_values($groups,slack)]
+  puts $out [format "%-12s %7d %5.1f%% %13d %7s %7s" $groups $number \
+               [expr {$count(scan_step) ? 100.0 * $number / $count(scan_step) : 0.0}] $step_late($groups) \
+               [median $step_values($groups,slack)] [median $step_values($groups,skew)]]
+}
+
+puts $out ""
+puts $out "Pairs of clock groups with the most scan-step buffers between them (skew is the median in ps)"
+puts $out [format "%-44s %-44s %7s %7s" launch capture buffers skew]
+set pairs [lsort -integer -decreasing -index 1 [lmap {key values} $step_pairs {list $key [llength $values] $values}]]
+if {![llength $pairs]} {
+  puts $out "none"
+}
+foreach pair [lrange $pairs 0 9] {
+  lassign $pair key number values
+  puts $out [format "%-44s %-44s %7d %7s" {*}$key $number [median $values]]
+}
+
+# Buffer, cell, stage, class, cause, mode, slack, skew, other classes,
+# startpoint and endpoint
+set columns "%-12s %-18s %-8s %-12s %-12s %-8s %8s %7s  %-20s %s -> %s"
+proc buffer_row {name} {
+  global buffers trace columns stage_of
+  lassign [dict get $trace $name] worst classes
+  lassign $worst slack class mode start end skew need cause
+  set others [lsearch -all -inline -not -exact $classes $class]
+  return [format $columns $name [lindex [dict get $buffers $name] 0] [dict get $stage_of $name] $class $cause $mode \
+            [expr {$slack eq "" ? "no path" : [format %.1f $slack]}] [expr {$skew eq "" ? "-" : [format %.1f $skew]}] \
+            [expr {[llength $others] ? [join $others ,] : "-"}] $start $end]
+}
+
+puts $out ""
+puts $out "Unclassified buffers and their worst hold path (slack and skew in ps)"
 if {$count(unclassified) == 0} {
   puts $out "none"
 }
@@ -293,13 +564,14 @@ foreach name [lsort -dictionary [dict keys $trace]] {
 }
 
 puts $out ""
-puts $out "Every hold buffer with the worst hold path through it (slack in ps)"
-puts $out [format $columns buffer cell class mode slack "also serves" startpoint endpoint]
+puts $out "Every hold buffer with the worst hold path through it (slack and skew in ps)"
+puts $out [format $columns buffer cell stage class cause mode slack skew "also serves" startpoint endpoint]
 foreach name [lsort -dictionary [dict keys $trace]] {
   puts $out [buffer_row $name]
 }
 close $out
 
-puts [format "Hold buffers: %d in %d classes, report %s, %.1f s" $total \
-        [llength [lmap class $class_names {expr {$count($class) ? 1 : [continue]}}]] $::env(HOLD_REPORT) \
+puts [format "Hold buffers: %d in %d classes, %s by stage, report %s, %.1f s" $total \
+        [llength [lmap class $class_names {expr {$count($class) ? 1 : [continue]}}]] \
+        [join [lmap stage $stages {set stage_count($stage)}] /] $::env(HOLD_REPORT) \
         [expr {([clock milliseconds] - $started) / 1000.0}]]
