@@ -8,6 +8,7 @@
 
 set insertion_limit 350.0
 set pclk_window     30.0
+set skew_limit      25.0
 
 proc fail_to_run {message} {
     puts "clock_insertion: FAIL: $message"
@@ -133,11 +134,13 @@ puts [format "%-34s %8.1f ps  limit %5.0f  %s  (%s)" "clk insertion, every sink"
 
 # Registers only, for the means
 set register_means {}
+set register_arrivals {}
 foreach clock {clk pclk} {
     set values {}
     dict for {pin late} [dict get $arrivals $clock] {
         if {![is_macro_pin $pin]} {
             lappend values $late
+            dict set register_arrivals $clock $pin $late
         }
     }
     dict set register_means $clock [mean $values]
@@ -152,6 +155,30 @@ if {$verdict ne "pass"} {
     set failed 1
 }
 puts [format "%-34s %8.1f ps  limit %5.0f  %s" "pclk mean against clk mean" $gap $pclk_window $verdict]
+
+# Skew over the clk registers, held at SS only
+set earliest_pin ""
+set latest_pin ""
+dict for {pin late} [dict get $register_arrivals clk] {
+    if {$earliest_pin eq "" || $late < $earliest} {
+        set earliest $late
+        set earliest_pin $pin
+    }
+    if {$latest_pin eq "" || $late > $latest} {
+        set latest $late
+        set latest_pin $pin
+    }
+}
+set skew [expr {$latest - $earliest}]
+if {$corner eq "SS"} {
+    set verdict [expr {$skew <= $skew_limit ? "pass" : "FAIL"}]
+    if {$verdict ne "pass"} {
+        set failed 1
+    }
+} else {
+    set verdict "at SS only"
+}
+puts [format "%-34s %8.1f ps  limit %5.0f  %s  (%s to %s)" "clk register skew" $skew $skew_limit $verdict $earliest_pin $latest_pin]
 
 # Macros against the registers that drive them
 dict for {pin late} $core {
@@ -216,6 +243,71 @@ foreach clock {clk pclk} {
         puts [format "%-6s %-16s %6d %8.1f %8.1f %8.1f %8.1f" $clock $group [llength $values] $low [mean $values] \
             $high [expr {$high - $low}]]
     }
+}
+
+# ------------------------------------------------------------------------------
+# clk registers by clock gate
+# ------------------------------------------------------------------------------
+
+# The group of a register is the clock gate (ICG) nearest above its clock pin,
+# or the ungated tree of its clock port. The tree between them holds only
+# buffers and inverters, and any other cell stops the check.
+proc clock_group {pin} {
+    global group_of_net
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set nets {}
+    while {![info exists group_of_net([$net getName])]} {
+        lappend nets [$net getName]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            set ports [$net getBTerms]
+            if {[llength $ports] != 1} {
+                fail_to_run "the clock net [$net getName] of [get_full_name $pin] has no driver"
+            }
+            set group_of_net([$net getName]) "ungated [[lindex $ports 0] getName]"
+        } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+            set group_of_net([$net getName]) [string map {\\ ""} [$driver getName]]
+        } else {
+            set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $inputs] != 1} {
+                fail_to_run "the clock of [get_full_name $pin] passes [$driver getName], neither a buffer nor a clock gate"
+            }
+            set net [[lindex $inputs 0] getNet]
+        }
+    }
+    set group $group_of_net([$net getName])
+    foreach name $nets {
+        set group_of_net($name) $group
+    }
+    return $group
+}
+
+set gate_groups [dict create]
+foreach pin [all_registers -rise_clock clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {[dict exists $register_arrivals clk $name]} {
+        dict lappend gate_groups [clock_group $pin] [dict get $register_arrivals clk $name]
+    }
+}
+set clk_mean [dict get $register_means clk]
+set rows {}
+dict for {group values} $gate_groups {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    lappend rows [list $group [llength $values] $low [mean $values] $high [expr {$high - $low}] \
+        [expr {[mean $values] - $clk_mean}]]
+}
+
+puts ""
+puts "clk registers by clock gate, latest group mean first"
+puts [format "%-40s %6s %8s %8s %8s %8s %10s" group count min mean max spread "from mean"]
+foreach row [lsort -real -decreasing -index 6 $rows] {
+    puts [format "%-40s %6d %8.1f %8.1f %8.1f %8.1f %+10.1f" {*}$row]
 }
 
 puts "clock_insertion: [expr {$failed ? "FAIL" : "PASS"}] at $corner, wires from $wires"
