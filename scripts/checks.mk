@@ -76,7 +76,7 @@ $(CHECK_DIR)/scan_chains.args: $(CHECK_DIR)/8_eco.v $(CHECK_SCAN_REPORT) scripts
 	$(PYTHON) scripts/scan_trace.py $< --report $(CHECK_SCAN_REPORT) --plusargs $@
 
 .PHONY: check-scan check-reset-x test-check-scan test-check-reset-x test-check-scripts test-checks signoff signoff-checks \
-        check-macro-list test-check-withdrawn release
+        check-macro-list test-check-withdrawn check-rows release
 check-scan: $(CHECK_DIR)/scan_chains.args $(CHECK_DIR)/cells.sv $(CHECK_DIR)/8_eco.v tests/scan_shift_tb.sv
 	$(call check_run,scan_shift_tb,$(CHECK_DIR)/8_eco.v,$(CHECK_DIR)/cells.sv,$<,$(CHECK_DIR)/scan_shift.log)
 	@$(call check_verdict,SCAN,chain,$(CHECK_DIR)/scan_shift.log) \
@@ -186,6 +186,38 @@ test-check-withdrawn: scripts/check_withdrawn.py scripts/check_macro_list.tcl te
 	@test "$$(grep -c '^FAIL' $(CHECK_TEST_DIR)/withdrawn_setup.log)" = 2
 	@echo "the withdrawn-macro checks fail on each input that holds the shape, as they must"
 
+# ------------------------------------------------------------------------------
+# Recorder rows against the model
+# ------------------------------------------------------------------------------
+
+# The bench is built again with tb/cpf_tb_rows.sv bound into the recorder,
+# which compares the region buffer rows with the model's in every cycle. The
+# file stays out of design.json, because there a bench may not reach into the
+# design.
+ROWS_BENCH := tb/cpf_tb_rows.sv
+ROWS_DIR   ?= build/bench_rows
+
+ifdef bench_build
+
+ROWS_BIN := $(call bench_binary,$(ROWS_DIR))
+
+$(ROWS_BIN): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) $(ROWS_BENCH)
+	$(call bench_build,$(ROWS_DIR),$(BENCH_RTL) $(BENCH_FILES) $(ROWS_BENCH))
+
+check-rows: $(ROWS_BIN)
+	@$(call bench_run_list,$(ROWS_DIR)/runs.txt)
+	@$(call bench_runs,$(ROWS_BIN),$(ROWS_DIR)/runs.txt,$(ROWS_DIR)) \
+	  || { echo "check-rows: FAIL, see $(ROWS_DIR)"; exit 1; }
+	@echo "check-rows: every bench run passed with the rows compared"
+
+else
+
+# Without the bench rules the row check cannot run, so it fails.
+check-rows:
+	@echo "$@: FAIL, no testbench rules under tools/"; exit 1
+
+endif
+
 test-checks: test-check-scan test-check-reset-x test-check-scripts test-check-withdrawn
 
 # ------------------------------------------------------------------------------
@@ -232,6 +264,7 @@ signoff-checks:
 	$(call signoff_step,signoff,$(SIGNOFF_RUN),^SIGNOFF PASS)
 	$(call signoff_step,scan,$(MAKE) check-scan)
 	$(call signoff_step,reset_x,$(MAKE) check-reset-x)
+	$(call signoff_step,rows,$(MAKE) check-rows)
 	$(call signoff_step,withdrawn,$(PYTHON) scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) \
 	  --netlist $(BUILD)/4_scan.v --netlist $(BUILD)/8_eco.v --gds $(BUILD)/$(DESIGN).gds)
 	$(call signoff_step,macro_list,$(MAKE) check-macro-list)
@@ -242,6 +275,6 @@ signoff-checks:
 	  $(OPENROAD) scripts/clock_insertion.tcl)
 	$(call signoff_step,cell_count,$(PYTHON) scripts/cell_count.py $(BUILD)/8_eco.def)
 	$(call signoff_step,floorplan,$(MAKE) check-floorplan)
-	@test $$(grep -c -E ' (pass|FAIL) ' $(SIGNOFF_STEPS)) -eq 10 || { echo "signoff: a step left no result"; exit 1; }
+	@test $$(grep -c -E ' (pass|FAIL) ' $(SIGNOFF_STEPS)) -eq 11 || { echo "signoff: a step left no result"; exit 1; }
 	@! grep -q ' FAIL ' $(SIGNOFF_STEPS) || { echo "signoff: FAIL"; exit 1; }
 	@echo "signoff: every step passed"
