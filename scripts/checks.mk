@@ -76,7 +76,7 @@ $(CHECK_DIR)/scan_chains.args: $(CHECK_DIR)/8_eco.v $(CHECK_SCAN_REPORT) scripts
 	$(PYTHON) scripts/scan_trace.py $< --report $(CHECK_SCAN_REPORT) --plusargs $@
 
 .PHONY: check-scan check-reset-x test-check-scan test-check-reset-x test-check-scripts test-checks signoff signoff-checks \
-        check-macro-list test-check-withdrawn check-rows release
+        check-macro-list test-check-withdrawn check-rows test-check-rows release
 check-scan: $(CHECK_DIR)/scan_chains.args $(CHECK_DIR)/cells.sv $(CHECK_DIR)/8_eco.v tests/scan_shift_tb.sv
 	$(call check_run,scan_shift_tb,$(CHECK_DIR)/8_eco.v,$(CHECK_DIR)/cells.sv,$<,$(CHECK_DIR)/scan_shift.log)
 	@$(call check_verdict,SCAN,chain,$(CHECK_DIR)/scan_shift.log) \
@@ -210,15 +210,39 @@ check-rows: $(ROWS_BIN)
 	  || { echo "check-rows: FAIL, see $(ROWS_DIR)"; exit 1; }
 	@echo "check-rows: every bench run passed with the rows compared"
 
+# The check must fail on a copy of the RTL whose recorder skips the
+# first-invalid rule for row 0. The bench alone passes that recorder, because
+# the rows are not seen at the ports.
+ROWS_CASE_DIR := $(CHECK_TEST_DIR)/record_first_invalid
+ROWS_CASE_BIN := $(call bench_binary,$(ROWS_CASE_DIR))
+ROWS_CASE_RTL := $(patsubst rtl/%,$(ROWS_CASE_DIR)/rtl/%,$(BENCH_RTL))
+
+$(ROWS_CASE_BIN): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) $(ROWS_BENCH) \
+                  tests/cases/record_first_invalid.patch
+	rm -rf $(ROWS_CASE_DIR)
+	mkdir -p $(ROWS_CASE_DIR)/rtl
+	cp $(filter rtl/%,$(BENCH_RTL)) $(ROWS_CASE_DIR)/rtl/
+	patch --quiet $(ROWS_CASE_DIR)/rtl/cpf_record.sv tests/cases/record_first_invalid.patch
+	$(call bench_build,$(ROWS_CASE_DIR),$(ROWS_CASE_RTL) $(BENCH_FILES) $(ROWS_BENCH))
+
+test-check-rows: $(ROWS_CASE_BIN)
+	@rm -f $(ROWS_CASE_DIR)/run.*.log
+	@printf '%s\n' '+test=workload' '+test=record +pclk_phase_ns=0.23' > $(ROWS_CASE_DIR)/runs.txt
+	@if $(call bench_runs,$(ROWS_CASE_BIN),$(ROWS_CASE_DIR)/runs.txt,$(ROWS_CASE_DIR)); then \
+	  echo "the row check passed a recorder that skips an invalid row 0"; exit 1; \
+	fi
+	@test "$$(grep -l '^ROWS MISMATCH' $(ROWS_CASE_DIR)/run.*.log | wc -l)" = 2
+	@echo "the row check fails on the recorder that skips an invalid row 0, as it must"
+
 else
 
 # Without the bench rules the row check cannot run, so it fails.
-check-rows:
+check-rows test-check-rows:
 	@echo "$@: FAIL, no testbench rules under tools/"; exit 1
 
 endif
 
-test-checks: test-check-scan test-check-reset-x test-check-scripts test-check-withdrawn
+test-checks: test-check-scan test-check-reset-x test-check-scripts test-check-withdrawn test-check-rows
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean build
