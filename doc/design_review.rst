@@ -5,7 +5,7 @@ Call-Target Prefill Engine: Design Review
 1. Findings
 ===========
 
-The plan of the block was reviewed before design work in independent passes that had only the statement of work and the plan. Each pass worked concrete cases through it, recomputed its budgets and reported only faults that it could show with a failing case. Findings R1 to R12 come from the first review and R13 to R15 from a second review of the plan. Findings R16 to R21 come from a review of the release 1.1 recorder (Design Specification, section 3.1, and Interface Specification, sections 6.1, 6.3 and 7.5), made against the rest of both specifications at resets, mode changes and full buffers. The plan and the specifications were corrected for every finding except R12 and R20.
+The plan of the block was reviewed before design work in independent passes that had only the statement of work and the plan. Each pass worked concrete cases through it, recomputed its budgets and reported only faults that it could show with a failing case. Findings R1 to R12 come from the first review and R13 to R15 from a second review of the plan. Findings R16 to R21 come from a review of the release 1.1 recorder (Design Specification, section 3.1, and Interface Specification, sections 6.1, 6.3 and 7.5), made against the rest of both specifications at resets, mode changes and full buffers. Findings R22 to R24 are faults of the release 1.1 recorder that every bench run passed, because the state of the region buffer rows is not seen at the ports. R22 survived the sign-off command's mutant draw of seed 3, and R23 and R24 were applied to the RTL by hand against the other row rules of the Interface Specification, section 6.1. The plan and the specifications were corrected for every finding except R12 and R20, and R22 to R24 are covered by a check of the rows.
 
 The findings are listed below with the fix, or the reason for none, and the test or run that covers each.
 
@@ -123,3 +123,18 @@ The findings are listed below with the fix, or the reason for none, and the test
      - low
      - Both state the 85% floor and the measured rates of release 1.1.
      - README and Integration Notes, section 9, at release 1.1.
+   * - R22
+     - A recorder whose victim choice never takes an invalid row 0 first (``victim_ok[0] && !row_valid[0]`` in the choice of ``start_row`` stuck at 0) passed every bench run and survived as mutant 29 of the seed-3 draw. After a core reset its first fill takes row 1 and its second row 0, the mirror image of the model's rows, and both rows are served alike.
+     - low
+     - The row check, ``make check-rows``, binds a checker into the recorder that compares the valid, dirty, set and LRU state of both rows with the model's in every cycle of every bench run, and ``make signoff`` runs it. ``make test-check-rows`` applies this mutant to a copy of the RTL and must see the check fail. The sign-off command's mutant check still counts mutant 29 of the seed-3 draw as survived, because its flat build has no recorder instance for the checker to bind to. The draw still passes its bar with 29 of 30 caught (96.667% against at least 85%).
+     - Row check: all 12 bench runs pass on the RTL with unchanged figures (record rate 94.48%, dense 61.54%, line rate 100%, latency 7 cycles), and 12 of 12 fail on this mutant. ``make test-check-rows``: the workload and recorder runs stop with ROWS MISMATCH at 400.00 ns and 847.50 ns.
+   * - R23
+     - A recorder that makes the merged row most recently used when an install and a merge end in one cycle, instead of the installed row (Interface Specification, section 7.5), passed every bench run. Its LRU bit then differs from the model's, which can change the victim of a later fill.
+     - medium
+     - The row check, ``make check-rows``, compares the LRU bit with the model's in every cycle.
+     - Row check on this fault applied by hand: 10 of 12 runs fail with ROWS MISMATCH, and the meeting-points and review-case runs pass.
+   * - R24
+     - A recorder that leaves a row dirty after its write-back is granted passed every bench run. The bit is wrong only until the install clears it and is read only at a fill start, so no port differs, but the rule of the Interface Specification, section 6.1, step 3, is broken.
+     - low
+     - The row check, ``make check-rows``, compares the dirty bits with the model's in every cycle.
+     - Row check on this fault applied by hand: 12 of 12 runs fail with ROWS MISMATCH.
