@@ -457,6 +457,8 @@ In the RTL ``scan_out`` is tied to 0, and the chains exist only after scan inser
 
 The Interface Specification and a cycle-accurate reference model come before the RTL. The model is written for the single 256 x 256 call-graph table, with the same port grants and latency, so the rebanked RTL is checked against the table it replaces. The self-checking testbench is written from the Interface Specification by someone other than the RTL's author. It drives the design and the model with the same inputs and compares every output in every cycle of its clock.
 
+The state of the region buffer rows is not seen at the ports, so the row check (``make check-rows``, also run by ``make signoff``) builds the testbench again with a checker bound into the recorder. Once the port comparison has started, it compares the valid, dirty, set and LRU state of both rows with the model's in every cycle of every bench run and stops the run at the first difference. The checker is not part of the sign-off command's testbench, which may not reach into the design.
+
 10.2 Runs
 ---------
 
