@@ -9,8 +9,10 @@
 set flow(vt_flavours)      {L R SL}
 
 # The 0.33 diffusion sizes drive too weakly to use. The other fractional
-# cells, the hold delay cells among them, are free.
-set flow(dont_use)         {*x1p*_ASAP7* *xp33*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDFL* ICGx*DC*}
+# cells, the hold delay cells among them, are free, but for the shortest
+# delay cell. With it, hold repair took two or three cells for a line input
+# where one of the longer ones serves.
+set flow(dont_use)         {*x1p*_ASAP7* *xp33*_ASAP7* HB1xp67* DFFHQx4* DFFLQ* DFFASR* SDFL* ICGx*DC*}
 set flow(signal_layers)    {M2 M7}
 set flow(clock_layers)     {M5 M7}
 
