@@ -249,7 +249,7 @@ check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/check_flo
 # The check must fail on the turned bank, on a CGT block in the middle of
 # the core and on a floorplan over its utilization, each for its reason.
 test-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/check_floorplan.tcl tests/cases/turned_bank.tcl \
-                      tests/cases/centred_cgt.tcl tests/cases/crowded_floorplan.tcl
+                      tests/cases/east_cgt.tcl tests/cases/crowded_floorplan.tcl
 	@mkdir -p $(BUILD)/tests
 	CASE_INPUT_DEF=$(BUILD)/5_place.def CASE_OUTPUT_DEF=$(BUILD)/tests/turned_bank.def \
 	  $(OPENROAD) tests/cases/turned_bank.tcl > $(BUILD)/tests/turned_bank.log 2>&1
@@ -259,13 +259,13 @@ test-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/chec
 	fi
 	@grep -E '^FAIL cgt_(orientation|pins)' $(BUILD)/tests/check_turned_bank.log
 	@grep -q 'floorplan check failed' $(BUILD)/tests/check_turned_bank.log
-	CASE_INPUT_DEF=$(BUILD)/5_place.def CASE_OUTPUT_DEF=$(BUILD)/tests/centred_cgt.def \
-	  $(OPENROAD) tests/cases/centred_cgt.tcl > $(BUILD)/tests/centred_cgt.log 2>&1
-	@if CHECK_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/tests/centred_cgt.def \
-	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/tests/check_centred_cgt.log 2>&1; then \
-	  echo "check_floorplan passed a centred CGT block"; exit 1; \
+	CASE_INPUT_DEF=$(BUILD)/5_place.def CASE_OUTPUT_DEF=$(BUILD)/tests/east_cgt.def \
+	  $(OPENROAD) tests/cases/east_cgt.tcl > $(BUILD)/tests/east_cgt.log 2>&1
+	@if CHECK_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/tests/east_cgt.def \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/tests/check_east_cgt.log 2>&1; then \
+	  echo "check_floorplan passed a CGT block pressed east"; exit 1; \
 	fi
-	@grep -E '^FAIL strip_density +east' $(BUILD)/tests/check_centred_cgt.log
+	@grep -E '^FAIL strip_density +east' $(BUILD)/tests/check_east_cgt.log
 	CASE_INPUT_DEF=$(BUILD)/2_floorplan.def CASE_OUTPUT_DEF=$(BUILD)/tests/crowded_floorplan.def \
 	  $(OPENROAD) tests/cases/crowded_floorplan.tcl > $(BUILD)/tests/crowded_floorplan.log 2>&1
 	@if CHECK_FLOORPLAN_DEF=$(BUILD)/tests/crowded_floorplan.def CHECK_PLACED_DEF=$(BUILD)/5_place.def \
@@ -273,7 +273,7 @@ test-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/chec
 	  echo "check_floorplan passed a crowded floorplan"; exit 1; \
 	fi
 	@grep -E '^FAIL utilization' $(BUILD)/tests/check_crowded_floorplan.log
-	@echo "check_floorplan fails on the turned bank, the centred CGT block and the crowded floorplan, as it must"
+	@echo "check_floorplan fails on the turned bank, the CGT block pressed east and the crowded floorplan, as it must"
 
 # ------------------------------------------------------------------------------
 # Bench, project checks and continuous integration

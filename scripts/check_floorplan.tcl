@@ -204,8 +204,9 @@ foreach inst $macros {
 
 # The strips west and east of the CGT banks, from the core's south edge to the
 # banks' north edge, hold their standard cells and macros at this density
-# after placement. A block in the middle of the core would have filled the
-# east strip to about 90%, so 80% is taken as the bound.
+# after placement. The plan (Design Specification, section 7.2) has a block in
+# the middle of the core filling the east strip to over 90%, so 80% is taken
+# as the bound.
 proc strip_density {x_min x_max y_min y_max} {
   set block [ord::get_db_block]
   set used 0

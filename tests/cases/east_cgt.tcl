@@ -1,11 +1,13 @@
 # ==============================================================================
-# centred_cgt.tcl: placed design with the CGT block in the core's middle
+# east_cgt.tcl: placed design with the CGT block pressed east
 # ==============================================================================
 
 # Bad input for the floorplan check. The four CGT banks are moved east until
-# the block sits in the middle of the core, and the cells east of the block
-# are pressed into the narrower strip that remains, as a placer would have
-# packed them.
+# the strip east of them is half as wide as in the layout, and the cells east
+# of the block are pressed into that strip, as a placer would have packed
+# them. A block in the middle of the core, the case up to release 1.1, left
+# the strip at 79% of its area with the cells of release 1.2, inside the
+# check's bound of 80%.
 source [file join [file dirname [info script]] .. .. flow setup.tcl]
 read_def $::env(CASE_INPUT_DEF)
 
@@ -21,7 +23,7 @@ foreach inst [$block getInsts] {
 set west [tcl::mathfunc::min {*}[lmap inst $banks {[$inst getBBox] xMin}]]
 set east [tcl::mathfunc::max {*}[lmap inst $banks {[$inst getBBox] xMax}]]
 set north [tcl::mathfunc::max {*}[lmap inst $banks {[$inst getBBox] yMax}]]
-set shift [expr {(([$core xMax] - $east) - ($west - [$core xMin])) / 2}]
+set shift [expr {([$core xMax] - $east) / 2}]
 set scale [expr {double([$core xMax] - $east - $shift) / ([$core xMax] - $east)}]
 
 foreach inst [$block getInsts] {
