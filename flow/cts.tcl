@@ -165,6 +165,7 @@ foreach entry $macro_clock_pins {
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   lappend buffers [list $buffer $iterm [tree_nets $old_net]]
@@ -177,9 +178,11 @@ proc macro_target {} {
   return [expr {[register_latency clk] - $::flow(macro_advance)}]
 }
 
-# Distance from a buffer to the nearest pin of a net
-proc net_reach {buffer net} {
-  lassign [$buffer getLocation] x y
+# Distance from a macro clock pin to the nearest pin of a net
+proc net_reach {macro_pin net} {
+  set box [$macro_pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set reach 1e30
   foreach iterm [$net getITerms] {
     lassign [[$iterm getInst] getLocation] pin_x pin_y
@@ -197,7 +200,7 @@ proc net_reach {buffer net} {
 # buffer, and the rest. A net that ends far away hides a long wire behind its
 # early arrival, but the nets near a macro can all be a tree level too late
 # for it, so the trials take the best of both lists.
-proc ranked_taps {buffer candidates target} {
+proc ranked_taps {macro_pin candidates target} {
   set reach [expr {$::flow(macro_tap_reach) * [$::block getDbUnitsPerMicron]}]
   set ranked {}
   set far {}
@@ -207,7 +210,7 @@ proc ranked_taps {buffer candidates target} {
       continue
     }
     set item [list $net [expr {abs($time + $::flow(macro_buffer_delay) - $target)}]]
-    if {[net_reach $buffer $net] <= $reach} {
+    if {[net_reach $macro_pin $net] <= $reach} {
       lappend ranked $item
     } else {
       lappend far $item
@@ -216,7 +219,29 @@ proc ranked_taps {buffer candidates target} {
   return [lmap item [concat [lsort -real -index 1 $ranked] [lsort -real -index 1 $far]] {lindex $item 0}]
 }
 
-# Each choice is a net and a cell, or empty to leave the buffer as it is
+# The pin of a trunk net nearest to a macro clock pin
+proc tap_point {net iterm} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set reach 1e30
+  foreach pin [$net getITerms] {
+    lassign [[$pin getInst] getLocation] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$distance < $reach && ![string match macro_clock_* [[$pin getInst] getName]]} {
+      set reach $distance
+      set best [list $pin_x $pin_y]
+    }
+  }
+  return $best
+}
+
+# Each choice is a net and a cell, or empty to leave the buffer as it is. The
+# buffer stands at the pin of its tap net nearest to the macro and drives the
+# long wire to the macro itself. Standing beside the macro, it had loaded the
+# trunk net with that wire, which delayed the net's registers by up to 30 ps
+# (run r10: the walker row gate and 25 leaf nets under one tapped net).
 proc set_taps {entries choices} {
   foreach entry $entries choice $choices {
     if {$choice eq ""} {
@@ -230,6 +255,10 @@ proc set_taps {entries choices} {
         $input disconnect
       }
       $input connect $net
+      set point [tap_point $net [lindex $entry 1]]
+      if {$point ne ""} {
+        $buffer setLocation {*}$point
+      }
     }
     $buffer swapMaster [[ord::get_db] findMaster $cell]
   }
@@ -265,7 +294,7 @@ proc run_trials {entries trials target} {
 # target is taken again after a first tap on every buffer.
 set target [macro_target]
 set_taps $buffers [lmap entry $buffers {
-  list [lindex [ranked_taps [lindex $entry 0] [lindex $entry 2] $target] 0] $flow(macro_clock_buffer)
+  list [lindex [ranked_taps [lindex $entry 1] [lindex $entry 2] $target] 0] $flow(macro_clock_buffer)
 }]
 
 # Nets and cells together. The cells come from the middle of the trim list,
@@ -273,7 +302,7 @@ set_taps $buffers [lmap entry $buffers {
 # and on the routed wires, can move a pin either way.
 set target [macro_target]
 set nets [lmap entry $buffers {
-  lrange [ranked_taps [lindex $entry 0] [lindex $entry 2] $target] 0 [expr {$flow(macro_tap_trials) - 1}]
+  lrange [ranked_taps [lindex $entry 1] [lindex $entry 2] $target] 0 [expr {$flow(macro_tap_trials) - 1}]
 }]
 set trials {}
 for {set trial 0} {$trial < $flow(macro_tap_trials)} {incr trial} {
@@ -314,6 +343,7 @@ estimate_parasitics -placement
 
 repair_timing -setup
 match_pclk
+
 repair_timing -hold -hold_margin $flow(hold_margin,cts)
 detailed_placement
 check_placement -verbose
