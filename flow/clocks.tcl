@@ -98,3 +98,79 @@ proc trim_macro_clocks {} {
   }
   return $names
 }
+
+# ------------------------------------------------------------------------------
+# Leaf trim
+# ------------------------------------------------------------------------------
+
+# Cells that drive the clock pins of registers of a clock, each with those
+# pins. A clock gate that drives registers itself is a leaf driver too.
+proc clock_leaves {clock} {
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDFH|DLL)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set pin [get_pins [pin_name $iterm]]
+    if {[get_full_name [get_property $pin clocks]] ne $clock} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict lappend leaves [[$driver getInst] getName] $pin
+      }
+    }
+  }
+  return $leaves
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Gives each leaf driver of clk the size and threshold of its own kind that
+# brings the mean arrival of its registers nearest the mean of all clk
+# registers, where it lies further off than the tolerance. The tree builds
+# the branches behind the clock gates apart from the rest, and their groups
+# landed 10 to 20 ps from each other. RVT is left out, because its slow
+# edges break the clock slew limit. Returns the names of the changed cells.
+proc trim_clock_leaves {} {
+  global flow
+  set target [register_latency clk]
+  set changed {}
+  dict for {name pins} [clock_leaves clk] {
+    set current [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    if {[string match ICG* $current]} {
+      set cells $flow(leaf_gate_cells)
+    } elseif {[string match BUF* $current]} {
+      set cells $flow(leaf_buffer_cells)
+    } else {
+      continue
+    }
+    set distance [expr {abs([mean_arrival $pins] - $target)}]
+    if {$distance <= $flow(leaf_tolerance)} {
+      continue
+    }
+    set best $current
+    foreach cell $cells {
+      replace_cell $name $cell
+      set trial [expr {abs([mean_arrival $pins] - $target)}]
+      if {$trial < $distance} {
+        set best $cell
+        set distance $trial
+      }
+    }
+    replace_cell $name $best
+    if {$best ne $current} {
+      lappend changed $name
+    }
+  }
+  puts [format "Leaf trim: %d of the clk leaf drivers resized, register mean %.1f ps before, %.1f ps after" \
+    [llength $changed] $target [register_latency clk]]
+  return $changed
+}

@@ -82,6 +82,14 @@ puts "Clock trunk nets with the wide rule: $trunks"
 source [file join [file dirname [info script]] scan_order.tcl]
 
 # ------------------------------------------------------------------------------
+# Leaf trim
+# ------------------------------------------------------------------------------
+
+trim_clock_leaves
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # APB clock latency
 # ------------------------------------------------------------------------------
 

@@ -71,10 +71,11 @@ global_route -start_incremental
 # mean moves by about 4 ps, so each macro clock buffer is sized again here on
 # the extracted wires. Its nets stay as they are, and the buffers are free to
 # move when the rows are legalized.
-foreach name [trim_macro_clocks] {
+set resized [trim_clock_leaves]
+foreach name [concat $resized [trim_macro_clocks]] {
   [$block findInst $name] setPlacementStatus PLACED
 }
-puts "After the macro clock trim"
+puts "After the leaf and macro clock trim"
 report_macro_clocks
 
 repair_design
@@ -88,12 +89,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A net whose pins changed loses its wires and is routed again.
+# A net whose pins changed, or that reaches a resized leaf driver, loses its
+# wires and is routed again.
+set rerouted [dict create]
+foreach name $resized {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      dict set rerouted [[$iterm getNet] getName] 1
+    }
+  }
+}
 set touched 0
 foreach net [$block getNets] {
   set name [$net getName]
   set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins || [dict exists $rerouted $name]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

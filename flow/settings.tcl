@@ -93,6 +93,12 @@ set flow(macro_tap_reach)     30
 set flow(macro_tolerance)     10
 set flow(pclk_match)          15
 set flow(pclk_delay_cell)     BUFx4_ASAP7_75t_SL
+set flow(leaf_tolerance)      3
+set flow(leaf_gate_cells)     {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+                              ICGx2_ASAP7_75t_L  ICGx3_ASAP7_75t_L  ICGx4_ASAP7_75t_L  ICGx5_ASAP7_75t_L}
+set flow(leaf_buffer_cells)   {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+                              BUFx16f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                              BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # ------------------------------------------------------------------------------
 # Hold repair
