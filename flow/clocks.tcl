@@ -174,3 +174,95 @@ proc trim_clock_leaves {} {
     [llength $changed] $target [register_latency clk]]
   return $changed
 }
+
+# ------------------------------------------------------------------------------
+# Gate trim
+# ------------------------------------------------------------------------------
+
+# Each clock gate of a clock with the register clock pins behind it, through
+# its branch of buffers, and the buffers that its output drives.
+proc clock_gate_groups {clock} {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [get_pins [pin_name [$inst findITerm CLK]]]
+    if {[get_full_name [get_property $input clocks]] ne $clock} {
+      continue
+    }
+    set pins {}
+    set roots {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    set first 1
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set load [$iterm getInst]
+          set master [[$load getMaster] getName]
+          if {[regexp {^(SDFH|DLL)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins [get_pins [pin_name $iterm]]
+          } elseif {[regexp {^BUF} $master]} {
+            if {$first} {
+              lappend roots [$load getName]
+            }
+            lappend next [[$load findITerm Y] getNet]
+          }
+        }
+      }
+      set nets $next
+      set first 0
+    }
+    if {[llength $pins]} {
+      dict set groups [$inst getName] [list $pins $roots]
+    }
+  }
+  return $groups
+}
+
+# Gives each clock gate of clk, and then the buffer that its output drives
+# where there is one, the size and threshold that bring the mean arrival of
+# the gate's registers nearest the mean of all clk registers, where it lies
+# further off than the tolerance. The leaf trim cannot move a whole branch
+# behind a gate, since each leaf driver already takes the size that serves
+# its own registers. Returns the names of the changed cells.
+proc trim_clock_gates {} {
+  global flow
+  set target [register_latency clk]
+  set changed {}
+  dict for {gate group} [clock_gate_groups clk] {
+    lassign $group pins roots
+    set trials [list [list $gate $flow(leaf_gate_cells)]]
+    if {[llength $roots] == 1} {
+      lappend trials [list [lindex $roots 0] $flow(leaf_buffer_cells)]
+    }
+    foreach trial $trials {
+      lassign $trial name cells
+      set distance [expr {abs([mean_arrival $pins] - $target)}]
+      if {$distance <= $flow(leaf_tolerance)} {
+        break
+      }
+      set current [[[[ord::get_db_block] findInst $name] getMaster] getName]
+      set best $current
+      foreach cell $cells {
+        replace_cell $name $cell
+        set trial_distance [expr {abs([mean_arrival $pins] - $target)}]
+        if {$trial_distance < $distance} {
+          set best $cell
+          set distance $trial_distance
+        }
+      }
+      replace_cell $name $best
+      if {$best ne $current} {
+        lappend changed $name
+      }
+    }
+  }
+  puts [format "Gate trim: %d clk gates and branch buffers resized, register mean %.1f ps before, %.1f ps after" \
+    [llength $changed] $target [register_latency clk]]
+  return $changed
+}

@@ -85,6 +85,7 @@ source [file join [file dirname [info script]] scan_order.tcl]
 # Leaf trim
 # ------------------------------------------------------------------------------
 
+trim_clock_gates
 trim_clock_leaves
 detailed_placement
 estimate_parasitics -placement

@@ -71,7 +71,7 @@ global_route -start_incremental
 # mean moves by about 4 ps, so each macro clock buffer is sized again here on
 # the extracted wires. Its nets stay as they are, and the buffers are free to
 # move when the rows are legalized.
-set resized [trim_clock_leaves]
+set resized [concat [trim_clock_gates] [trim_clock_leaves]]
 foreach name [concat $resized [trim_macro_clocks]] {
   [$block findInst $name] setPlacementStatus PLACED
 }
