@@ -35,104 +35,179 @@ report_scenes
 report_macro_clocks
 
 # ------------------------------------------------------------------------------
-# Repair
+# Rounds of repair
 # ------------------------------------------------------------------------------
 
-# Cells that stand are locked, so that only new and resized cells move when
-# the rows are legalized. The repair runs whether or not anything fails, and
-# then changes nothing.
-set standing {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend standing $inst
+# A round opens the routed database for edits and closes it with a route of
+# the changed nets. Cells that stand are locked, so that only new and resized
+# cells move when the rows are legalized.
+proc open_round {} {
+  global block standing pins_before
+  set standing {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend standing $inst
+    }
   }
-}
-
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-}
-
-remove_fillers
-foreach inst $standing {
-  if {![catch {$inst getName}]} {
-    $inst setPlacementStatus LOCKED
+  set pins_before {}
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
   }
+  remove_fillers
+  foreach inst $standing {
+    if {![catch {$inst getName}]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
 }
 
-global_route -start_incremental
+# A net whose pins changed, or that reaches a resized clock cell, loses its
+# wires and is routed again.
+proc close_round {resized} {
+  global block flow build_dir pins_before
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set rerouted [dict create]
+  foreach name $resized {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set rerouted [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set touched 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins || [dict exists $rerouted $name]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  puts "ECO: $touched nets changed"
+  global_route -end_incremental
+  connect_supplies
 
-# ------------------------------------------------------------------------------
-# Macro clock trim
-# ------------------------------------------------------------------------------
+  set fillers {}
+  foreach vt $flow(vt_flavours) {
+    foreach cell $flow(filler_cells) {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  connect_supplies
+  check_placement -verbose
 
-# The clock tree stage sets the macro clock advance on estimated wires. The
-# routed tap wires differ from the estimate by up to 7 ps, and the register
-# mean moves by about 4 ps, so each macro clock buffer is sized again here on
-# the extracted wires. Its nets stay as they are, and the buffers are free to
-# move when the rows are legalized.
-set resized [concat [trim_clock_gates] [trim_clock_leaves]]
-foreach name [concat $resized [trim_macro_clocks]] {
-  [$block findInst $name] setPlacementStatus PLACED
+  detailed_route -bottom_routing_layer [lindex $flow(signal_layers) 0] \
+                 -top_routing_layer [lindex $flow(signal_layers) 1] \
+                 -output_drc $build_dir/reports/eco_drc.rpt
 }
+
+# Clock gates and leaf drivers are trimmed to the register mean, and the
+# macro clock buffers to their advance, on the extracted wires. Returns the
+# resized cells, which are free to move when the rows are legalized.
+proc trim_clocks {} {
+  global block
+  set resized [concat [trim_clock_gates] [trim_clock_leaves]]
+  set macros [trim_macro_clocks]
+  foreach name [concat $resized $macros] {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+  return $resized
+}
+
+# ------------------------------------------------------------------------------
+# Spare hold buffers
+# ------------------------------------------------------------------------------
+
+# The stages before took their hold buffers on estimated wires with margins,
+# and a buffer adds 12 to 30 ps at FF where a path may have lacked only a few,
+# so some paths keep more slack than a buffer's delay. Such buffers are taken
+# out here, the most spare first, each judged again on the timing that the
+# earlier removals left, and the repair below then finishes the work.
+proc hold_buffer_spare {name} {
+  set input [get_pins $name/A]
+  set output [get_pins $name/Y]
+  set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                       [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+  return [expr {[get_property $output slack_min] - $delay}]
+}
+
+proc remove_spare_hold_buffers {} {
+  global flow block
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match hold* $name] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set spare [hold_buffer_spare $name]
+      if {$spare >= $flow(hold_spare)} {
+        lappend candidates [list $name $spare]
+      }
+    }
+  }
+  set removed 0
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    set name [lindex $candidate 0]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [hold_buffer_spare $name] < $flow(hold_spare)} {
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    remove_buffers [list $name]
+    incr removed
+  }
+  puts [format "Spare hold buffers: %d of %d candidates taken out, %d ps kept beyond each one's delay" \
+    $removed [llength $candidates] $flow(hold_spare)]
+}
+
+# ------------------------------------------------------------------------------
+# First round
+# ------------------------------------------------------------------------------
+
+# The clock tree stage sets the macro clock advance and trims the clock on
+# estimated wires. The routed wires differ from the estimate by up to 7 ps,
+# and the register mean moves by about 4 ps, so the clock is trimmed again
+# here. The repair runs whether or not anything fails, and then changes
+# nothing.
+open_round
+set resized [trim_clocks]
 puts "After the leaf and macro clock trim"
 report_macro_clocks
+
+remove_spare_hold_buffers
+puts "After the spare hold buffers"
+report_scenes
 
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $flow(hold_margin,eco)
-detailed_placement
-
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# A net whose pins changed, or that reaches a resized leaf driver, loses its
-# wires and is routed again.
-set rerouted [dict create]
-foreach name $resized {
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      dict set rerouted [[$iterm getNet] getName] 1
-    }
-  }
-}
-set touched 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins || [dict exists $rerouted $name]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr touched
-  }
-}
-puts "ECO: $touched nets changed"
-
-global_route -end_incremental
-connect_supplies
+close_round $resized
+extract 8_eco_first
+puts "After the first round"
+report_scenes
+report_macro_clocks
 
 # ------------------------------------------------------------------------------
-# Filler cells and detailed route
+# Second round
 # ------------------------------------------------------------------------------
 
-set fillers {}
-foreach vt $flow(vt_flavours) {
-  foreach cell $flow(filler_cells) {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-connect_supplies
-check_placement -verbose
-
-detailed_route -bottom_routing_layer [lindex $flow(signal_layers) 0] \
-               -top_routing_layer [lindex $flow(signal_layers) 1] \
-               -output_drc $build_dir/reports/eco_drc.rpt
+# The first round routes again the nets of every changed cell, and in a trial
+# of this stage the new wires moved a clock gate's registers 5.5 ps from
+# where the trim had put them. The second round trims the clock on the wires
+# of the first and finishes setup and hold, with few nets to route.
+open_round
+set resized [trim_clocks]
+repair_timing -setup
+repair_timing -hold -hold_margin $flow(hold_margin,eco)
+close_round $resized
 
 # The database and DEF are written before the final extraction.
 save_stage 8_eco 1

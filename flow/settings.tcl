@@ -112,6 +112,12 @@ set flow(hold_margin,cts)     3
 set flow(hold_margin,route)   3
 set flow(hold_margin,eco)     1
 
+# A hold buffer is taken out in the ECO where the extracted wires leave at
+# least this much hold slack through it beyond its own delay. The figure
+# covers the wire between the buffer and its loads, which the driver's
+# extracted net does not hold until the net is routed again.
+set flow(hold_spare)          10
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
