@@ -98,3 +98,171 @@ proc trim_macro_clocks {} {
   }
   return $names
 }
+
+# ------------------------------------------------------------------------------
+# Leaf trim
+# ------------------------------------------------------------------------------
+
+# Cells that drive the clock pins of registers of a clock, each with those
+# pins. A clock gate that drives registers itself is a leaf driver too.
+proc clock_leaves {clock} {
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDFH|DLL)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set pin [get_pins [pin_name $iterm]]
+    if {[get_full_name [get_property $pin clocks]] ne $clock} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict lappend leaves [[$driver getInst] getName] $pin
+      }
+    }
+  }
+  return $leaves
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Gives each leaf driver of clk the size and threshold of its own kind that
+# brings the mean arrival of its registers nearest the mean of all clk
+# registers, where it lies further off than the tolerance. The tree builds
+# the branches behind the clock gates apart from the rest, and their groups
+# landed 10 to 20 ps from each other. RVT is left out, because its slow
+# edges break the clock slew limit. Returns the names of the changed cells.
+proc trim_clock_leaves {} {
+  global flow
+  set target [register_latency clk]
+  set changed {}
+  dict for {name pins} [clock_leaves clk] {
+    set current [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    if {[string match ICG* $current]} {
+      set cells $flow(leaf_gate_cells)
+    } elseif {[string match BUF* $current]} {
+      set cells $flow(leaf_buffer_cells)
+    } else {
+      continue
+    }
+    set distance [expr {abs([mean_arrival $pins] - $target)}]
+    if {$distance <= $flow(leaf_tolerance)} {
+      continue
+    }
+    set best $current
+    foreach cell $cells {
+      replace_cell $name $cell
+      set trial [expr {abs([mean_arrival $pins] - $target)}]
+      if {$trial < $distance} {
+        set best $cell
+        set distance $trial
+      }
+    }
+    replace_cell $name $best
+    if {$best ne $current} {
+      lappend changed $name
+    }
+  }
+  puts [format "Leaf trim: %d of the clk leaf drivers resized, register mean %.1f ps before, %.1f ps after" \
+    [llength $changed] $target [register_latency clk]]
+  return $changed
+}
+
+# ------------------------------------------------------------------------------
+# Gate trim
+# ------------------------------------------------------------------------------
+
+# Each clock gate of a clock with the register clock pins behind it, through
+# its branch of buffers, and the buffers that its output drives.
+proc clock_gate_groups {clock} {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [get_pins [pin_name [$inst findITerm CLK]]]
+    if {[get_full_name [get_property $input clocks]] ne $clock} {
+      continue
+    }
+    set pins {}
+    set roots {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    set first 1
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set load [$iterm getInst]
+          set master [[$load getMaster] getName]
+          if {[regexp {^(SDFH|DLL)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins [get_pins [pin_name $iterm]]
+          } elseif {[regexp {^BUF} $master]} {
+            if {$first} {
+              lappend roots [$load getName]
+            }
+            lappend next [[$load findITerm Y] getNet]
+          }
+        }
+      }
+      set nets $next
+      set first 0
+    }
+    if {[llength $pins]} {
+      dict set groups [$inst getName] [list $pins $roots]
+    }
+  }
+  return $groups
+}
+
+# Gives each clock gate of clk, and then the buffer that its output drives
+# where there is one, the size and threshold that bring the mean arrival of
+# the gate's registers nearest the mean of all clk registers, where it lies
+# further off than the tolerance. The leaf trim cannot move a whole branch
+# behind a gate, since each leaf driver already takes the size that serves
+# its own registers. Returns the names of the changed cells.
+proc trim_clock_gates {} {
+  global flow
+  set target [register_latency clk]
+  set changed {}
+  dict for {gate group} [clock_gate_groups clk] {
+    lassign $group pins roots
+    set trials [list [list $gate $flow(leaf_gate_cells)]]
+    if {[llength $roots] == 1} {
+      lappend trials [list [lindex $roots 0] $flow(leaf_buffer_cells)]
+    }
+    foreach trial $trials {
+      lassign $trial name cells
+      set distance [expr {abs([mean_arrival $pins] - $target)}]
+      if {$distance <= $flow(leaf_tolerance)} {
+        break
+      }
+      set current [[[[ord::get_db_block] findInst $name] getMaster] getName]
+      set best $current
+      foreach cell $cells {
+        replace_cell $name $cell
+        set trial_distance [expr {abs([mean_arrival $pins] - $target)}]
+        if {$trial_distance < $distance} {
+          set best $cell
+          set distance $trial_distance
+        }
+      }
+      replace_cell $name $best
+      if {$best ne $current} {
+        lappend changed $name
+      }
+    }
+  }
+  puts [format "Gate trim: %d clk gates and branch buffers resized, register mean %.1f ps before, %.1f ps after" \
+    [llength $changed] $target [register_latency clk]]
+  return $changed
+}
