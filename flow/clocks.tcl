@@ -10,20 +10,29 @@ proc arrival {iterm} {
   return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
 }
 
-# Mean arrival of a clock at the clock pins of its registers, macros left out
-proc register_latency {clock} {
-  set total 0.0
-  set count 0
+# Clock pins of the registers of a clock, macros left out, each as its odb
+# terminal and its timing pin
+proc register_clock_pins {clock} {
+  set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^(SDFH|DLL)} [[$inst getMaster] getName]]} {
       continue
     }
     set iterm [$inst findITerm CLK]
     set pin [get_pins [pin_name $iterm]]
-    if {[get_full_name [get_property $pin clocks]] ne $clock} {
-      continue
+    if {[get_full_name [get_property $pin clocks]] eq $clock} {
+      lappend found [list $iterm $pin]
     }
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return $found
+}
+
+# Mean arrival of a clock at the clock pins of its registers
+proc register_latency {clock} {
+  set total 0.0
+  set count 0
+  foreach entry [register_clock_pins $clock] {
+    set total [expr {$total + [get_property [lindex $entry 1] arrival_max_rise]}]
     incr count
   }
   if {$count == 0} {
@@ -37,7 +46,7 @@ proc register_latency {clock} {
 # ------------------------------------------------------------------------------
 
 # Each macro clock pin has a buffer of its own, named macro_clock_buffer_N,
-# that the clock tree stage placed beside it. Entries are {buffer pin}.
+# that the clock tree stage placed at its tap. Entries are {buffer pin}.
 proc macro_clock_entries {} {
   set entries {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -72,6 +81,23 @@ proc report_macro_clocks {} {
   return $worst
 }
 
+# Gives a cell the one of cells, or keeps its own, whose figure from the
+# command measure comes nearest target, and returns it
+proc best_cell {name cells measure target} {
+  set best [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  set distance [expr {abs([{*}$measure] - $target)}]
+  foreach cell $cells {
+    replace_cell $name $cell
+    set trial [expr {abs([{*}$measure] - $target)}]
+    if {$trial < $distance} {
+      set best $cell
+      set distance $trial
+    }
+  }
+  replace_cell $name $best
+  return $best
+}
+
 # Gives each macro clock buffer the cell of the trim list that brings its pin
 # nearest the planned advance, at the parasitics now loaded, and returns the
 # buffers' names. Buffers that share a tap net move each other by well under
@@ -83,17 +109,7 @@ proc trim_macro_clocks {} {
   foreach entry [macro_clock_entries] {
     lassign $entry buffer iterm
     set name [$buffer getName]
-    set best [[$buffer getMaster] getName]
-    set distance [expr {abs([arrival $iterm] - $target)}]
-    foreach cell $flow(macro_trim_cells) {
-      replace_cell $name $cell
-      set trial [expr {abs([arrival $iterm] - $target)}]
-      if {$trial < $distance} {
-        set best $cell
-        set distance $trial
-      }
-    }
-    replace_cell $name $best
+    best_cell $name $flow(macro_trim_cells) [list arrival $iterm] $target
     lappend names $name
   }
   return $names
@@ -107,15 +123,8 @@ proc trim_macro_clocks {} {
 # pins. A clock gate that drives registers itself is a leaf driver too.
 proc clock_leaves {clock} {
   set leaves [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(SDFH|DLL)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set iterm [$inst findITerm CLK]
-    set pin [get_pins [pin_name $iterm]]
-    if {[get_full_name [get_property $pin clocks]] ne $clock} {
-      continue
-    }
+  foreach entry [register_clock_pins $clock] {
+    lassign $entry iterm pin
     foreach driver [[$iterm getNet] getITerms] {
       if {[$driver isOutputSignal]} {
         dict lappend leaves [[$driver getInst] getName] $pin
@@ -131,6 +140,19 @@ proc mean_arrival {pins} {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$total / [llength $pins]}]
+}
+
+# Gives a cell the size and threshold among cells that brings the mean
+# arrival of pins nearest target, where it lies further off than the
+# tolerance. Returns 1 where the cell was changed.
+proc size_for_mean {name cells pins target} {
+  global flow
+  set distance [expr {abs([mean_arrival $pins] - $target)}]
+  if {$distance <= $flow(leaf_tolerance)} {
+    return 0
+  }
+  set current [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  return [expr {[best_cell $name $cells [list mean_arrival $pins] $target] ne $current}]
 }
 
 # Gives each leaf driver of clk the size and threshold of its own kind that
@@ -152,21 +174,7 @@ proc trim_clock_leaves {} {
     } else {
       continue
     }
-    set distance [expr {abs([mean_arrival $pins] - $target)}]
-    if {$distance <= $flow(leaf_tolerance)} {
-      continue
-    }
-    set best $current
-    foreach cell $cells {
-      replace_cell $name $cell
-      set trial [expr {abs([mean_arrival $pins] - $target)}]
-      if {$trial < $distance} {
-        set best $cell
-        set distance $trial
-      }
-    }
-    replace_cell $name $best
-    if {$best ne $current} {
+    if {[size_for_mean $name $cells $pins $target]} {
       lappend changed $name
     }
   }
@@ -242,22 +250,7 @@ proc trim_clock_gates {} {
     }
     foreach trial $trials {
       lassign $trial name cells
-      set distance [expr {abs([mean_arrival $pins] - $target)}]
-      if {$distance <= $flow(leaf_tolerance)} {
-        break
-      }
-      set current [[[[ord::get_db_block] findInst $name] getMaster] getName]
-      set best $current
-      foreach cell $cells {
-        replace_cell $name $cell
-        set trial_distance [expr {abs([mean_arrival $pins] - $target)}]
-        if {$trial_distance < $distance} {
-          set best $cell
-          set distance $trial_distance
-        }
-      }
-      replace_cell $name $best
-      if {$best ne $current} {
+      if {[size_for_mean $name $cells $pins $target]} {
         lappend changed $name
       }
     }

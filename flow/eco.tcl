@@ -96,19 +96,7 @@ proc close_round {resized} {
   global_route -end_incremental
   connect_supplies
 
-  set fillers {}
-  foreach vt $flow(vt_flavours) {
-    foreach cell $flow(filler_cells) {
-      lappend fillers ${cell}_ASAP7_75t_$vt
-    }
-  }
-  filler_placement $fillers
-  connect_supplies
-  check_placement -verbose
-
-  detailed_route -bottom_routing_layer [lindex $flow(signal_layers) 0] \
-                 -top_routing_layer [lindex $flow(signal_layers) 1] \
-                 -output_drc $build_dir/reports/eco_drc.rpt
+  fill_and_route $build_dir/reports/eco_drc.rpt
 }
 
 # Clock gates and leaf drivers are trimmed to the register mean, and the

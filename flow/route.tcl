@@ -122,28 +122,9 @@ define_path_groups {func shift capture}
 report_stage_paths 7_route {func shift capture}
 
 # ------------------------------------------------------------------------------
-# Filler cells
+# Filler cells and detailed route
 # ------------------------------------------------------------------------------
 
-# Every row is filled before detailed routing, because decap cells placed
-# after it can break spacing to the wires above them. Each threshold needs
-# fillers of its own implant.
-set fillers {}
-foreach vt $flow(vt_flavours) {
-  foreach cell $flow(filler_cells) {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-connect_supplies
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Detailed route
-# ------------------------------------------------------------------------------
-
-detailed_route -bottom_routing_layer [lindex $flow(signal_layers) 0] \
-               -top_routing_layer [lindex $flow(signal_layers) 1] \
-               -output_drc $build_dir/reports/route_drc.rpt
+fill_and_route $build_dir/reports/route_drc.rpt
 
 save_stage 7_route 1

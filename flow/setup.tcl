@@ -227,3 +227,27 @@ proc design_settings {} {
                        -clock  [join $flow(clock_layers) -]
   }
 }
+
+# ------------------------------------------------------------------------------
+# Filler cells and detailed route
+# ------------------------------------------------------------------------------
+
+# Every row is filled before detailed routing, because decap cells placed
+# after it can break spacing to the wires above them. Each threshold needs
+# fillers of its own implant.
+proc fill_and_route {drc_report} {
+  global flow
+  set fillers {}
+  foreach vt $flow(vt_flavours) {
+    foreach cell $flow(filler_cells) {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  connect_supplies
+  check_placement -verbose
+
+  detailed_route -bottom_routing_layer [lindex $flow(signal_layers) 0] \
+                 -top_routing_layer [lindex $flow(signal_layers) 1] \
+                 -output_drc $drc_report
+}
