@@ -30,7 +30,7 @@ Static IR drop                   within 3% on each rail
 Record rate                      at least 85% of the site bundles of the sustained workload
 ================================ ==================================================================
 
-The RTL was frozen at commit 2f06064, after the bench, coverage and mutants passed on it. A later RTL change needs a reason from a report, a review or a failing test, written in its commit. Release 1.1 changes the recorder, for the reason that section 3.1 gives. The figures in this document are planned or estimated, except the model's figures in section 3.1, and measured figures are kept with the runs.
+The RTL was frozen at commit 2f06064, after the bench, coverage and mutants passed on it. A later RTL change needs a reason from a report, a review or a failing test, written in its commit. Release 1.1 changes the recorder, for the reason that section 3.1 gives. Release 1.2 keeps the function and the outline and recovers cell area and hold buffers through the synthesis settings, the clock tree's scan order and the hold repair (sections 7.1, 8 and 9). The figures in this document are planned or estimated, except the model's figures in section 3.1 and the measured bases of release 1.2, which name their runs. Other measured figures are kept with the runs.
 
 2. Units
 ========
@@ -330,6 +330,72 @@ W x H                  182.9 um x 146.4 um      186.03 um x 149.04 um
 
 The outline joins the sign-off limits at RTL freeze.
 
+The floorplan check judges the starting utilization on the floorplan stage's netlist, with every flip-flop counted as its scan twin, and it must not exceed 53.0%. At the fixed core of 27,725.9 um2 this leaves 0.53 x 27,725.9 - 8,190.7 = 6,504.0 um2 for cells and taps, or 6,377.7 um2 of cells beside the 126.3 um2 of taps, which is the figure of RTL freeze. The scan-enable tree and the lockup latches are added after the floorplan and are not counted.
+
+Release 1.1 grew the recorder at the fixed outline, so its netlist exceeded the limit (run r08). Release 1.2 brings it back under the limit by synthesis settings alone, with the RTL unchanged. The figures are given below.
+
+================================== ============== ============== ==========
+Figure at the floorplan            1.1 (r08)      1.2 (r10)      Limit
+================================== ============== ============== ==========
+Cells, flip-flops as scan twins    6,756.3 um2    6,055.9 um2    6,377.7 um2
+Taps                               126.3 um2      126.3 um2
+Macros                             8,190.7 um2    8,190.7 um2
+**Utilization**                    **54.37%**     **51.84%**     **53.0%**
+================================== ============== ============== ==========
+
+7.1.1 Cell area
+^^^^^^^^^^^^^^^
+
+The kit's fractional-diffusion cells (NAND2xp5, AOI21xp5, OAI22xp5, INVxp67 and the like) implement the same functions as the full-size gates in less area, and release 1.1 barred all of them. Release 1.2 frees them in synthesis and in the layout, except the 0.33 sizes, which drive too weakly, and the hold delay cells, which synthesis leaves to hold repair. The layout also bars the shortest hold delay cell (section 8.2). Four settings were synthesized by hand. Their figures below are the synthesis estimate, with areas that include the 8,190.7 um2 of macros.
+
+============================================== ============= ==================================
+Fractional cells free in synthesis             Area (um2)    Clock on the estimate
+============================================== ============= ==================================
+none (release 1.1)                             14,132.2      met, 56 ps to spare
+every one                                      13,330.8      missed by 194 ps
+every one but the hold delay cells             13,329.9      missed by 231 ps
+every one but the 0.33 sizes and delay cells   13,431.9      missed by 24 ps (chosen)
+============================================== ============= ==================================
+
+The estimate keeps 100 ps (8%) of the period unused, so the chosen setting's miss of 24 ps still lies 76 ps inside the period. The two settings with the 0.33 sizes free save another 101 um2 but miss the clock by 194 and 231 ps. At placement the recorder's worst path had +26.2 ps, against +26.6 ps in release 1.1 (runs r10 and r08).
+
+The scan-inserted netlist of run r10 is set against that of run r08 by class below, in cell counts and um2, without taps and macros.
+
+========================= ========== ========== =========== =========== ==========
+Class                     Cells 1.1  Cells 1.2  Area 1.1    Area 1.2    Change
+========================= ========== ========== =========== =========== ==========
+scan flops                8,506      8,506      3,100.7     3,101.4     +0.7
+lockup latches            14         10         3.1         2.2         -0.9
+clock gates               33         33         8.7         8.7         0.0
+buffers                   642        630        68.8        68.2        -0.6
+inverters                 8,128      6,153      363.1       275.0       -88.1
+logic                     25,695     28,754     3,274.7     2,662.4     -612.3
+tie                       1          1          0.0         0.0         0.0
+**Total**                 **43,019** **44,087** **6,819.1** **6,117.9** **-701.2**
+========================= ========== ========== =========== =========== ==========
+
+The saving lies in the logic and the inverters, which lose 19% of their area, while the count rises by 1,068 cells because the smaller gates are used in more places. Fractional cells make up 29,374 cells and 2,396.2 um2 of release 1.2's netlist. The area by unit is given below, in um2.
+
+================ =========== =========== ========== ==========
+Unit             1.1 (r08)   1.2 (r10)   Change     Change
+================ =========== =========== ========== ==========
+``u_scan``       771.1       740.5       -30.6      -4.0%
+``u_pick``       1,241.4     1,148.4     -93.0      -7.5%
+``u_record``     1,302.5     1,099.7     -202.8     -15.6%
+``u_cgt``        393.0       336.6       -56.4      -14.4%
+``u_walk``       262.4       242.3       -20.1      -7.7%
+``u_itt``        110.6       98.6        -12.0      -10.8%
+``u_queue``      1,469.5     1,306.9     -162.6     -11.1%
+``u_filter_btb`` 306.0       271.4       -34.6      -11.3%
+``u_filter_ind`` 305.6       271.3       -34.3      -11.2%
+``u_regs``       28.2        26.7        -1.5       -5.3%
+``u_cdc``        66.1        62.4        -3.7       -5.6%
+rest             562.9       513.1       -49.8      -8.8%
+**Total**        **6,819.1** **6,117.9** **-701.2** **-10.3%**
+================ =========== =========== ========== ==========
+
+The recorder and the queue give up most, 202.8 and 162.6 um2.
+
 7.2 Floorplan
 -------------
 
@@ -398,7 +464,7 @@ The block's power is estimated at 30 mW at TT, of which the macros take 18 mW. O
 8. Clock Tree
 =============
 
-The core clock tree is built from the ``clk`` pin on M5 to M7, with a non-default rule of double width and double spacing, from SLVT clock buffers. The clock buffers are under 1% of the cells. The clock targets are listed below.
+The core clock tree is built from the ``clk`` pin on M5 to M7, with a non-default rule of double spacing on its trunk nets, from SLVT clock buffers. The clock buffers are under 1% of the cells. The clock targets are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -436,6 +502,37 @@ RVT         non-critical logic
 SLVT        clock buffers and paths that fail otherwise, at most 25% of cells
 =========== ========================================================================
 
+8.1 Skew
+--------
+
+The skew over the ``clk`` registers is held to 25 ps at SS by the clock insertion check, with every register of the clock counted, gated or not. Release 1.1 read 40.9 ps there (run r08). The check gives each clock gate's registers as a group, and the groups of run r08 lay from 6.2 ps before to 21.6 ps after the register mean, the queue's entry gates and the walker's candidate and head gates latest. Run r10, the first full run of release 1.2's cells on release 1.1's tree, read 48.5 ps. Its groups and leaves showed the cause, which the table below traces.
+
+================================== ============================================================================
+Finding in run r10                 Figure at SS
+================================== ============================================================================
+latest group                       the walker's row gate, 176 registers at 256.2 ps, 29.5 ps after the mean
+ungated registers                  3,898 from 212.4 to 255.8 ps, with 25 leaf nets at 241 to 255 ps
+common cause                       the trunk net ``clknet_3_0__f_clk`` reached its buffer 20.7 ps later than its twin ``clknet_3_1__f_clk`` and the next level 30.1 ps later, because it also fed the clock buffers of two macros, each at the end of a tap wire to the macro
+tree builder's own figure          20.5 ps at the end of the tree, before the macro taps
+================================== ============================================================================
+
+The tree builder leaves the macros out (section 8), and each macro clock pin is then tapped from a trunk net of the register tree. In releases 1.0 and 1.1 the macro's buffer stood beside the macro, so that the trunk net carried the tap wire, up to about 60 um. Release 1.2 stands the buffer at the tap net's pin nearest to the macro and lets it drive the wire, so that the trunk net carries only a buffer input.
+
+The tree builder balances the branches behind the clock gates coarsely, and the leaves' loads differ, so two trims follow, first on the estimated wires after the tree and then on the extracted wires in the ECO stage. Each clock gate, and then the buffer that its output drives, takes the size and threshold flavour that brings its registers' mean arrival nearest the mean of all ``clk`` registers. Each leaf driver then does the same for its own registers. A group or leaf within 3 ps of the mean is left alone, and RVT is left out because its slow edges break the clock slew limit. Nets at resized cells are routed again in the ECO.
+
+Three other attempts were made on the tree of release 1.1 and not taken. A skew limit of 15 ps on the tree builder gave 20.2 ps at the tree, but added 25 ps of insertion delay and 371 hold buffers after the tree. The leaf trim alone, with the macro buffers still beside the macros, gave 29.0 ps routed, and the gate and leaf trims together gave 25.4 ps but moved a recorder row's gate 11.5 ps late and cost 28 ps of setup slack. With the buffers at their taps the trims work on a tree whose branches are already within about 15 ps. The figures of release 1.2 are given in the records of runs r11 and r12.
+
+8.2 Hold repair
+---------------
+
+Hold is repaired in three stages, each at FF in every mode: after the tree on estimated wires, after global routing on the global routes, and in the ECO on the extracted wires. Each stage keeps a margin over its estimate. The margins come from the difference between each stage's estimate and the extracted figure at the register inputs, whose tenth percentile was 2.6 ps pessimistic at placement and 2.7 ps at global routing in a trial of release 1.2, so the first two stages keep 3 ps. The ECO stage times the extracted wires and keeps 1 ps for the difference from the sign-off extraction.
+
+The ECO stage then finishes the work in two steps. A buffer adds 12 to 30 ps at FF, so a path that lacked a few picoseconds keeps most of a buffer's delay as spare slack, and estimates that were pessimistic leave more. The ECO stage first takes out each hold buffer whose path keeps at least 10 ps of hold slack beyond the buffer's own delay on the extracted wires, the most spare first and each judged again after the removals before it. The 10 ps cover the wire between the buffer and its loads, which the driver's extracted net does not hold until it is routed again. The stage then repairs what is left with its 1 ps margin.
+
+The kit's hold delay cells HB2xp67 to HB4xp67 are free for hold repair besides the buffers. The shortest, HB1xp67, is barred, because with it the repair took two or three cells for a line input where one longer cell serves.
+
+Release 1.1's 4,406 hold buffers (run r08) fell into three shares: 2,577 on scan chain steps, 1,071 behind the line inputs and 287 on core paths. The hold buffer report gives each buffer's class, the stage that inserted it and the cause of its worst path: the capture clock arriving later than the launch by more than the hold need (late capture), a data path shorter than the hold time and uncertainty with the clocks together (short path), or an input port's budget. In run r08 the three stages inserted 1,602, 1,282 and 1,522 buffers, and the causes were 1,496 late capture, 1,423 short path and 1,487 port budget. 97.5% of the scan-step buffers served steps between registers of different clock gates, which the chain order of section 9 removes.
+
 9. Scan
 =======
 
@@ -448,6 +545,13 @@ The chains follow these rules:
 * The test enable of every clock gate is ``scan_en``, so gated registers shift.
 
 In the RTL ``scan_out`` is tied to 0, and the chains exist only after scan insertion.
+
+9.1 Chain order
+---------------
+
+The chains are stitched twice. After global placement each chain takes its flops by place, with a lockup latch where it passes between ``pclk`` and ``clk`` registers. Once the clock tree stands, each run of flops between two lockup latches, or between a latch and a chain end, is stitched again leaf by leaf: it takes all the flops of one leaf net, nearest first, then the nearest leaf behind the same clock gate, and moves to another gate's leaves only when the gate in hand has none left. The last flop of each run stays where it is, since a lockup latch or the scan output hangs on it, and each chain keeps its flops, latches, ends and length. Most scan steps then launch and capture on one leaf, where the skew between them is a few picoseconds, and a step between two groups is taken once for each group rather than wherever the place order crossed them.
+
+In release 1.1, which stitched by place only, 2,577 of the 4,406 hold buffers sat on scan steps, and 97.5% of them on steps between registers of different clock gates (run r08). The eight chains stay within 1,063 and 1,064 flops, and the chains hold 10 lockup latches, against 14 in release 1.1.
 
 10. Verification
 ================
