@@ -4,16 +4,16 @@ cpf,bench_dense_record_rate_pct,61.54
 cpf,bench_insert_latency_cycles,7
 cpf,bench_line_rate_pct,100
 cpf,bench_record_rate_pct,94.48
-cpf,cell_area_um2,7673
+cpf,cell_area_um2,6759.17
 cpf,core_area_um2,27725.9
 cpf,die_area_um2,29192.1
-cpf,excepted_endpoints,156
+cpf,excepted_endpoints,158
 cpf,exceptions,14
-cpf,hold_slack_ns,0.007312
+cpf,hold_slack_ns,0.005364
 cpf,max_delays_ns,1.25
 cpf,period_ns,1.25
-cpf,power_mw,53.4323
-cpf,setup_slack_ns,0.060549
-cpf,synth_cells,42420
-cpf,timed_endpoints,56337
-cpf,wire_length_um,513976
+cpf,power_mw,52.7793
+cpf,setup_slack_ns,0.058913
+cpf,synth_cells,43492
+cpf,timed_endpoints,56325
+cpf,wire_length_um,530733
