@@ -293,5 +293,5 @@ The limits below are known and accepted.
 
 * The recorder merges 94.48% of the site bundles in the sustained workload (run r11, ``record_rate_pct``), above the floor of 85% that the Design Specification sets (section 10.2). In the dense run, with about 3.4 times the sites, it merges 61.54% (``dense_record_rate_pct``), for which no floor is set. A bundle that finds four bundles waiting is dropped and counted in DROP_BUNDLE. The scanner's BTB inserts and the line rate of 100% are not affected, but the walker finds fewer records of a callee's region.
 * The SRAM macros have typical-only timing views, which the constraints derate by 10% each way. Slack on every path through a macro, hold at the macro inputs, the macro arcs of both Liberty abstracts, the power and the IR drop are therefore estimates.
-* The Liberty abstract at FF reads the setup slack of the lookahead inputs 2.20 ps below the layout's (453.26 against 455.46 ps), beyond the view check's 2 ps, and the abstract at SS 1.93 ps below. The abstract errs on the safe side there, and its hold figures for the group agree within 0.1 ps. The cause was not found: the router's own timing of the flat layout reads the group 0.6 ps better than the sign-off timer, not worse, so the difference lies in the abstract's arc for ``look_valid`` and not in the two timers.
+* The Liberty abstract at FF reads the setup slack of the lookahead inputs 2.20 ps below the layout's (453.26 against 455.46 ps), beyond the view check's 2 ps, and the abstract at SS 1.93 ps below. The abstract errs on the safe side there, and its hold figures for the group agree within 0.1 ps. The cause was not found: the router's own timing of the flat layout reads the group 0.6 ps better than the sign-off timer, not worse, so the difference lies in the abstract's arc for ``look_valid`` and not in the two timers. A layout that kept the port's input buffer at its pin still read 2.01 ps.
 * The clock tree's non-default rule gives double spacing only, on the 105 trunk nets on M5 to M7 in run r11, with the default width. The width tables of these layers have no double width, and the next width is five times the least.

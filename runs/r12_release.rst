@@ -62,7 +62,7 @@ Every group agreed within 0.7 ps, the ready inputs within 0.2 ps, except the set
   ff     look           455.46    453.26   -2.20        8.42      8.52   +0.10   FAIL
   check_views: FAIL (look at ff)
 
-The group's worst path in both is ``look_valid`` into ``look_valid_q``. In the layout, the port's net runs about 61 um from the pin at (190.3, 119.2) to its only load, ``rebuffer38`` at (134.8, 124.5), which the setup repair after the tree put in place of the input buffer. The other 48 lookahead ports keep their input buffers near their pins, and ``look_target[26]``, for one, agrees within 0.1 ps. Timed by the router's own timer, the flat layout reads the group 0.6 ps better than the sign-off timer (456.08 against 455.46 ps at FF), so the difference is not the one between the two timers that the ready inputs' allowance covers. It lies in the abstract's setup arc for ``look_valid``, which the wrapper reads at the port's lumped 9.98 fF. The cause beyond that was not found, and the miss stays open. The error is on the safe side for a top that times the block with the abstract.
+The group's worst path in both is ``look_valid`` into ``look_valid_q``. In the layout, the port's net runs about 61 um from the pin at (190.3, 119.2) to its only load, ``rebuffer38`` at (134.8, 124.5), which the setup repair after the tree put in place of the input buffer. The other 48 lookahead ports keep their input buffers near their pins, and ``look_target[26]``, for one, agrees within 0.1 ps. Timed by the router's own timer, the flat layout reads the group 0.6 ps better than the sign-off timer (456.08 against 455.46 ps at FF), so the difference is not the one between the two timers that the ready inputs' allowance covers. It lies in the abstract's setup arc for ``look_valid``, which the wrapper reads at the port's lumped 9.98 fF. A trial at this commit kept every port buffer through the setup repair after the tree, so that ``look_valid`` drove its input buffer at the pin again. Its abstract still read the group's setup 2.01 ps worse than its layout at FF (459.03 against 457.02 ps) and 1.55 ps at SS, so the long port net is not the cause either. The cause was not found, and the miss stays open. The error is on the safe side for a top that times the block with the abstract.
 
 ``make test-check-views`` was run afterwards on this run's views. The check failed on the SS abstract without the arc from ``clk`` to ``line_ready``, as it must, but the test expects that group's failure alone and also counted the lookahead failure at FF, so it failed too. The withdrawn-macro check passed on the netlist view, the GDS, the LEF and both Liberty abstracts.
 
