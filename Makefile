@@ -66,15 +66,15 @@ $(STAMPS)/2_floorplan: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) stamp-
 	$(sum_inputs)
 $(STAMPS)/3_pdn: $(STAMPS)/2_floorplan flow/pdn.tcl $(FLOW_COMMON) stamp-always
 	$(sum_inputs)
-$(STAMPS)/4_scan: $(STAMPS)/3_pdn flow/scan.tcl $(FLOW_COMMON) stamp-always
+$(STAMPS)/4_scan: $(STAMPS)/3_pdn flow/scan.tcl flow/paths.tcl $(FLOW_COMMON) stamp-always
 	$(sum_inputs)
-$(STAMPS)/5_place: $(STAMPS)/4_scan flow/place.tcl flow/checks.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+$(STAMPS)/5_place: $(STAMPS)/4_scan flow/place.tcl flow/spares.tcl flow/checks.tcl flow/paths.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
 	$(sum_inputs)
-$(STAMPS)/6_cts: $(STAMPS)/5_place flow/cts.tcl flow/scan_order.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+$(STAMPS)/6_cts: $(STAMPS)/5_place flow/cts.tcl flow/clocks.tcl flow/scan_order.tcl flow/paths.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
 	$(sum_inputs)
-$(STAMPS)/7_route: $(STAMPS)/6_cts flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+$(STAMPS)/7_route: $(STAMPS)/6_cts flow/route.tcl flow/paths.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
 	$(sum_inputs)
-$(STAMPS)/8_eco: $(STAMPS)/7_route flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+$(STAMPS)/8_eco: $(STAMPS)/7_route flow/eco.tcl flow/clocks.tcl flow/paths.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
 	$(sum_inputs)
 
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(STAMPS)/2_floorplan
@@ -121,6 +121,21 @@ hold-report: $(HOLD_LAYOUT)/8_eco.odb $(HOLD_LAYOUT)/6_cts.def $(HOLD_LAYOUT)/7_
 	  HOLD_REPORT=$(BUILD)/reports/hold_buffers.rpt $(PNR) flow/hold_buffers.tcl > $(LOGS)/hold_buffers.log 2>&1 \
 	  || { tail -n 20 $(LOGS)/hold_buffers.log; exit 1; }
 	@tail -n 1 $(LOGS)/hold_buffers.log
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Clusters by region, and the nearest spare of each type to the drivers of
+# SPARE_NETS. The default nets are driven by u_scan.scan_kind[0],
+# u_record.g_entry[0].data[1] and u_queue.g_entry[1].data_q[0].
+SPARE_NETS ?= _02880_ _03592_ _00195_
+
+spare-report: $(BUILD)/8_eco.def scripts/spare_map.tcl $(FLOW_COMMON)
+	@mkdir -p $(BUILD)/reports
+	SPARE_DEF=$< SPARE_NETS="$(SPARE_NETS)" $(OPENROAD) scripts/spare_map.tcl > $(LOGS)/spare_map.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/spare_map.log; exit 1; }
+	@sed -n '/^Spare clusters/,$$p' $(LOGS)/spare_map.log | tee $(BUILD)/reports/spares.rpt
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -221,7 +236,7 @@ signoff/cpf_sources.toml: $(BUILD)/3_pdn.odb flow/bumps.tcl $(FLOW_COMMON)
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn scan place cts route eco gds picture views sources hold-report ci-flow \
+.PHONY: synth floorplan pdn scan place cts route eco gds picture views sources hold-report spare-report ci-flow \
         check-floorplan test-check-floorplan check-views test-check-views
 
 synth:     $(SYNTH_NETLIST)
@@ -246,10 +261,11 @@ check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/check_flo
 	CHECK_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/5_place.def \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on the turned bank, on a CGT block in the middle of
-# the core and on a floorplan over its utilization, each for its reason.
+# The check must fail on the turned bank, on a CGT block pressed east, on a
+# floorplan over its utilization and on a placement without one spare
+# cluster, each for its reason.
 test-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/check_floorplan.tcl tests/cases/turned_bank.tcl \
-                      tests/cases/east_cgt.tcl tests/cases/crowded_floorplan.tcl
+                      tests/cases/east_cgt.tcl tests/cases/crowded_floorplan.tcl tests/cases/missing_cluster.tcl
 	@mkdir -p $(BUILD)/tests
 	CASE_INPUT_DEF=$(BUILD)/5_place.def CASE_OUTPUT_DEF=$(BUILD)/tests/turned_bank.def \
 	  $(OPENROAD) tests/cases/turned_bank.tcl > $(BUILD)/tests/turned_bank.log 2>&1
@@ -273,7 +289,15 @@ test-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/chec
 	  echo "check_floorplan passed a crowded floorplan"; exit 1; \
 	fi
 	@grep -E '^FAIL utilization' $(BUILD)/tests/check_crowded_floorplan.log
-	@echo "check_floorplan fails on the turned bank, the CGT block pressed east and the crowded floorplan, as it must"
+	CASE_INPUT_DEF=$(BUILD)/5_place.def CASE_OUTPUT_DEF=$(BUILD)/tests/missing_cluster.def \
+	  $(OPENROAD) tests/cases/missing_cluster.tcl > $(BUILD)/tests/missing_cluster.log 2>&1
+	@if CHECK_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/tests/missing_cluster.def \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/tests/check_missing_cluster.log 2>&1; then \
+	  echo "check_floorplan passed a placement without one spare cluster"; exit 1; \
+	fi
+	@grep -E '^FAIL spare_reach' $(BUILD)/tests/check_missing_cluster.log
+	@echo "check_floorplan fails on the turned bank, the CGT block pressed east, the crowded floorplan" \
+	  "and the missing spare cluster, as it must"
 
 # ------------------------------------------------------------------------------
 # Bench, project checks and continuous integration

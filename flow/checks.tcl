@@ -2,19 +2,45 @@
 # checks.tcl: constraint, macro and supply checks that stop the flow
 # ==============================================================================
 
-# Every endpoint is constrained in every mode, and no timing loop is left
+# Every endpoint is constrained in every mode, and no timing loop is left.
+# The spare flip-flops have their clock pins tied low and are the only
+# registers allowed without a clock.
 proc check_constraints {modes} {
-  global build_dir
+  global build_dir flow
   set faults {}
   foreach mode $modes {
     set_mode $mode
     set report $build_dir/reports/check_setup_$mode.rpt
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
     set in [open $report]
-    set text [string trim [read $in]]
+    set lines [split [string trim [read $in]] \n]
     close $in
-    if {$text ne ""} {
-      lappend faults "$mode: [lindex [split $text \n] 0] (see $report)"
+    set section ""
+    set listed 0
+    set spares 0
+    foreach line [concat $lines [list "Warning: There are 0 end."]] {
+      if {$line eq ""} {
+        continue
+      }
+      if {[regexp {^Warning: There (?:are|is) ([0-9]+) (.*)\.$} $line -> count what]} {
+        if {$section ne "" && $listed != $declared} {
+          lappend faults "$mode: $declared $section declared, $listed listed (see $report)"
+        } elseif {$section ne "" && $spares < $listed} {
+          lappend faults "$mode: [expr {$listed - $spares}] $section beside the spare flip-flops (see $report)"
+        }
+        set section $what
+        set declared $count
+        set listed 0
+        set spares 0
+      } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+        incr listed
+        if {$section eq "unclocked register/latch pins" && [string match $flow(spare_prefix)*/CLK $pin]} {
+          incr spares
+        }
+      } else {
+        lappend faults "$mode: unparsed line '$line' (see $report)"
+        break
+      }
     }
   }
   set_mode [lindex $modes 0]

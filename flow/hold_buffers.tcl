@@ -88,7 +88,7 @@ foreach inst [$block getInsts] {
 set in [open $::env(HOLD_CELLS)]
 set counted ""
 foreach line [split [string trim [read $in]] \n] {
-  if {![regexp {^\S+\s+[0-9]+ cells\s+([0-9]+) hold buffers\s+[0-9]+ macros$} $line -> counted]} {
+  if {![regexp {^\S+\s+[0-9]+ cells\s+([0-9]+) hold buffers\s+[0-9]+ macros\s+[0-9]+ spares$} $line -> counted]} {
     error "hold_buffers: unparsed line in $::env(HOLD_CELLS): $line"
   }
 }

@@ -164,10 +164,11 @@ proc report_stage_paths {stage modes} {
 # Standard cells without taps, fillers and decaps, and among them the hold
 # buffers that repair has inserted so far
 proc report_cell_count {stage} {
-  global build_dir
+  global build_dir flow
   set cells 0
   set hold 0
   set macros 0
+  set spares 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -177,10 +178,14 @@ proc report_cell_count {stage} {
       if {[string match hold* [$inst getName]]} {
         incr hold
       }
+      if {[string match $flow(spare_prefix)* [$inst getName]]} {
+        incr spares
+      }
     }
   }
   set out [open $build_dir/reports/${stage}_cells.txt w]
-  puts $out [format "%-12s %8d cells %6d hold buffers %3d macros" $stage $cells $hold $macros]
+  puts $out [format "%-12s %8d cells %6d hold buffers %3d macros %5d spares" $stage $cells $hold $macros $spares]
   close $out
-  puts [format "Cells at %s: %d, hold buffers %d, macros %d" $stage $cells $hold $macros]
+  puts [format "Cells at %s: %d, %d without the spares, hold buffers %d, macros %d, spare and tie cells %d" \
+    $stage $cells [expr {$cells - $spares}] $hold $macros $spares]
 }

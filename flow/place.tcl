@@ -16,6 +16,12 @@ file mkdir $build_dir/reports
 global_placement -timing_driven -density $flow(place_density)
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] spares.tcl]
+
+# ------------------------------------------------------------------------------
 # Port buffers and electrical repair
 # ------------------------------------------------------------------------------
 
@@ -30,6 +36,13 @@ connect_supplies
 
 detailed_placement
 check_placement -verbose
+
+# Spares stay where the legalizer put them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $flow(spare_prefix)* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Report

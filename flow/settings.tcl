@@ -71,6 +71,20 @@ set flow(place_density)    0.62
 set flow(port_buffer)      BUFx4_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The kit has no 2:1 mux cell. AO22x1 with one of the inverters on its select
+# serves as one.
+set flow(spare_prefix)     spare_
+set flow(spare_tie)        TIELOx1_ASAP7_75t_L
+set flow(spare_cells)      {INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+                            AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L AO22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L
+                            BUFx4_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L}
+set flow(spare_pitch)      {18.6 16.6}
+set flow(spare_reach)      19.5
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 

@@ -82,12 +82,13 @@ def main():
         if MACRO.match(master):
             macro_area += sizes[master]
             continue
-        key = (unit_of(name), class_of(master))
+        unit = unit_of(name)
+        key = (unit, "spare" if unit == "spare" else class_of(master))
         area[key] += sizes[master]
         count[key] += 1
 
-    units = UNITS + ["rest"]
-    classes = [name for name, _ in CLASSES]
+    units = UNITS + ["rest", "spare"]
+    classes = [name for name, _ in CLASSES] + ["spare"]
     print(f"# {args.design}: standard cell area in um2 by unit and class")
     print(f"{'unit':<14}" + "".join(f"{name:>14}" for name in ["cells", "area", "flops", "gates", "logic", "buf+inv"]))
     for unit in units:
@@ -108,6 +109,9 @@ def main():
     all_cells = sum(count.values())
     all_area = sum(area.values())
     print(f"{'total':<14}{all_cells:>14}{all_area:>14.1f}")
+    spare_cells = sum(count[("spare", name)] for name in classes)
+    spare_area = sum(area[("spare", name)] for name in classes)
+    print(f"{'without spare':<14}{all_cells - spare_cells:>14}{all_area - spare_area:>14.1f}")
     print(f"{'macros':<14}{'':>14}{macro_area:>14.1f}")
     return 0
 

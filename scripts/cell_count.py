@@ -42,10 +42,11 @@ def main():
 
     print(f"# {args.design}")
     print(f"{'unit':<14} {'cells':>8} {'share':>7}")
-    for unit in UNITS + ["rest"]:
+    for unit in UNITS + ["rest", "spare"]:
         count = by_unit[unit]
         print(f"{unit:<14} {count:>8} {100.0 * count / total:>6.1f}%")
     print(f"{'total':<14} {total:>8}")
+    print(f"{'without_spare':<14} {total - by_unit['spare']:>8}")
     for master in sorted(macros):
         print(f"{'macro':<14} {macros[master]:>8}  {master}")
     if args.design.endswith(".def"):

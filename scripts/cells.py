@@ -8,6 +8,7 @@ UNITS = ["u_scan", "u_pick", "u_record", "u_cgt", "u_walk", "u_itt", "u_queue",
          "u_filter_btb", "u_filter_ind", "u_regs", "u_cdc"]
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^spare_")
 MACRO = re.compile(r"^fake(ram|regfile)")
 
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg",
@@ -29,7 +30,9 @@ def unescape(name):
 
 
 def unit_of(name):
-    """The unit prefix of an instance name, or 'rest'."""
+    """The unit prefix of an instance name, 'spare' or 'rest'."""
+    if SPARE.match(unescape(name)):
+        return "spare"
     head = re.split(r"[./]", unescape(name), maxsplit=1)[0]
     return head if head in UNITS else "rest"
 

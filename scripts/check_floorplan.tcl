@@ -12,6 +12,7 @@ set target(chain_balance) 0.02
 set target(itt_gap)       20.0
 set target(top_layer)     M7
 set target(strip_density) 0.80
+set target(spare_reach)   20.0
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
@@ -56,9 +57,6 @@ lassign $target(core) frozen_w frozen_h
 verdict outline [expr {abs($core_w - $frozen_w) < 0.001 && abs($core_h - $frozen_h) < 0.001}] \
   [format "%.2f x %.2f um core, fixed at RTL freeze at %.2f x %.2f um" $core_w $core_h $frozen_w $frozen_h]
 
-verdict utilization [expr {$utilization <= $target(utilization)}] \
-  [format "%.2f %% of the core, at most %.1f %%" [expr {100 * $utilization}] [expr {100 * $target(utilization)}]]
-
 set aspect [expr {$core_w / $core_h}]
 verdict aspect [expr {abs($aspect - $target(aspect)) <= $target(aspect_slack)}] \
   [format "%.3f, target %.2f" $aspect $target(aspect)]
@@ -73,6 +71,19 @@ read_def $::env(CHECK_PLACED_DEF)
 set block [ord::get_db_block]
 set die  [$block getDieArea]
 set core [$block getCoreArea]
+
+# The spare cells join the placement after the floorplan and count into the
+# starting utilization
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match $flow(spare_prefix)* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [area [$inst getMaster]]}]
+  }
+}
+set utilization [expr {($used + $spare_area) / ($core_w * $core_h)}]
+verdict utilization [expr {$utilization <= $target(utilization)}] \
+  [format "%.2f %% of the core with %.1f um2 of spare cells, at most %.1f %%" [expr {100 * $utilization}] \
+    $spare_area [expr {100 * $target(utilization)}]]
 
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -231,6 +242,94 @@ if {[llength $banks] == 4} {
         [um [expr {$cgt_north - [$core yMin]}]] [expr {100 * $density}] [expr {100 * $target(strip_density)}]]
   }
 }
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# A cluster is whole when it holds every spare cell of the settings, each
+# fixed, with every input on the cluster's tie cell and no output connected
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[regexp "^($flow(spare_prefix)(?:c\\d+_r\\d+|a\\d+))_" [$inst getName] -> cluster]} {
+    dict lappend clusters $cluster $inst
+  }
+}
+set whole {}
+set broken {}
+foreach {cluster insts} $clusters {
+  set masters {}
+  set ok 1
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      set tie $inst
+      continue
+    }
+    lappend masters $master
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      set ok 0
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "${cluster}_low")} {
+        set ok 0
+      }
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set ok 0
+      }
+    }
+  }
+  if {$ok && [lsort $masters] eq [lsort $flow(spare_cells)]} {
+    set xs [lmap inst $insts {lindex [centre [$inst getBBox]] 0}]
+    set ys [lmap inst $insts {lindex [centre [$inst getBBox]] 1}]
+    set sums [lmap x $xs y $ys {expr {$x + $y}}]
+    set differences [lmap x $xs y $ys {expr {$x - $y}}]
+    lappend whole [list [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums] \
+                        [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+  } else {
+    lappend broken $cluster
+  }
+}
+verdict spare_clusters [expr {[llength $whole] > 0 && [llength $broken] == 0}] \
+  [format "%d whole clusters of %d cells%s" [llength $whole] [llength $flow(spare_cells)] \
+    [expr {[llength $broken] ? ", not whole: [lrange $broken 0 4]" : ""}]]
+
+# Manhattan distance from points along every second row to the farthest cell
+# of the nearest whole cluster
+set step [expr {[$block getDbUnitsPerMicron]}]
+set reach 0
+set farthest ""
+set index 0
+foreach row [$block getRows] {
+  if {[incr index] % 2} {
+    continue
+  }
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+    set nearest 1e30
+    foreach cluster $whole {
+      lassign $cluster sum_min sum_max difference_min difference_max
+      set sum [expr {$x + $y}]
+      set difference [expr {$x - $y}]
+      set distance [expr {max($sum_max - $sum, $sum - $sum_min, $difference_max - $difference, $difference - $difference_min)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $reach} {
+      set reach $nearest
+      set farthest [format "(%.1f, %.1f)" [um $x] [um $y]]
+    }
+  }
+}
+verdict spare_reach [expr {[llength $whole] > 0 && [um $reach] <= $target(spare_reach)}] \
+  [format "every row point within %.1f um of a whole cluster, farthest at %s, bound %.0f um" [um $reach] \
+    $farthest $target(spare_reach)]
 
 # ------------------------------------------------------------------------------
 # Pins
