@@ -353,7 +353,7 @@ estimate_parasitics -placement
 repair_timing -setup
 match_pclk
 
-repair_timing -hold -hold_margin $flow(hold_margin,cts)
+repair_hold $flow(hold_margin,cts)
 detailed_placement
 check_placement -verbose
 connect_supplies

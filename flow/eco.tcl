@@ -113,15 +113,15 @@ proc trim_clocks {} {
 }
 
 # ------------------------------------------------------------------------------
-# Spare hold buffers
+# Surplus hold buffers
 # ------------------------------------------------------------------------------
 
 # The stages before took their hold buffers on estimated wires with margins,
 # and a buffer adds 12 to 30 ps at FF where a path may have lacked only a few,
 # so some paths keep more slack than a buffer's delay. Such buffers are taken
-# out here, the most spare first, each judged again on the timing that the
+# out here, the largest surplus first, each judged again on the timing that the
 # earlier removals left, and the repair below then finishes the work.
-proc hold_buffer_spare {name} {
+proc hold_buffer_surplus {name} {
   set input [get_pins $name/A]
   set output [get_pins $name/Y]
   set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
@@ -129,15 +129,15 @@ proc hold_buffer_spare {name} {
   return [expr {[get_property $output slack_min] - $delay}]
 }
 
-proc remove_spare_hold_buffers {} {
+proc remove_surplus_hold_buffers {} {
   global flow block
   set candidates {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match hold* $name] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      set spare [hold_buffer_spare $name]
-      if {$spare >= $flow(hold_spare)} {
-        lappend candidates [list $name $spare]
+      set surplus [hold_buffer_surplus $name]
+      if {$surplus >= $flow(hold_surplus)} {
+        lappend candidates [list $name $surplus]
       }
     }
   }
@@ -145,15 +145,15 @@ proc remove_spare_hold_buffers {} {
   foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     set name [lindex $candidate 0]
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [hold_buffer_spare $name] < $flow(hold_spare)} {
+    if {$inst eq "NULL" || [hold_buffer_surplus $name] < $flow(hold_surplus)} {
       continue
     }
     $inst setPlacementStatus PLACED
     remove_buffers [list $name]
     incr removed
   }
-  puts [format "Spare hold buffers: %d of %d candidates taken out, %d ps kept beyond each one's delay" \
-    $removed [llength $candidates] $flow(hold_spare)]
+  puts [format "Surplus hold buffers: %d of %d candidates taken out, %d ps kept beyond each one's delay" \
+    $removed [llength $candidates] $flow(hold_surplus)]
 }
 
 # ------------------------------------------------------------------------------
@@ -170,13 +170,13 @@ set resized [trim_clocks]
 puts "After the leaf and macro clock trim"
 report_macro_clocks
 
-remove_spare_hold_buffers
-puts "After the spare hold buffers"
+remove_surplus_hold_buffers
+puts "After the surplus hold buffers"
 report_scenes
 
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $flow(hold_margin,eco)
+repair_hold $flow(hold_margin,eco)
 close_round $resized
 extract 8_eco_first
 puts "After the first round"
@@ -194,7 +194,7 @@ report_macro_clocks
 open_round
 set resized [trim_clocks]
 repair_timing -setup
-repair_timing -hold -hold_margin $flow(hold_margin,eco)
+repair_hold $flow(hold_margin,eco)
 close_round $resized
 
 # The database and DEF are written before the final extraction.

@@ -66,9 +66,14 @@ if {[llength $missing]} {
 
 # Hold repair names its buffers hold<N>, and report_cell_count counts them so.
 # Every such cell must be a buffer, and the stage's own count must agree.
+# The delay cells are free in hold repair alone, so every one in the layout
+# must be a hold buffer.
 set units [$block getDbUnitsPerMicron]
 set buffers {}
 set cell_count 0
+set spare_count 0
+set delay_cells 0
+set stray_delay_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
@@ -76,6 +81,21 @@ foreach inst [$block getInsts] {
   }
   incr cell_count
   set name [$inst getName]
+  if {[string match $flow(spare_prefix)* $name]} {
+    incr spare_count
+  }
+  set delay_cell 0
+  foreach pattern $flow(delay_cells) {
+    if {[string match $pattern [$master getName]]} {
+      set delay_cell 1
+    }
+  }
+  if {$delay_cell} {
+    incr delay_cells
+    if {![string match hold* $name]} {
+      lappend stray_delay_cells "$name ([$master getName])"
+    }
+  }
   if {![string match hold* $name]} {
     continue
   }
@@ -83,6 +103,11 @@ foreach inst [$block getInsts] {
     error "hold_buffers: $name is a [$master getName], not a buffer"
   }
   dict set buffers $name [list [$master getName] [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]]
+}
+
+if {[llength $stray_delay_cells]} {
+  error "hold_buffers: [llength $stray_delay_cells] delay cells outside hold repair,\
+         [lrange $stray_delay_cells 0 4] among them"
 }
 
 set in [open $::env(HOLD_CELLS)]
@@ -419,7 +444,9 @@ dict for {name entry} $trace {
 
 set out [open $::env(HOLD_REPORT) w]
 puts $out "Hold buffers of $::env(HOLD_DB) by path class, timed at FF with $::env(HOLD_SPEF)"
-puts $out [format "%d hold buffers of %d cells, %.2f um2" $total $cell_count $total_area]
+puts $out [format "%d hold buffers of %d cells (%d of them spare cells), %.2f um2" $total $cell_count $spare_count \
+             $total_area]
+puts $out [format "%d delay cells (%s) in the layout, every one a hold buffer" $delay_cells [join $flow(delay_cells) ", "]]
 puts $out ""
 puts $out "A path from an input port is in the class of its port group. Otherwise scan_step is a register or"
 puts $out "lockup latch into the next scan input, core and apb are registers of clk or of pclk into data inputs,"

@@ -107,7 +107,7 @@ report_scenes
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $flow(hold_margin,route)
+repair_hold $flow(hold_margin,route)
 detailed_placement
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion

@@ -9,10 +9,11 @@
 set flow(vt_flavours)      {L R SL}
 
 # The 0.33 diffusion sizes drive too weakly to use. The other fractional
-# cells, the hold delay cells among them, are free, but for the shortest
-# delay cell. With it, hold repair took two or three cells for a line input
-# where one of the longer ones serves.
+# cells are free. The hold delay cells serve hold repair alone, and the
+# shortest is barred there too, because with it hold repair took two or three
+# cells for a line input where one of the longer ones serves.
 set flow(dont_use)         {*x1p*_ASAP7* *xp33*_ASAP7* HB1xp67* DFFHQx4* DFFLQ* DFFASR* SDFL* ICGx*DC*}
+set flow(delay_cells)      {HB2xp67* HB3xp67* HB4xp67*}
 set flow(signal_layers)    {M2 M7}
 set flow(clock_layers)     {M5 M7}
 
@@ -130,7 +131,7 @@ set flow(hold_margin,eco)     1
 # least this much hold slack through it beyond its own delay. The figure
 # covers the wire between the buffer and its loads, which the driver's
 # extracted net does not hold until the net is routed again.
-set flow(hold_spare)          10
+set flow(hold_surplus)        10
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -209,6 +209,7 @@ proc design_settings {} {
   global flow platform_dir
 
   set_dont_use $flow(dont_use)
+  set_dont_use $flow(delay_cells)
 
   source $platform_dir/setRC.tcl
 
@@ -225,6 +226,38 @@ proc design_settings {} {
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_routing_layers -signal [join $flow(signal_layers) -] \
                        -clock  [join $flow(clock_layers) -]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+
+# The delay cells are free only here, so that every one in the layout is a
+# hold buffer and no setup or design repair trades drive for their area.
+# Hold repair also sizes cells on the paths it pads, and it would turn the
+# port buffers into delay cells, so those are held while it runs.
+proc repair_hold {margin} {
+  global flow
+  set held {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+  }
+  unset_dont_use $flow(delay_cells)
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $flow(delay_cells)
+  foreach inst $held {
+    $inst setDoNotTouch 0
   }
 }
 
