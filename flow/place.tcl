@@ -13,7 +13,19 @@ file mkdir $build_dir/reports
 # Global placement
 # ------------------------------------------------------------------------------
 
+# The input port nets are held while the timing-driven placer repairs, or it
+# buffers some of them away from their pins and buffer_ports then skips them.
+# A long resistive net at a pin is what a Liberty abstract cannot model.
+set held_nets {}
+foreach port [get_ports -filter "direction == input" *] {
+  set net [get_nets -quiet -of_objects $port]
+  if {[get_name $port] ni {clk pclk scan_en} && $net ne ""} {
+    lappend held_nets $net
+  }
+}
+set_dont_touch $held_nets
 global_placement -timing_driven -density $flow(place_density)
+unset_dont_touch $held_nets
 
 # ------------------------------------------------------------------------------
 # Spare cells
