@@ -286,8 +286,34 @@ A chip-level team times the block with its Liberty abstracts and its LEF, one ab
 
 ``make check-views`` reads the LEF and the Liberty abstract of each corner into the timer, with the block as one cell in a small wrapper, the same input drivers, output loads and port budgets, and the same 5% derate, since the abstract's clock-to-output arcs do not hold it. The wrapper's clock runs from its port through the same driver to the block's ``clk`` pin, and each budget is moved by the clock arrival of the register that the flat timing refers it to. The check then compares each port group's worst setup and hold slack with that of the flat routed layout. A group must agree within 2 ps, which covers the table interpolation of the abstract (1.1 ps at most on the layout of release 1.1 in run r09). ``btb_ready`` and ``ind_ready`` may read up to 20 ps worse in the abstract, never better, because the abstract carries the layout tool's own delays on their wide fanouts, which differ from the open timer's by up to 18 ps on one gate. On the layout of release 1.1, in run r09, every group agreed within 1.1 ps, the ready inputs included (0.6 ps at most). On the layout of release 1.0, in run r07, the hold of ``btb_ready`` had read 17.6 ps worse at SS and the setup of ``ind_ready`` 11.2 ps worse. On the layout of release 1.2, in run r12, every group agreed within 0.7 ps, the ready inputs within 0.2 ps, except the setup of the lookahead inputs, which the abstract reads 1.93 ps worse than the layout at SS and 2.20 ps worse at FF, so the check fails at FF (section 9). The check fails on an abstract from which the arc from ``clk`` to ``line_ready`` has been removed (``make test-check-views``). The check also holds the netlist, the GDS, the LEF and both Liberty abstracts to the withdrawn macro.
 
-9. Known Limitations
-====================
+9. Spare Cells
+==============
+
+The block carries spare cells in its base layers, so that a functional fix after tape-out can be made in the metal layers alone. They stand in 85 clusters spread over the whole core, each of ten spare cells on one tie-low cell, and every point of the standard-cell rows lies within 20 um of a whole cluster (Design Specification, section 7.5, gives the plan and its derivation). The types and counts are listed below.
+
+=============== ======== ============= ==================================================
+Cell            In all   Per cluster   Use
+=============== ======== ============= ==================================================
+INVx2           170      2             inversion, the multiplexer's select
+NAND2x1         85       1             inverting gate
+NOR2x1          85       1             inverting gate
+AND2x2          85       1             non-inverting gate
+OR2x2           85       1             non-inverting gate
+AO22x1          85       1             2:1 multiplexer, with one inverter on its select
+XOR2x1          85       1             compare or parity
+BUFx4           85       1             long or heavily loaded net
+DFFHQNx1        85       1             state bit, outside the scan chains
+TIELOx1         85       1             holds the cluster's spare inputs at 0
+=============== ======== ============= ==================================================
+
+All are LVT. Every spare input is tied to its cluster's tie net and every output is open, so an unused spare does not switch. The spare flip-flops have their clock pins tied low and are not on the clock tree or in the scan chains. The spares are fixed and marked dont_touch, so the block's own repairs never size, move or remove them.
+
+A metal-only fix uses the signal layers M1 to M7 and leaves M8 and M9, which carry the supplies, as they are. It takes each spare input that it needs off the cluster's tie net and wires it, and the spare's output, on M1 to M7. A spare flip-flop's clock pin must be joined to a nearby leaf net of the ``clk`` tree, and a fix that adds such a flip-flop adds a state bit that no scan chain reaches. The cells, their places and the filler stay as they are, which the sign-off command's frozen check of the base layers can confirm against the released layout.
+
+Every spare is named with the prefix ``spare_``. A cluster is ``spare_cCC_rRR`` (grid column and row) or ``spare_aNN`` (added at the macros' edges), its cells end in ``_01`` to ``_10`` in the order of the table above, its tie cell in ``_tie``, and its tie net is the cluster's name with ``_low``. ``make spare-report SPARE_NETS="NET ..."`` lists the clusters by region and, for each net named, the nearest spare of each type with its Manhattan distance from the net's driver.
+
+10. Known Limitations
+=====================
 
 The limits below are known and accepted.
 

@@ -461,6 +461,56 @@ Total                       8                    18 mW
 
 The block's power is estimated at 30 mW at TT, of which the macros take 18 mW. Over the estimated core this is about 1.1 W/mm2. Two ITT macros side by side would put about 4.75 mW into one bump cell of 50 um, so they are placed apart and the M8 and M9 straps are placed more densely over the macros.
 
+7.5 Spare cells
+---------------
+
+Spare cells stand in the base layers so that a functional fix after tape-out can be made in the metal layers alone. They are placed in clusters, each of the ten cells below and one tie-low cell (TIELOx1) that holds every spare input at 0. Spare outputs are left open. All are LVT, the primary flavour. The kit has no 2:1 multiplexer cell, so AO22x1 serves as one, with one of the two inverters on its select.
+
+=============== ======= =========================================================
+Cell            Count   Typical use in a fix
+=============== ======= =========================================================
+INVx2           2       an inversion, or the select of the multiplexer
+NAND2x1         1       an inverting gate, a qualified term
+NOR2x1          1       an inverting gate, a qualified term
+AND2x2          1       a non-inverting gate, a gated enable
+OR2x2           1       a non-inverting gate, a merged condition
+AO22x1          1       a 2:1 multiplexer with one inverter
+XOR2x1          1       a compare or parity bit
+BUFx4           1       a long or heavily loaded net
+DFFHQNx1        1       a state bit, clocked by the fix from a nearby leaf net
+=============== ======= =========================================================
+
+The gates are the smallest full-diffusion sizes, x1 and x2, because the fractional cells drive too weakly (section 7.1.1) and a fix seldom drives more than a few pins over a short net. The buffer is x4 so that one spare can carry a fix across the reach derived below at 0.24 ps per um. The flip-flop is a plain one. It stays out of the scan chains, and its clock pin is tied low until a fix joins it to the tree.
+
+A fix adds one spare stage to a path, with the wire out to the spare and back. It is allowed 75 ps at SS, 6% of the period. The block's deepest path, in the recorder, has 38 stages after the launching flip-flop in about 1,050 ps, so 75 ps is the delay of about three of its stages. The figures below are read from the kit's SS Liberty tables for LVT, with a 30 ps input transition, a 1.5 fF pin load and the platform's 0.173 fF/um for signal wires. The added delay is the mean over the first 40 um.
+
+================================== ================ ========================
+Spare                              Delay at 0 um    Added per um of wire
+================================== ================ ========================
+INVx2                              13.1 ps          0.50 ps
+NAND2x1                            23.8 ps          0.89 ps
+AO22x1, the slowest gate           38.6 ps          0.81 ps
+BUFx4                              35.5 ps          0.24 ps
+DFFHQNx1, clock to QN              56.3 ps          1.00 ps
+================================== ================ ========================
+
+A spare at a Manhattan distance d from the net it joins loads its own output with d of wire, and the original driver, taken as an x1 gate like NAND2x1, with about d more. For AO22x1 that costs 38.6 + (0.81 + 0.89) x d ps, which stays within 75 ps up to d = 21.4 um. Every point of the standard-cell rows must therefore lie within 20 um of the farthest cell of a whole cluster.
+
+The clusters are placed after global placement. A grid of 10 x 9 cells of 18.6 x 16.6 um covers the core, and each grid cell with a free row gets one cluster at the row position nearest its centre. The grid cells that the macros and their halos cover get none, so 67 grid clusters stand. At the macros' edges a grid cell's cluster can lie far from its centre, so more clusters are added, each at the row point then farthest from all clusters, until every point lies within 19.5 um. That leaves 0.5 um for the legalizer, which places the spares with the other cells. They are then fixed and marked dont_touch, so that no repair sizes, moves or removes them. The table below gives the plan as placed in the layout of release 1.3.
+
+=============================== ===================================
+Figure                          Value
+=============================== ===================================
+Clusters                        85 (67 on the grid, 18 added)
+Spare cells                     850, and 85 tie cells
+Area                            102.9 um2
+Share of the placed cells       1.8%
+Farthest row point              19.3 um from a whole cluster
+Starting utilization            52.21%, spares included
+=============================== ===================================
+
+Every spare cell is named with the prefix ``spare_``. A grid cluster is ``spare_cCC_rRR`` after its grid column and row, an added one ``spare_aNN``. Its cells end in ``_01`` to ``_10`` in the order of the table above and its tie cell in ``_tie``, and its tie net is the cluster's name with ``_low``. The floorplan check requires every cluster to be whole, fixed and tied, and every row point to lie within 20 um of a whole cluster, and it counts the spares into the starting utilization.
+
 8. Clock Tree
 =============
 
@@ -529,7 +579,7 @@ Hold is repaired in three stages, each at FF in every mode: after the tree on es
 
 The ECO stage then finishes the work in two steps. A buffer adds 12 to 30 ps at FF, so a path that lacked a few picoseconds keeps most of a buffer's delay as spare slack, and estimates that were pessimistic leave more. The ECO stage first takes out each hold buffer whose path keeps at least 10 ps of hold slack beyond the buffer's own delay on the extracted wires, the most spare first and each judged again after the removals before it. The 10 ps cover the wire between the buffer and its loads, which the driver's extracted net does not hold until it is routed again. The stage then repairs what is left with its 1 ps margin.
 
-The kit's hold delay cells HB2xp67 to HB4xp67 are free for hold repair besides the buffers. The shortest, HB1xp67, is barred, because with it the repair took two or three cells for a line input where one longer cell serves.
+The kit's hold delay cells HB2xp67 to HB4xp67 are free for hold repair besides the buffers, and for nothing else. The shortest, HB1xp67, is barred, because with it the repair took two or three cells for a line input where one longer cell serves. In release 1.2 the delay cells were free in every repair, and the setup repair after the tree gave 944 port and repair buffers the HB2xp67 cell for its area (run r11). Those cells were not hold buffers, so the hold buffer report did not count them, and they gave away drive that a later fix would want. Release 1.3 bars the delay cells from the setup and design repairs and frees them only while hold repair runs. Hold repair also resizes cells on the paths that it pads, and it would turn the port buffers into delay cells, so the port buffers are held at their cells while it runs. Every delay cell in the layout is then a hold buffer, and the hold buffer report fails on any other.
 
 Release 1.1's 4,406 hold buffers (run r08) fell into three shares: 2,577 on scan chain steps, 1,071 behind the line inputs and 287 on core paths. The hold buffer report gives each buffer's class, the stage that inserted it and the cause of its worst path: the capture clock arriving later than the launch by more than the hold need (late capture), a data path shorter than the hold time and uncertainty with the clocks together (short path), or an input port's budget. In run r08 the three stages inserted 1,602, 1,282 and 1,522 buffers, and the causes were 1,496 late capture, 1,423 short path and 1,487 port budget. 97.5% of the scan-step buffers served steps between registers of different clock gates, which the chain order of section 9 removes.
 
