@@ -104,11 +104,6 @@ $(BUILD)/$(DESIGN).png: $(BUILD)/8_eco.def flow/picture.tcl $(FLOW_COMMON)
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 PICTURE_LAYERS="M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -n 20 $(LOGS)/picture.log; exit 1; }
 
-# Macros and spare cells alone, for the map of the spares
-$(BUILD)/spares.png: $(BUILD)/8_eco.def flow/picture.tcl $(FLOW_COMMON)
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 PICTURE_LAYERS="" PICTURE_PREFIX=spare_ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) flow/picture.tcl > $(LOGS)/spare_picture.log 2>&1 || { tail -n 20 $(LOGS)/spare_picture.log; exit 1; }
-
 # ------------------------------------------------------------------------------
 # Hold buffer report
 # ------------------------------------------------------------------------------
@@ -131,15 +126,16 @@ hold-report: $(HOLD_LAYOUT)/8_eco.odb $(HOLD_LAYOUT)/6_cts.def $(HOLD_LAYOUT)/7_
 # Spare cells
 # ------------------------------------------------------------------------------
 
-# Clusters by region, and the nearest spare of each type to the drivers of
+# Clusters by region, a map, and the nearest spare of each type to the drivers of
 # SPARE_NETS. The default nets are driven by u_scan.scan_kind[0],
 # u_record.g_entry[0].data[1] and u_queue.g_entry[1].data_q[0].
 SPARE_NETS ?= _02880_ _03592_ _00195_
 
-spare-report: $(BUILD)/8_eco.def $(BUILD)/spares.png scripts/spare_map.tcl $(FLOW_COMMON)
+spare-report: $(BUILD)/8_eco.def scripts/spare_map.tcl $(FLOW_COMMON)
 	@mkdir -p $(BUILD)/reports
-	SPARE_DEF=$< SPARE_NETS="$(SPARE_NETS)" $(OPENROAD) scripts/spare_map.tcl > $(LOGS)/spare_map.log 2>&1 \
-	  || { tail -n 20 $(LOGS)/spare_map.log; exit 1; }
+	SPARE_DEF=$< SPARE_NETS="$(SPARE_NETS)" SPARE_SVG=$(BUILD)/reports/spares.svg $(OPENROAD) scripts/spare_map.tcl \
+	  > $(LOGS)/spare_map.log 2>&1 || { tail -n 20 $(LOGS)/spare_map.log; exit 1; }
+	convert $(BUILD)/reports/spares.svg -colors 16 $(BUILD)/reports/spares.png
 	@sed -n '/^Spare clusters/,$$p' $(LOGS)/spare_map.log | tee $(BUILD)/reports/spares.rpt
 
 # ------------------------------------------------------------------------------

@@ -5,16 +5,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_def $::env(PICTURE_DEF)
 
-# A map of one class of cells keeps only the macros and the cells named
-# with PICTURE_PREFIX
-if {[info exists ::env(PICTURE_PREFIX)] && $::env(PICTURE_PREFIX) ne ""} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] && ![string match $::env(PICTURE_PREFIX)* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-}
-
 # Supply nets are left out, so that the macros, the cells and
 # the signal layers named show.
 set options {}

@@ -94,6 +94,38 @@ foreach region [concat $units_list rest none] {
 puts [format "%-14s %8d %8d" total [dict size $clusters] [llength $spares]]
 
 # ------------------------------------------------------------------------------
+# Map
+# ------------------------------------------------------------------------------
+
+# Core, macros and each cluster's cells as boxes, 4 pixels to the micron
+if {[info exists ::env(SPARE_SVG)]} {
+  set scale [expr {4.0 / $dbu}]
+  set die [$block getDieArea]
+  set height [$die yMax]
+  proc box {out box fill} {
+    global scale height
+    puts $out [format {<rect x="%.1f" y="%.1f" width="%.1f" height="%.1f" fill="%s" stroke="%s"/>} \
+      [expr {[$box xMin] * $scale}] [expr {($height - [$box yMax]) * $scale}] \
+      [expr {([$box xMax] - [$box xMin]) * $scale}] [expr {max(([$box yMax] - [$box yMin]) * $scale, 2.0)}] \
+      $fill $fill]
+  }
+  set out [open $::env(SPARE_SVG) w]
+  puts $out [format {<svg xmlns="http://www.w3.org/2000/svg" width="%.0f" height="%.0f">} \
+    [expr {[$die xMax] * $scale}] [expr {$height * $scale}]]
+  box $out $die "#ffffff"
+  box $out [$block getCoreArea] "#f0f0f0"
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      box $out [$inst getBBox] "#a0a0a0"
+    } elseif {[string match $flow(spare_prefix)* [$inst getName]]} {
+      box $out [$inst getBBox] "#d01010"
+    }
+  }
+  puts $out "</svg>"
+  close $out
+}
+
+# ------------------------------------------------------------------------------
 # Nearest spare of each type
 # ------------------------------------------------------------------------------
 
