@@ -130,9 +130,8 @@ set flow(hold_margin,eco)     1
 # A hold buffer is taken out in the ECO where the extracted wires leave at
 # least this much hold slack through it beyond its own delay. The figure
 # covers the wire between the buffer and its loads, which the driver's
-# extracted net does not hold until the net is routed again, and the ECO's
-# two rounds repair again on the new routes whatever a removal costs.
-set flow(hold_surplus)        5
+# extracted net does not hold until the net is routed again.
+set flow(hold_surplus)        10
 
 # ------------------------------------------------------------------------------
 # Routing
