@@ -5,7 +5,7 @@ Call-Target Prefill Engine: Design Review
 1. Findings
 ===========
 
-The plan of the block was reviewed before design work in independent passes that had only the statement of work and the plan. Each pass worked concrete cases through it, recomputed its budgets and reported only faults that it could show with a failing case. Findings R1 to R12 come from the first review and R13 to R15 from a second review of the plan. Findings R16 to R21 come from a review of the release 1.1 recorder (Design Specification, section 3.1, and Interface Specification, sections 6.1, 6.3 and 7.5), made against the rest of both specifications at resets, mode changes and full buffers. Findings R22 to R24 are faults of the release 1.1 recorder that every bench run passed, because the state of the region buffer rows is not seen at the ports. R22 survived the sign-off command's mutant draw of seed 3, and R23 and R24 were applied to the RTL by hand against the other row rules of the Interface Specification, section 6.1. The plan and the specifications were corrected for every finding except R12 and R20, and R22 to R24 are covered by a check of the rows.
+The plan of the block was reviewed before design work in independent passes that had only the statement of work and the plan. Each pass worked concrete cases through it, recomputed its budgets and reported only faults that it could show with a failing case. Findings R1 to R12 come from the first review and R13 to R15 from a second review of the plan. Findings R16 to R21 come from a review of the release 1.1 recorder (Design Specification, section 3.1, and Interface Specification, sections 6.1, 6.3 and 7.5), made against the rest of both specifications at resets, mode changes and full buffers. Findings R22 to R24 are faults of the release 1.1 recorder that every bench run passed, because the state of the region buffer rows is not seen at the ports. R22 survived the sign-off command's mutant draw of seed 3, and R23 and R24 were applied to the RTL by hand against the other row rules of the Interface Specification, section 6.1. The plan and the specifications were corrected for every finding except R12 and R20, and R22 to R24 are covered by a check of the rows. Findings R25 to R27 are points of the release 1.2 hand-off that a chip team would return, and release 1.3 closes them.
 
 The findings are listed below with the fix, or the reason for none, and the test or run that covers each.
 
@@ -138,3 +138,18 @@ The findings are listed below with the fix, or the reason for none, and the test
      - low
      - The row check, ``make check-rows``, compares the dirty bits with the model's in every cycle.
      - Row check on this fault applied by hand: 12 of 12 runs fail with ROWS MISMATCH.
+   * - R25
+     - The block had no spare cells, so a functional fix after tape-out could be made only by moving base-layer cells, which means new masks for every layer of the chip.
+     - high
+     - Release 1.3 places 85 clusters of ten spare cells on a tie cell each, fixed and dont_touch, within 20 um of every row point (Design Specification, section 7.5, and Integration Notes, section 9).
+     - Floorplan check (whole clusters, reach, utilization with the spares), with a missing cluster as its bad input; ``make spare-report``; run r13 and run r14.
+   * - R26
+     - The setup repair of release 1.2 gave 944 port and repair buffers the HB2xp67 delay cell for its area (run r11). The hold buffer report did not count them, so its figures understated the delay cells in the layout, and the cells gave away drive that a later fix would want.
+     - medium
+     - The delay cells are free in hold repair alone, and the port buffers are held while it runs (Design Specification, section 8.2).
+     - Hold buffer report, which fails on a delay cell outside hold repair; run r13.
+   * - R27
+     - The Liberty abstract at FF read the setup slack of the lookahead inputs 2.20 ps below the layout's, beyond the view check's 2 ps (run r12). The placer's timing repair had buffered ``look_valid`` away from its pin, and the abstract cannot model the resistive port net that was left: it lumps the net's 9.41 fF at the driver and adds the wire's delay inside the arc.
+     - medium
+     - The input port nets are held during timing-driven placement, so every input port gets its buffer at the pin (Integration Notes, section 8.2).
+     - View check and ``make test-check-views``; run r14.

@@ -577,7 +577,7 @@ Three other attempts were made on the tree of release 1.1 and not taken. A skew 
 
 Hold is repaired in three stages, each at FF in every mode: after the tree on estimated wires, after global routing on the global routes, and in the ECO on the extracted wires. Each stage keeps a margin over its estimate. The margins come from the difference between each stage's estimate and the extracted figure at the register inputs, whose tenth percentile was 2.6 ps pessimistic at placement and 2.7 ps at global routing in a trial of release 1.2, so the first two stages keep 3 ps. The ECO stage times the extracted wires and keeps 1 ps for the difference from the sign-off extraction.
 
-The ECO stage then finishes the work in two steps. A buffer adds 12 to 30 ps at FF, so a path that lacked a few picoseconds keeps most of a buffer's delay as spare slack, and estimates that were pessimistic leave more. The ECO stage first takes out each hold buffer whose path keeps at least 10 ps of hold slack beyond the buffer's own delay on the extracted wires, the most spare first and each judged again after the removals before it. The 10 ps cover the wire between the buffer and its loads, which the driver's extracted net does not hold until it is routed again. The stage then repairs what is left with its 1 ps margin.
+The ECO stage then finishes the work in two steps. A buffer adds 12 to 30 ps at FF, so a path that lacked a few picoseconds keeps most of a buffer's delay as surplus slack, and estimates that were pessimistic leave more. The ECO stage first takes out each hold buffer whose path keeps at least 10 ps of hold slack beyond the buffer's own delay on the extracted wires, the largest surplus first and each judged again after the removals before it. The 10 ps cover the wire between the buffer and its loads, which the driver's extracted net does not hold until it is routed again. The stage then repairs what is left with its 1 ps margin. A rule of 5 ps was tried in release 1.3 (run r13). It took out 868 buffers where 10 ps takes out 773 and left fewer on scan steps (97 against 109) and on the lookahead inputs (35 against 39), but the changed routes delayed the latest clock leaf by 6 ps, and the skew over the ``clk`` registers rose to 27.0 ps, over its limit.
 
 The kit's hold delay cells HB2xp67 to HB4xp67 are free for hold repair besides the buffers, and for nothing else. The shortest, HB1xp67, is barred, because with it the repair took two or three cells for a line input where one longer cell serves. In release 1.2 the delay cells were free in every repair, and the setup repair after the tree gave 944 port and repair buffers the HB2xp67 cell for its area (run r11). Those cells were not hold buffers, so the hold buffer report did not count them, and they gave away drive that a later fix would want. Release 1.3 bars the delay cells from the setup and design repairs and frees them only while hold repair runs. Hold repair also resizes cells on the paths that it pads, and it would turn the port buffers into delay cells, so the port buffers are held at their cells while it runs. Every delay cell in the layout is then a hold buffer, and the hold buffer report fails on any other.
 
