@@ -4,16 +4,16 @@ cpf,bench_dense_record_rate_pct,61.54
 cpf,bench_insert_latency_cycles,7
 cpf,bench_line_rate_pct,100
 cpf,bench_record_rate_pct,94.48
-cpf,cell_area_um2,6759.17
+cpf,cell_area_um2,6852.88
 cpf,core_area_um2,27725.9
 cpf,die_area_um2,29192.1
 cpf,excepted_endpoints,158
 cpf,exceptions,14
-cpf,hold_slack_ns,0.005364
+cpf,hold_slack_ns,0.005391
 cpf,max_delays_ns,1.25
 cpf,period_ns,1.25
-cpf,power_mw,52.7793
-cpf,setup_slack_ns,0.058913
+cpf,power_mw,52.7378
+cpf,setup_slack_ns,0.049705
 cpf,synth_cells,43492
 cpf,timed_endpoints,56325
-cpf,wire_length_um,530733
+cpf,wire_length_um,527269
