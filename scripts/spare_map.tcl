@@ -7,6 +7,9 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 set units_list {u_scan u_pick u_record u_cgt u_walk u_itt u_queue u_filter_btb u_filter_ind u_regs u_cdc}
 set radius 10.0
 
+foreach lib [concat [corner_libraries TT] $macro_libs] {
+  read_liberty $lib
+}
 read_def $::env(SPARE_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -92,6 +95,19 @@ foreach region [concat $units_list rest none] {
   }
 }
 puts [format "%-14s %8d %8d" total [dict size $clusters] [llength $spares]]
+
+# ------------------------------------------------------------------------------
+# Leakage
+# ------------------------------------------------------------------------------
+
+# The spares' inputs are tied, so leakage is all they draw
+suppress_message STA 1212
+set leakage 0.0
+foreach inst [get_cells $flow(spare_prefix)*] {
+  set leakage [expr {$leakage + [lindex [sta::instance_power $inst [sta::cmd_scene]] 2]}]
+}
+puts [format "Leakage of the %d spare and tie cells at TT: %.2f uW" [llength [get_cells $flow(spare_prefix)*]] \
+  [expr {$leakage * 1e6}]]
 
 # ------------------------------------------------------------------------------
 # Map
