@@ -142,14 +142,14 @@ The findings are listed below with the fix, or the reason for none, and the test
      - The block had no spare cells, so a functional fix after tape-out could be made only by moving base-layer cells, which means new masks for every layer of the chip.
      - high
      - Release 1.3 places 85 clusters of ten spare cells on a tie cell each, fixed and dont_touch, within 20 um of every row point (Design Specification, section 7.5, and Integration Notes, section 9).
-     - Floorplan check (whole clusters, reach, utilization with the spares), with a missing cluster as its bad input; ``make spare-report``; run r13 and run r14.
+     - Floorplan check (whole clusters, reach, utilization with the spares), with a missing cluster as its bad input; ``make spare-report``; runs r14 and r15.
    * - R26
      - The setup repair of release 1.2 gave 944 port and repair buffers the HB2xp67 delay cell for its area (run r11). The hold buffer report did not count them, so its figures understated the delay cells in the layout, and the cells gave away drive that a later fix would want.
      - medium
      - The delay cells are free in hold repair alone, and the port buffers are held while it runs (Design Specification, section 8.2).
-     - Hold buffer report, which fails on a delay cell outside hold repair; run r13.
+     - Hold buffer report, which fails on a delay cell outside hold repair: 641 delay cells in run r14, every one a hold buffer.
    * - R27
      - The Liberty abstract at FF read the setup slack of the lookahead inputs 2.20 ps below the layout's, beyond the view check's 2 ps (run r12). The placer's timing repair had buffered ``look_valid`` away from its pin, and the abstract cannot model the resistive port net that was left: it lumps the net's 9.41 fF at the driver and adds the wire's delay inside the arc.
      - medium
      - The input port nets are held during timing-driven placement, so every input port gets its buffer at the pin (Integration Notes, section 8.2).
-     - View check and ``make test-check-views``; run r14.
+     - View check and ``make test-check-views``; run r15.

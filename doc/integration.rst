@@ -5,18 +5,18 @@ Call-Target Prefill Engine: Integration Notes
 1. Block
 ========
 
-``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. These notes cover release 1.2. The RTL was frozen at commit 2f06064, and release 1.1 changed its recorder (Design Specification, section 3.1). Release 1.2 keeps that function, testbench and outline and recovers cell area, hold buffers and clock skew in synthesis and layout (Design Specification, sections 7.1, 8.1, 8.2 and 9.1). Release 1.2 was built and checked in run r11, by ``make signoff`` from a fresh clone of commit f926c56, and released in run r12, by ``make release`` from a fresh clone of commit ca335db, which gave SIGNOFF PASS under the release bars with every own check passing. The view check of that run failed on one figure, the lookahead inputs' setup in the FF abstract (section 9). Both runs built the same layout (equal DEF checksums). Every measured figure in these notes names the run that gave it.
+``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. These notes cover release 1.3. The RTL was frozen at commit 2f06064, and release 1.1 changed its recorder (Design Specification, section 3.1). Release 1.2 kept that function, testbench and outline and recovered cell area, hold buffers and clock skew (Design Specification, sections 7.1, 8.1, 8.2 and 9.1). Release 1.3 keeps them too and adds spare cells for metal-only fixes (section 9), keeps the hold delay cells to hold repair and buffers every input port at its pin. It was built and checked in run r14, by ``make signoff`` from a fresh clone of commit 20d0c19, and released in run r15, by ``make release`` from a fresh clone of commit a834592, which gave SIGNOFF PASS under the release bars with every own check and the view check passing. Both runs built the same layout (equal DEF checksums). Every measured figure in these notes names the run that gave it.
 
-The size of the block in run r11 is given below. The outline was fixed at RTL freeze (Design Specification, section 7.1), and the die area is held to at most 29,200 um2 from then on.
+The size of the block in run r14 is given below. The outline was fixed at RTL freeze (Design Specification, section 7.1), and the die area is held to at most 29,200 um2 from then on.
 
 ===================== ======================================================
-Figure                Run r11
+Figure                Run r14
 ===================== ======================================================
 Die                   190.35 x 153.36 um, 29,192 um2
 Core                  186.03 x 149.04 um, 27,726 um2, 2.16 um inside the die
-Placed standard cells 50,682 (43,492 at synthesis)
+Placed standard cells 51,838, of them 935 spare and tie cells (43,492 at synthesis)
 SRAM macros           8, 8,190.7 um2
-Utilization           51.8% at the floorplan, 54.4% placed
+Utilization           52.2% at the floorplan with the spares, 54.7% placed
 Signal routing        M2 to M7, none on M8 and M9
 Power grid            M1 and M2 rails, M5 to M9 straps, pins on M9
 ===================== ======================================================
@@ -29,14 +29,14 @@ Parameter   Planned   Legal range  Set by the first synthesis
 ``LANES``   4         3 to 6       6
 =========== ========= ============ ==========================================
 
-The first synthesis at ``LANES`` = 4 gave 32,608 cells, and its layout held 41,608 placed cells, 1.28 times the synthesized count (run r01). At that ratio 5 lanes (36,084 cells at synthesis) would place about 46,000 cells and 6 lanes (39,967) about 51,000, so ``LANES`` is set to 6, the value nearest the planned 50,000 cells. Run r11 placed 50,682 cells at 6 lanes, with the recorder of release 1.1 and the smaller gates of release 1.2.
+The first synthesis at ``LANES`` = 4 gave 32,608 cells, and its layout held 41,608 placed cells, 1.28 times the synthesized count (run r01). At that ratio 5 lanes (36,084 cells at synthesis) would place about 46,000 cells and 6 lanes (39,967) about 51,000, so ``LANES`` is set to 6, the value nearest the planned 50,000 cells. Run r14 placed 51,838 cells at 6 lanes, with the recorder of release 1.1, the smaller gates of release 1.2 and the 935 spare and tie cells of release 1.3.
 
 2. Pins
 =======
 
 Signal pins are placed in bit order on the edges below, bit 0 at the west end of the north and south edges and at the north end of the east and west edges. Pins on the north and south edges are on M5 (0.024 x 0.084 um), and pins on the east and west edges on M4 (0.084 x 0.024 um). On the east, south and west edges the ports of an interface follow in the order of their names, so ``btb_ready`` and ``ind_ready`` lie among the payload bits of their ports. Each edge keeps a twentieth of its length free at both ends.
 
-The pin groups of run r11 are listed below, placed as in release 1.0, each edge in the order in which its pins are placed. The span runs along the edge from the die's lower-left corner and gives the centres of the first and last pins. The LEF abstract gives every pin's shape and place.
+The pin groups of run r14 are listed below, placed as in release 1.0, each edge in the order in which its pins are placed. The span runs along the edge from the die's lower-left corner and gives the centres of the first and last pins. The LEF abstract gives every pin's shape and place.
 
 ======= ===== ================================================================ ===== ===== =======================
 Edge    Layer Pins                                                             Count Dir   Span (um)
@@ -81,24 +81,24 @@ Clock       ``func``     ``shift``, ``capture``       Relation
 ``pclk``    10 ns        10 ns                        asynchronous to ``clk`` in ``func``, in phase with it in the test modes
 =========== ============ ============================ =====================================================================
 
-The ``clk`` insertion delay inside the block must stay within 350 ps at SS, so that the clock tree of the chip can balance the block against the fetch unit and the predictor. The ``pclk`` tree is built to the ``clk`` insertion delay within 30 ps, because the test modes time the two clocks against each other. The insertion delays of run r11 are given below, as late arrivals with the 5% derate, from the clock pin of the block to the clock pins of its registers and macros, at SS and at FF.
+The ``clk`` insertion delay inside the block must stay within 350 ps at SS, so that the clock tree of the chip can balance the block against the fetch unit and the predictor. The ``pclk`` tree is built to the ``clk`` insertion delay within 30 ps, because the test modes time the two clocks against each other. The insertion delays of run r14 are given below, as late arrivals with the 5% derate, from the clock pin of the block to the clock pins of its registers and macros, at SS and at FF.
 
 ================================== ================= ================= ============
-Quantity                           SS (r11)          FF (r11)          Limit
+Quantity                           SS (r14)          FF (r14)          Limit
 ================================== ================= ================= ============
-``clk``, latest sink               234.0 ps          156.6 ps          350 ps at SS
-``clk``, mean over 8,444 registers 219.5 ps          141.2 ps
-``clk``, registers                 212.6 to 234.0 ps 133.9 to 156.6 ps
-``clk``, 1,266 port registers      213.1 to 226.9 ps 135.1 to 149.2 ps
-``clk``, the ten macro clock pins  166.6 to 169.9 ps 99.2 to 111.5 ps
-``pclk``, mean over 62 registers   209.7 ps          136.1 ps
-``pclk``, registers                208.5 to 210.4 ps 135.3 to 136.7 ps
-``pclk`` mean less ``clk`` mean    -9.8 ps           -5.2 ps           within 30 ps
+``clk``, latest sink               228.0 ps          153.6 ps          350 ps at SS
+``clk``, mean over 8,444 registers 216.1 ps          140.0 ps
+``clk``, registers                 208.0 to 228.0 ps 129.2 to 153.6 ps
+``clk``, 1,266 port registers      211.0 to 224.5 ps 130.8 to 148.6 ps
+``clk``, the ten macro clock pins  165.1 to 175.2 ps 97.9 to 114.8 ps
+``pclk``, mean over 62 registers   198.1 ps          129.1 ps
+``pclk``, registers                197.0 to 198.5 ps 128.6 to 129.5 ps
+``pclk`` mean less ``clk`` mean    -18.0 ps          -10.9 ps          within 30 ps
 ================================== ================= ================= ============
 
-The latest ``clk`` sink leaves 116.0 ps below the limit, and the registers spread over 21.4 ps at SS. To balance the block, the tree above should deliver ``clk`` to the pin 219.5 ps earlier than to the registers of the fetch unit and the predictor at SS, and 141.2 ps earlier at FF. The macro clock pins are clocked 49.6 to 52.9 ps ahead of the register mean at SS, which meets the macros' hold requirement (Design Specification, section 8), and no hold buffer serves a macro pin. In run r11 the ``pclk`` tree reached its registers through six delay buffers at its root.
+The latest ``clk`` sink leaves 122.0 ps below the limit, and the registers spread over 19.9 ps at SS. To balance the block, the tree above should deliver ``clk`` to the pin 216.1 ps earlier than to the registers of the fetch unit and the predictor at SS, and 140.0 ps earlier at FF. The macro clock pins are clocked 40.9 to 51.0 ps ahead of the register mean at SS, which meets the macros' hold requirement (Design Specification, section 8), and no hold buffer serves a macro pin. In run r14 the ``pclk`` tree reached its registers through five delay buffers at its root.
 
-The port budgets of section 5 count from the mean clock arrival at the registers inside the block, taken by the sign-off timing as the midpoint of the early and late arrivals. In run r11 this was 203.7 ps for ``clk`` and 198.1 ps for ``pclk`` at SS, and 132.5 ps and 127.9 ps at FF. The sign-off command found the port registers within 7.5 ps of that mean.
+The port budgets of section 5 count from the mean clock arrival at the registers inside the block, taken by the sign-off timing as the midpoint of the early and late arrivals. In run r14 this was 199.1 ps for ``clk`` and 186.8 ps for ``pclk`` at SS, and 130.1 ps and 121.2 ps at FF. The sign-off command found the port registers within 8.6 ps of that mean.
 
 4. Resets
 =========
@@ -114,7 +114,7 @@ Reset       Minimum low time                             At the nominal clocks
 
 At power-up both resets are asserted with both clocks running and are released in any order after their minimum length. After a core reset the core clears its eight macros in 256 cycles and takes the configuration from the APB domain, and ``line_ready`` rises no earlier than 257 ``clk`` cycles after the synchronized core reset ends (edge R of the Interface Specification, section 3.5). The lookahead and redirect inputs have no ready signal, and the engine ignores them until ``line_ready`` is high. What a reset of one domain does alone is specified in sections 3.3, 3.4 and 7.4 of the Interface Specification.
 
-In ``func`` each reset pin is bounded to its synchronizer by a maximum delay of one core period (1.25 ns), and hold is not checked because the synchronizer resolves an arrival at any time. In run r11 the flow's timing met that bound with 1,125.5 ps to spare at SS. In the test modes the tester drives both resets as timed inputs (section 5.1).
+In ``func`` each reset pin is bounded to its synchronizer by a maximum delay of one core period (1.25 ns), and hold is not checked because the synchronizer resolves an arrival at any time. In run r14 the flow's timing met that bound with 1,094.8 ps to spare at SS. In the test modes the tester drives both resets as timed inputs (section 5.1).
 
 5. Port Timing
 ==============
@@ -146,28 +146,28 @@ Every input, the clocks included, is assumed to be driven by ``BUFx2_ASAP7_75t_R
 5.2 What the block guarantees
 -----------------------------
 
-The side of each budget inside the block is given below for the layout of release 1.2, as ``make check-views`` timed it in run r12 on the extracted routed layout in ``func`` mode (the scan ports from the flow's ECO-stage report). Setup is at SS and hold at FF, the worst corners for each. The latest input is the budget plus the setup slack, the latest time after the mean clock arrival at which an input can still change. The latest output is the time after the mean clock arrival by which an output is valid at its pin, which is the period less the setup uncertainty, the budget and the slack.
+The side of each budget inside the block is given below for the layout of release 1.3, as ``make check-views`` timed it in run r15 on the extracted routed layout in ``func`` mode (the scan ports from the flow's ECO-stage report). Setup is at SS and hold at FF, the worst corners for each. The latest input is the budget plus the setup slack, the latest time after the mean clock arrival at which an input can still change. The latest output is the time after the mean clock arrival by which an output is valid at its pin, which is the period less the setup uncertainty, the budget and the slack.
 
 =================== ========== ================ =============== ================ ===============
 Interface           Budget     Setup slack, SS  Latest input    Latest output    Hold slack, FF
 =================== ========== ================ =============== ================ ===============
-line inputs         560 ps     180.4 ps         740.4 ps                         7.1 ps
-``line_ready``      560 ps     282.6 ps                         367.4 ps         129.3 ps
-lookahead           625 ps     315.2 ps         940.2 ps                         8.4 ps
-redirect            675 ps     314.7 ps         989.7 ps                         9.0 ps
-``btb_ready``       500 ps     204.1 ps         704.1 ps                         18.7 ps
-``ind_ready``       500 ps     279.3 ps         779.3 ps                         12.2 ps
-BTB outputs         500 ps     379.2 ps                         330.8 ps         79.0 ps
-indirect outputs    500 ps     341.7 ps                         368.3 ps         69.3 ps
-APB inputs          4 ns       4,943.9 ps       8,943.9 ps                       11.1 ps
-APB outputs         4 ns       5,289.9 ps                       410.1 ps         83.2 ps
-scan inputs         500 ps     259.7 ps         759.7 ps                         17.8 ps
-scan outputs        500 ps     262.3 ps                         447.7 ps         83.1 ps
+line inputs         560 ps     190.4 ps         750.4 ps                         11.3 ps
+``line_ready``      560 ps     386.3 ps                         263.7 ps         92.3 ps
+lookahead           625 ps     305.4 ps         930.4 ps                         10.3 ps
+redirect            675 ps     320.3 ps         995.3 ps                         7.5 ps
+``btb_ready``       500 ps     190.5 ps         690.5 ps                         17.1 ps
+``ind_ready``       500 ps     251.0 ps         751.0 ps                         10.6 ps
+BTB outputs         500 ps     467.0 ps                         243.0 ps         56.2 ps
+indirect outputs    500 ps     434.5 ps                         275.5 ps         55.9 ps
+APB inputs          4 ns       5,032.4 ps       9,032.4 ps                       12.0 ps
+APB outputs         4 ns       5,429.0 ps                       271.0 ps         64.3 ps
+scan inputs         500 ps     265.4 ps         765.4 ps                         18.6 ps
+scan outputs        500 ps     252.4 ps                         457.6 ps         51.5 ps
 =================== ========== ================ =============== ================ ===============
 
-An input may change as early as its hold slack before the mean clock arrival, and an output keeps its value for at least its hold slack after it. The line inputs have the least hold margin, 7.1 ps at FF, and the lookahead and redirect inputs follow with 8.4 and 9.0 ps, so a neighbour whose launching registers are clocked more than its interface's margin ahead of the mean arrival in the block must delay its outputs by the difference. ``btb_ready`` and ``ind_ready`` are not registered at the pins. They reach the skid buffer, the filter stage and the queue's dequeue in the same cycle (Interface Specification, section 6.6).
+An input may change as early as its hold slack before the mean clock arrival, and an output keeps its value for at least its hold slack after it. The redirect inputs have the least hold margin, 7.5 ps at FF, and the lookahead and line inputs follow with 10.3 and 11.3 ps, so a neighbour whose launching registers are clocked more than its interface's margin ahead of the mean arrival in the block must delay its outputs by the difference. ``btb_ready`` and ``ind_ready`` are not registered at the pins. They reach the skid buffer, the filter stage and the queue's dequeue in the same cycle (Interface Specification, section 6.6).
 
-Apart from the ready inputs and ``scan_en``, every input that the logic reads passes an input buffer and ends in a register on its own edge, and the 28 input bits listed in section 2.2 of the Interface Specification are read by nothing. Every output is driven through an output buffer from a register, or from a register and one gate where a payload is held at 0 while its valid is 0. No output depends on an input in the same cycle.
+Apart from the ready inputs and ``scan_en``, every input that the logic reads passes an input buffer at its pin and ends in a register on its own edge, and the 28 input bits listed in section 2.2 of the Interface Specification are read by nothing. Every output is driven through an output buffer from a register, or from a register and one gate where a payload is held at 0 while its valid is 0. No output depends on an input in the same cycle.
 
 6. Power and IR Drop
 ====================
@@ -175,19 +175,19 @@ Apart from the ready inputs and ``scan_en``, every input that the logic reads pa
 6.1 Power
 ---------
 
-The sign-off power of run r11 comes from the sustained workload on the routed netlist at TT and 0.7 V, with ``clk`` at 1.25 ns and ``pclk`` at 10 ns over 15,045 core cycles. It is broken down below.
+The sign-off power of run r14 comes from the sustained workload on the routed netlist at TT and 0.7 V, with ``clk`` at 1.25 ns and ``pclk`` at 10 ns over 15,045 core cycles. It is broken down below.
 
 =================== ===========
-Part                Power (r11)
+Part                Power (r14)
 =================== ===========
 SRAM macros         40.6 mW
 Sequential cells    6.3 mW
-Combinational cells 3.2 mW
+Combinational cells 3.3 mW
 Clock tree          2.6 mW
-**Total**           **52.8 mW**
+**Total**           **52.7 mW**
 =================== ===========
 
-The total is 75.4 mA on each rail, and leakage is 1.1 mW of it. The figure is an estimate, and a pessimistic one. The macros have typical views only, and the sign-off adds their full-activity powers of the Design Specification, section 7.4 (18.0 mW for the eight), to the 22.6 mW that their Liberty views give on the workload. The activity comes from a simulation without cell delays, so glitch power is left out.
+The total is 75.3 mA on each rail, and leakage is 1.1 mW of it. The spare and tie cells only leak, since their inputs are tied, 1.16 uW at TT in run r14. The figure is an estimate, and a pessimistic one. The macros have typical views only, and the sign-off adds their full-activity powers of the Design Specification, section 7.4 (18.0 mW for the eight), to the 22.6 mW that their Liberty views give on the workload. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 6.2 Supply pins and bumps
 -------------------------
@@ -209,12 +209,12 @@ This gives 11 VDD and 10 VSS bumps on the die. Each bump is modelled as ideal su
 6.3 Static IR drop
 ------------------
 
-The chip allows a static drop of 3% on each rail, and the drops of the levels add. The block's own drop, from the bump pads to its cells, is planned within 2% of the supply, which leaves 1% to the levels above, and sign-off holds the block to 3%. The static drop of run r11, with the bumps of section 6.2 and the currents of section 6.1, is given below.
+The chip allows a static drop of 3% on each rail, and the drops of the levels add. The block's own drop, from the bump pads to its cells, is planned within 2% of the supply, which leaves 1% to the levels above, and sign-off holds the block to 3%. The static drop of run r14, with the bumps of section 6.2 and the currents of section 6.1, is given below.
 
 ==== ================ =================================================== ==============
-Rail Worst drop (r11) Where                                               Share of 0.7 V
+Rail Worst drop (r14) Where                                               Share of 0.7 V
 ==== ================ =================================================== ==============
-VDD  7.79 mV          indirect filter macro (160.0, 70.9 um)              1.11%
+VDD  7.77 mV          indirect filter macro (160.0, 70.9 um)              1.11%
 VSS  9.46 mV          BTB filter macro (160.0, 108.2 um)                  1.35%
 ==== ================ =================================================== ==============
 
@@ -242,7 +242,7 @@ shift       1             data shifted through the chains at 100 MHz
 capture     0             functional capture on both clocks
 =========== ============= ====================================================================
 
-The chains of run r11 are listed below, as traced in the routed netlist. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+The chains of run r14 are listed below, as traced in the routed netlist. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
 
 ======= ===== ============== ====================
 Chains  Flops Lockup latches Data at ``scan_out``
@@ -255,7 +255,7 @@ Chains  Flops Lockup latches Data at ``scan_out``
 
 The 8,506 scan flops are stitched by location after placement and again by clock leaf after the clock tree (Design Specification, section 9.1). The kit's scan flip-flop has an inverted output only, so data inverts at every flop, and a chain with an odd number of flops inverts its data. Each chain step between a ``pclk`` register and a ``clk`` register passes through a lockup latch on the launching register's clock, 10 in all. Every chain ends on a ``clk`` register that is no synchronizer's first stage, because ``scan_out`` is timed against ``clk``. Every clock gate passes the clock while ``scan_en`` is 1. In the RTL ``scan_out`` is tied to 0, and the chains exist only in the netlist after scan insertion.
 
-``scan_en`` reaches its 8,539 pins through a buffer tree of four levels. Each mode fixes ``scan_en`` by case analysis, so its change between shift and capture is not part of the sign-off timing. Timed as a 40% input at 10 ns, it reached the last pin about 450 ps after the port at SS in run r05, and the tester must let it settle before the next clock edge. The shift simulation of run r11 passed 4,464 cycles at 10 ns through every chain of the routed netlist.
+``scan_en`` reaches its 8,539 pins through a buffer tree of four levels. Each mode fixes ``scan_en`` by case analysis, so its change between shift and capture is not part of the sign-off timing. Timed as a 40% input at 10 ns, it reached the last pin about 450 ps after the port at SS in run r05, and the tester must let it settle before the next clock edge. The shift simulation of run r14 passed 4,464 cycles at 10 ns through every chain of the routed netlist.
 
 8. Views
 ========
@@ -284,7 +284,7 @@ A chip-level team times the block with its Liberty abstracts and its LEF, one ab
 8.2 View check
 --------------
 
-``make check-views`` reads the LEF and the Liberty abstract of each corner into the timer, with the block as one cell in a small wrapper, the same input drivers, output loads and port budgets, and the same 5% derate, since the abstract's clock-to-output arcs do not hold it. The wrapper's clock runs from its port through the same driver to the block's ``clk`` pin, and each budget is moved by the clock arrival of the register that the flat timing refers it to. The check then compares each port group's worst setup and hold slack with that of the flat routed layout. A group must agree within 2 ps, which covers the table interpolation of the abstract (1.1 ps at most on the layout of release 1.1 in run r09). ``btb_ready`` and ``ind_ready`` may read up to 20 ps worse in the abstract, never better, because the abstract carries the layout tool's own delays on their wide fanouts, which differ from the open timer's by up to 18 ps on one gate. On the layout of release 1.1, in run r09, every group agreed within 1.1 ps, the ready inputs included (0.6 ps at most). On the layout of release 1.0, in run r07, the hold of ``btb_ready`` had read 17.6 ps worse at SS and the setup of ``ind_ready`` 11.2 ps worse. On the layout of release 1.2, in run r12, every group agreed within 0.7 ps, the ready inputs within 0.2 ps, except the setup of the lookahead inputs, which the abstract reads 1.93 ps worse than the layout at SS and 2.20 ps worse at FF, so the check fails at FF (section 9). The check fails on an abstract from which the arc from ``clk`` to ``line_ready`` has been removed (``make test-check-views``). The check also holds the netlist, the GDS, the LEF and both Liberty abstracts to the withdrawn macro.
+``make check-views`` reads the LEF and the Liberty abstract of each corner into the timer, with the block as one cell in a small wrapper, the same input drivers, output loads and port budgets, and the same 5% derate, since the abstract's clock-to-output arcs do not hold it. The wrapper's clock runs from its port through the same driver to the block's ``clk`` pin, and each budget is moved by the clock arrival of the register that the flat timing refers it to. The check then compares each port group's worst setup and hold slack with that of the flat routed layout. A group must agree within 2 ps, which covers the table interpolation of the abstract (1.1 ps at most on the layout of release 1.1 in run r09). ``btb_ready`` and ``ind_ready`` may read up to 20 ps worse in the abstract, never better, because the abstract carries the layout tool's own delays on their wide fanouts, which differ from the open timer's by up to 18 ps on one gate. On the layout of release 1.1, in run r09, every group agreed within 1.1 ps, the ready inputs included (0.6 ps at most). On the layout of release 1.0, in run r07, the hold of ``btb_ready`` had read 17.6 ps worse at SS and the setup of ``ind_ready`` 11.2 ps worse. On the layout of release 1.2, in run r12, the abstract read the setup of the lookahead inputs 2.20 ps worse than the layout at FF, and the check failed. The placer's timing repair had buffered ``look_valid`` about 60 um from its pin, and a Liberty pin cannot model the resistive port net that was left (1.18 kOhm and 9.41 fF): the abstract lumps the net's capacitance at the driver and adds the wire's delay inside its arc, which made the slew at the first load 47.3 ps against 40.3 ps in the layout. The table points of the arc were ruled out, since they interpolated within 0.08 ps of a timing of the layout at the same slews. Release 1.3 holds the input port nets during timing-driven placement, so every input port is buffered at its pin, and on its layout, in run r15, every group agreed within 0.65 ps, the lookahead inputs within 0.16 ps. The check fails on an abstract from which the arc from ``clk`` to ``line_ready`` has been removed (``make test-check-views``). The check also holds the netlist, the GDS, the LEF and both Liberty abstracts to the withdrawn macro.
 
 9. Spare Cells
 ==============
@@ -317,7 +317,6 @@ Every spare is named with the prefix ``spare_``. A cluster is ``spare_cCC_rRR`` 
 
 The limits below are known and accepted.
 
-* The recorder merges 94.48% of the site bundles in the sustained workload (run r11, ``record_rate_pct``), above the floor of 85% that the Design Specification sets (section 10.2). In the dense run, with about 3.4 times the sites, it merges 61.54% (``dense_record_rate_pct``), for which no floor is set. A bundle that finds four bundles waiting is dropped and counted in DROP_BUNDLE. The scanner's BTB inserts and the line rate of 100% are not affected, but the walker finds fewer records of a callee's region.
+* The recorder merges 94.48% of the site bundles in the sustained workload (run r14, ``record_rate_pct``), above the floor of 85% that the Design Specification sets (section 10.2). In the dense run, with about 3.4 times the sites, it merges 61.54% (``dense_record_rate_pct``), for which no floor is set. A bundle that finds four bundles waiting is dropped and counted in DROP_BUNDLE. The scanner's BTB inserts and the line rate of 100% are not affected, but the walker finds fewer records of a callee's region.
 * The SRAM macros have typical-only timing views, which the constraints derate by 10% each way. Slack on every path through a macro, hold at the macro inputs, the macro arcs of both Liberty abstracts, the power and the IR drop are therefore estimates.
-* The Liberty abstract at FF reads the setup slack of the lookahead inputs 2.20 ps below the layout's (453.26 against 455.46 ps), beyond the view check's 2 ps, and the abstract at SS 1.93 ps below. The abstract errs on the safe side there, and its hold figures for the group agree within 0.1 ps. The cause was not found: the router's own timing of the flat layout reads the group 0.6 ps better than the sign-off timer, not worse, so the difference lies in the abstract's arc for ``look_valid`` and not in the two timers. A layout that kept the port's input buffer at its pin still read 2.01 ps.
-* The clock tree's non-default rule gives double spacing only, on the 105 trunk nets on M5 to M7 in run r11, with the default width. The width tables of these layers have no double width, and the next width is five times the least.
+* The clock tree's non-default rule gives double spacing only, on the 109 trunk nets on M5 to M7 in run r14, with the default width. The width tables of these layers have no double width, and the next width is five times the least.
