@@ -343,6 +343,8 @@ Macros                             8,190.7 um2    8,190.7 um2
 **Utilization**                    **54.37%**     **51.84%**     **53.0%**
 ================================== ============== ============== ==========
 
+Release 1.3 adds 102.9 um2 of spare and tie cells at placement (section 7.5). The floorplan check counts them into the starting utilization, which is 52.21% with them (run r14).
+
 7.1.1 Cell area
 ^^^^^^^^^^^^^^^
 
@@ -496,7 +498,7 @@ DFFHQNx1, clock to QN              56.3 ps          1.00 ps
 
 A spare at a Manhattan distance d from the net it joins loads its own output with d of wire, and the original driver, taken as an x1 gate like NAND2x1, with about d more. For AO22x1 that costs 38.6 + (0.81 + 0.89) x d ps, which stays within 75 ps up to d = 21.4 um. Every point of the standard-cell rows must therefore lie within 20 um of the farthest cell of a whole cluster.
 
-The clusters are placed after global placement. A grid of 10 x 9 cells of 18.6 x 16.6 um covers the core, and each grid cell with a free row gets one cluster at the row position nearest its centre. The grid cells that the macros and their halos cover get none, so 67 grid clusters stand. At the macros' edges a grid cell's cluster can lie far from its centre, so more clusters are added, each at the row point then farthest from all clusters, until every point lies within 19.5 um. That leaves 0.5 um for the legalizer, which places the spares with the other cells. They are then fixed and marked dont_touch, so that no repair sizes, moves or removes them. The table below gives the plan as placed in the layout of release 1.3.
+The clusters are placed after global placement. A grid of 10 x 9 cells of 18.6 x 16.6 um covers the core, and each grid cell with a free row gets one cluster at the row position nearest its centre. The grid cells that the macros and their halos cover get none, so 67 grid clusters stand. At the macros' edges a grid cell's cluster can lie far from its centre, so more clusters are added, each at the row point then farthest from all clusters, until every point lies within 19.5 um. That leaves 0.5 um for the legalizer, which places the spares with the other cells. They are then fixed and marked dont_touch, so that no repair sizes, moves or removes them. The table below gives the plan as placed in the layout of release 1.3 (run r14).
 
 =============================== ===================================
 Figure                          Value
