@@ -23,8 +23,9 @@ EQCHECK = eqcheck
 SYNTH_DIR     ?= build/cpf/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/cpf.v
 
-# Only the RTL of design.json is synthesized, never a simulation model of a cell
-RTL_FILES := $(filter rtl/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null))
+# Only the RTL of design.json (rtl/, or its patched copy) is synthesized, never a
+# simulation model of a cell
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("$(DESIGN_JSON)"))["files"] if f.startswith("rtl/") or "/rtl/" in f))' 2>/dev/null)
 
 SYNTH_INPUTS = tools/synth.tcl constraints/cpf.sdc constraints/func.sdc /opt/signoff/sdc.tcl \
                $(DESIGN_JSON) $(RTL_FILES)
