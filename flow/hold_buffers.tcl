@@ -27,12 +27,14 @@ set started [clock milliseconds]
 # Layout at FF in every mode
 # ------------------------------------------------------------------------------
 
-# The constraints are read before the parasitics, as the ECO stage reads them,
-# because the port budgets take their reference register from the timing
-# at that moment.
+# The parasitics are read before the constraints, because each port budget
+# takes the register nearest the mean clock arrival as its reference when
+# the constraints are read, and without wires that register can sit 9 ps
+# early. They are read again after, for the scenes of the test modes.
 read_corners
 read_db $::env(HOLD_DB)
 design_settings
+read_spef $::env(HOLD_SPEF)
 load_modes {func shift capture}
 read_spef $::env(HOLD_SPEF)
 set scenes {ff shift_ff capture_ff}
