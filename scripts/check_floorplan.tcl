@@ -257,9 +257,11 @@ foreach inst [$block getInsts] {
 }
 set whole {}
 set broken {}
+set missing {}
 foreach {cluster insts} $clusters {
   set masters {}
   set ok 1
+  set fixed 1
   foreach inst $insts {
     set master [[$inst getMaster] getName]
     if {[string match TIE* $master]} {
@@ -269,6 +271,7 @@ foreach {cluster insts} $clusters {
     lappend masters $master
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
       set ok 0
+      set fixed 0
     }
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -293,10 +296,24 @@ foreach {cluster insts} $clusters {
   } else {
     lappend broken $cluster
   }
+  if {!$fixed || [lsort $masters] ne [lsort $flow(spare_cells)]} {
+    lappend missing $cluster
+  }
 }
-verdict spare_clusters [expr {[llength $whole] > 0 && [llength $broken] == 0}] \
-  [format "%d whole clusters of %d cells%s" [llength $whole] [llength $flow(spare_cells)] \
-    [expr {[llength $broken] ? ", not whole: [lrange $broken 0 4]" : ""}]]
+
+# A revised layout (CHECK_REVISED=1) has taken some spares, so there every
+# cluster must still hold its cells in place, and the reach of the untouched
+# clusters is given without a bound.
+set revised [expr {[info exists ::env(CHECK_REVISED)] && $::env(CHECK_REVISED) eq "1"}]
+if {$revised} {
+  verdict spare_clusters [expr {[dict size $clusters] > 0 && [llength $missing] == 0}] \
+    [format "%d clusters hold their %d cells in place, %d untouched%s" [expr {[dict size $clusters] - [llength $missing]}] \
+      [llength $flow(spare_cells)] [llength $whole] [expr {[llength $missing] ? ", not: [lrange $missing 0 4]" : ""}]]
+} else {
+  verdict spare_clusters [expr {[llength $whole] > 0 && [llength $broken] == 0}] \
+    [format "%d whole clusters of %d cells%s" [llength $whole] [llength $flow(spare_cells)] \
+      [expr {[llength $broken] ? ", not whole: [lrange $broken 0 4]" : ""}]]
+}
 
 # Manhattan distance from points along every second row to the farthest cell
 # of the nearest whole cluster
@@ -327,9 +344,14 @@ foreach row [$block getRows] {
     }
   }
 }
-verdict spare_reach [expr {[llength $whole] > 0 && [um $reach] <= $target(spare_reach)}] \
-  [format "every row point within %.1f um of a whole cluster, farthest at %s, bound %.0f um" [um $reach] \
-    $farthest $target(spare_reach)]
+if {$revised} {
+  puts [format "NOTE spare_reach            every row point within %.1f um of an untouched cluster, farthest at %s" \
+    [um $reach] $farthest]
+} else {
+  verdict spare_reach [expr {[llength $whole] > 0 && [um $reach] <= $target(spare_reach)}] \
+    [format "every row point within %.1f um of a whole cluster, farthest at %s, bound %.0f um" [um $reach] \
+      $farthest $target(spare_reach)]
+}
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -509,6 +531,8 @@ set settings_ok [expr {[[[ord::get_db_tech] findLayer $signal_top] getRoutingLev
                        [[[ord::get_db_tech] findLayer $clock_top] getRoutingLevel] <= $top_level}]
 verdict layer_settings $settings_ok "signals $flow(signal_layers), clocks $flow(clock_layers), target up to $target(top_layer)"
 
+# Routed wires, where the layout has them
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -517,12 +541,11 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      continue
-    }
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      lappend layer_faults "[$net getName] on [[$shape getTechLayer] getName]"
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+      lappend layer_faults "[$net getName] on [$layer getName]"
       break
     }
   }

@@ -12,6 +12,8 @@ TOKEN = re.compile(r"\s*(?:(//[^\n]*|/\*.*?\*/)|(\\\S+)|([A-Za-z_][\w$]*)|(\d+'[
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+PLAIN_FLOP = re.compile(r"^DFF")
+TIE_NET = re.compile(r"^spare_.*_low$")
 LOCKUP = re.compile(r"^DLL")
 CHAIN_HEADER = re.compile(r"^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+)$")
 CHAIN_ENTRY = re.compile(r"^  (\S+) (\S+)$")
@@ -302,6 +304,14 @@ def main():
     if problems:
         print(f"scan_trace: FAIL: {len(problems)} differences")
         return 1
+
+    # Registers without scan pins that a clock reaches stay out of the chains:
+    # the revision's flops are spares, which have none. A spare whose clock
+    # pin is on its tie net is not counted.
+    outside = sorted(name for name, (master, connected) in instances.items()
+                     if PLAIN_FLOP.match(master) and not TIE_NET.match(connected.get("CLK", "")))
+    for name in outside:
+        print(f"scan_trace: outside the chains, no scan pins: {name} on {instances[name][1].get('CLK')}")
 
     with open(args.plusargs, "w") as out:
         out.write("\n".join(plusargs) + "\n")

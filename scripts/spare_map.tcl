@@ -110,6 +110,59 @@ puts [format "Leakage of the %d spare and tie cells at TT: %.2f uW" [llength [ge
   [expr {$leakage * 1e6}]]
 
 # ------------------------------------------------------------------------------
+# Spares taken
+# ------------------------------------------------------------------------------
+
+# A spare is taken once an input has left its cluster's tie net or an output
+# drives a net
+proc is_taken {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      return 1
+    }
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match *_low [$net getName]])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set taken {}
+set by_type [dict create]
+foreach spare $spares {
+  lassign $spare cluster name master
+  set type [regsub {_ASAP7_75t_\w+$} $master ""]
+  dict incr by_type "$type total"
+  if {[is_taken [$block findInst $name]]} {
+    dict incr by_type "$type taken"
+    lappend taken [list $cluster $name $type]
+  }
+}
+puts ""
+puts "Spares taken and free by type"
+puts [format "%-12s %6s %6s %6s" type total taken free]
+foreach type [lsort -unique [lmap key [dict keys $by_type] {lindex $key 0}]] {
+  set total [dict get $by_type "$type total"]
+  set used [expr {[dict exists $by_type "$type taken"] ? [dict get $by_type "$type taken"] : 0}]
+  puts [format "%-12s %6d %6d %6d" $type $total $used [expr {$total - $used}]]
+}
+puts [format "%-12s %6d %6d %6d" total [llength $spares] [llength $taken] [expr {[llength $spares] - [llength $taken]}]]
+if {[llength $taken]} {
+  puts ""
+  puts "Spares taken by cluster"
+  foreach cluster [lsort -unique [lmap entry $taken {lindex $entry 0}]] {
+    puts [format "%-16s %s" $cluster [join [lmap entry $taken {
+      expr {[lindex $entry 0] eq $cluster ? "[lindex $entry 2] ([lindex $entry 1])" : [continue]}
+    }] ", "]]
+  }
+}
+set taken_names [lmap entry $taken {lindex $entry 1}]
+
+# ------------------------------------------------------------------------------
 # Map
 # ------------------------------------------------------------------------------
 
@@ -133,6 +186,8 @@ if {[info exists ::env(SPARE_SVG)]} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       box $out [$inst getBBox] "#a0a0a0"
+    } elseif {[$inst getName] in $taken_names} {
+      box $out [$inst getBBox] "#1030d0"
     } elseif {[string match $flow(spare_prefix)* [$inst getName]]} {
       box $out [$inst getBBox] "#d01010"
     }
