@@ -50,12 +50,13 @@ define sum_inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-# Runs a stage script and keeps its log; on failure the end of the log is shown.
+# Runs a stage script, with the environment in the third argument, and keeps
+# its log. On failure the end of the log is shown.
 define run_stage
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	@echo "stage $(1)"
 	@start=$$(date +%s); \
-	  $(PNR) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; exit 1; }; \
+	  $(3) $(PNR) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; exit 1; }; \
 	  echo "stage $(1): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
@@ -139,51 +140,142 @@ spare-report: $(BUILD)/8_eco.def scripts/spare_map.tcl $(FLOW_COMMON)
 	@sed -n '/^Spare clusters/,$$p' $(LOGS)/spare_map.log | tee $(BUILD)/reports/spares.rpt
 
 # ------------------------------------------------------------------------------
+# Revision 2: metal-only change of the release 1.3 layout
+# ------------------------------------------------------------------------------
+
+# The frozen RTL, bench, model and constraints are copied under $(ECO_SRC) and
+# patched there. The copy is made again whenever a source or a patch is newer.
+ECO         := build/$(DESIGN)_eco
+ECO_SRC     := $(ECO)/src
+ECO_JSON    := eco/design.json
+ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_FROZEN  := $(wildcard rtl/*.sv tb/*.sv model/*.sv constraints/*.sdc)
+
+$(ECO_SRC)/patched: $(ECO_FROZEN) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model constraints $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_SRC)/patched
+
+# The patched RTL goes through the same synthesis script and settings
+eco-synth: $(ECO_SRC)/patched
+	$(MAKE) synth SYNTH_DIR=$(ECO)/synth DESIGN_JSON=$(ECO_JSON)
+
+ECO_SDC := $(ECO_SRC)/constraints/func.sdc $(ECO_SRC)/constraints/shift.sdc $(ECO_SRC)/constraints/capture.sdc \
+           $(ECO_SRC)/constraints/cpf.sdc
+$(ECO_SDC): $(ECO_SRC)/patched ;
+
+# The revision is a stage on the routed release 1.3 database, which the
+# stages above rebuild. It rewires spares only.
+ECO_ENV := BUILD_DIR=$(ECO) SDC_FUNC=$(ECO_SRC)/constraints/func.sdc SDC_SHIFT=$(ECO_SRC)/constraints/shift.sdc \
+           SDC_CAPTURE=$(ECO_SRC)/constraints/capture.sdc
+
+$(ECO)/stamps/9_revision: $(STAMPS)/8_eco flow/revision.tcl eco/walk_ind.txt $(ECO_SDC) flow/paths.tcl $(FLOW_COMMON) \
+                          stamp-always
+	$(sum_inputs)
+
+$(ECO)/9_revision.odb $(ECO)/9_revision.def $(ECO)/9_revision.v $(ECO)/9_revision.spef &: $(ECO)/stamps/9_revision \
+                                                                                        | $(BUILD)/8_eco.odb
+	@mkdir -p $(ECO)/logs
+	@echo "stage 9_revision"
+	$(ECO_ENV) REVISION_BASE=$(BUILD)/8_eco.odb REVISION_CHANGES=eco/walk_ind.txt $(PNR) flow/revision.tcl \
+	  > $(ECO)/logs/9_revision.log 2>&1 || { tail -n 40 $(ECO)/logs/9_revision.log; exit 1; }
+	@sed -n '/^After the revision/,/^capture_ff/p' $(ECO)/logs/9_revision.log
+
+$(ECO)/$(DESIGN).gds: $(ECO)/9_revision.def flow/gds.py
+	$(GDS_PYTHON) flow/gds.py $< $@ > $(ECO)/logs/gds.log 2>&1 || { tail -n 20 $(ECO)/logs/gds.log; exit 1; }
+
+$(ECO)/$(DESIGN).png: $(ECO)/9_revision.def flow/picture.tcl $(FLOW_COMMON)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 PICTURE_LAYERS="M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/picture.tcl > $(ECO)/logs/picture.log 2>&1 || { tail -n 20 $(ECO)/logs/picture.log; exit 1; }
+
+.PHONY: revision revision-gds revision-picture revision-hold-report revision-spares revision-views
+revision:         $(ECO)/9_revision.odb
+revision-gds:     $(ECO)/$(DESIGN).gds
+revision-picture: $(ECO)/$(DESIGN).png
+
+# The hold buffers of the revised layout, classed against the stages of
+# release 1.3
+revision-hold-report: $(ECO)/9_revision.odb $(BUILD)/6_cts.def $(BUILD)/7_route.def flow/hold_buffers.tcl \
+                      scripts/port_groups.tcl $(FLOW_COMMON) $(ECO_SDC)
+	$(ECO_ENV) HOLD_DB=$(ECO)/9_revision.odb HOLD_SPEF=$(ECO)/9_revision.spef HOLD_CELLS=$(BUILD)/reports/8_eco_cells.txt \
+	  HOLD_CTS_DEF=$(BUILD)/6_cts.def HOLD_ROUTE_DEF=$(BUILD)/7_route.def HOLD_REPORT=$(ECO)/reports/hold_buffers.rpt \
+	  $(PNR) flow/hold_buffers.tcl > $(ECO)/logs/hold_buffers.log 2>&1 || { tail -n 20 $(ECO)/logs/hold_buffers.log; exit 1; }
+	@tail -n 1 $(ECO)/logs/hold_buffers.log
+
+# Spares taken and left, by type and cluster
+revision-spares: $(ECO)/9_revision.def scripts/spare_map.tcl $(FLOW_COMMON)
+	SPARE_DEF=$< SPARE_NETS="" SPARE_SVG=$(ECO)/reports/spares.svg $(OPENROAD) scripts/spare_map.tcl \
+	  > $(ECO)/logs/spare_map.log 2>&1 || { tail -n 20 $(ECO)/logs/spare_map.log; exit 1; }
+	convert $(ECO)/reports/spares.svg -colors 16 $(ECO)/reports/spares.png
+	@sed -n '/^Spare clusters/,$$p' $(ECO)/logs/spare_map.log | tee $(ECO)/reports/spares.rpt
+
+# Views of the revised layout, with its constraints. The constraints reach
+# the view scripts alone, so that the stages of release 1.3 keep theirs.
+ECO_VIEWS = VIEW_LAYOUT=$(ECO) VIEW_STAGE=9_revision VIEW_STAMP=$(ECO)/stamps/9_revision VIEW_CHECKS=build/checks/views_eco \
+            VIEW_SDC="$(ECO_SDC)" VIEW_ENV="$(ECO_ENV) VIEW_STAGE=9_revision"
+
+revision-views: $(ECO)/$(DESIGN).gds
+	$(MAKE) views $(ECO_VIEWS)
+	$(MAKE) check-views test-check-views $(ECO_VIEWS)
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEWS        := $(BUILD)/views
+# The views are written from the layout VIEW_LAYOUT/VIEW_STAGE, which is the
+# release 1.3 layout unless the revision's is named.
+VIEW_LAYOUT  ?= $(BUILD)
+VIEW_STAGE   ?= 8_eco
+VIEW_STAMP   ?= $(STAMPS)/8_eco
+VIEW_SDC     ?= $(CONSTRAINTS)
+VIEW_ENV     ?=
+VIEWS        := $(VIEW_LAYOUT)/views
 VIEW_MODES   := func shift capture
 VIEW_CORNERS := ss ff
-VIEW_CHECKS  := build/checks/views
+VIEW_CHECKS  ?= build/checks/views
 
 VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) \
               $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef)
 
 # Stamps as for the stages, so that a view is redone when the content of the
 # layout, its script or the constraints changes
-$(STAMPS)/views: $(STAMPS)/8_eco flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+$(VIEW_LAYOUT)/stamps/views: $(VIEW_STAMP) flow/views.tcl $(FLOW_COMMON) $(VIEW_SDC) stamp-always
 	$(sum_inputs)
-$(VIEW_CORNERS:%=$(STAMPS)/extract_%): $(STAMPS)/extract_%: $(STAMPS)/8_eco flow/extract.tcl $(FLOW_COMMON) stamp-always
+$(VIEW_CORNERS:%=$(VIEW_LAYOUT)/stamps/extract_%): $(VIEW_LAYOUT)/stamps/extract_%: $(VIEW_STAMP) flow/extract.tcl $(FLOW_COMMON) stamp-always
 	$(sum_inputs)
-$(VIEW_CORNERS:%=$(STAMPS)/timing_model_%): $(STAMPS)/timing_model_%: $(STAMPS)/extract_% flow/timing_model.tcl \
-                                            $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+$(VIEW_CORNERS:%=$(VIEW_LAYOUT)/stamps/timing_model_%): $(VIEW_LAYOUT)/stamps/timing_model_%: $(VIEW_LAYOUT)/stamps/extract_% flow/timing_model.tcl \
+                                            $(FLOW_COMMON) $(VIEW_SDC) stamp-always
 	$(sum_inputs)
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) &: $(STAMPS)/views | $(BUILD)/8_eco.odb
-	$(call run_stage,views,views)
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) &: $(VIEW_LAYOUT)/stamps/views | $(VIEW_LAYOUT)/$(VIEW_STAGE).odb
+	$(call run_stage,views,views,$(VIEW_ENV))
 
-$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef): $(VIEWS)/$(DESIGN)_%.spef: $(STAMPS)/extract_% | $(BUILD)/8_eco.odb
+$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef): $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_LAYOUT)/stamps/extract_% | $(VIEW_LAYOUT)/$(VIEW_STAGE).odb
 	@mkdir -p $(LOGS)
-	VIEW_CORNER=$* $(PNR) flow/extract.tcl > $(LOGS)/extract_$*.log 2>&1 || { tail -n 20 $(LOGS)/extract_$*.log; exit 1; }
+	$(VIEW_ENV) VIEW_CORNER=$* $(PNR) flow/extract.tcl > $(LOGS)/extract_$*.log 2>&1 || { tail -n 20 $(LOGS)/extract_$*.log; exit 1; }
 
 # One corner per session, or a fast view takes the slow clock-to-output.
-$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib): $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/timing_model_% | $(VIEWS)/$(DESIGN)_%.spef
+$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib): $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_LAYOUT)/stamps/timing_model_% | $(VIEWS)/$(DESIGN)_%.spef
 	@mkdir -p $(LOGS)
-	VIEW_CORNER=$* $(PNR) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || { tail -n 20 $(LOGS)/timing_model_$*.log; exit 1; }
+	$(VIEW_ENV) VIEW_CORNER=$* $(PNR) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || { tail -n 20 $(LOGS)/timing_model_$*.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # View check
 # ------------------------------------------------------------------------------
 
 # Port slack of the routed layout and its budgets for the abstract, per corner
-$(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.stamp): $(VIEW_CHECKS)/flat_%.stamp: $(STAMPS)/extract_% scripts/flat_ports.tcl \
-                                              scripts/port_groups.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+$(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.stamp): $(VIEW_CHECKS)/flat_%.stamp: $(VIEW_LAYOUT)/stamps/extract_% scripts/flat_ports.tcl \
+                                              scripts/port_groups.tcl $(FLOW_COMMON) $(VIEW_SDC) stamp-always
 	$(sum_inputs)
 $(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.txt): $(VIEW_CHECKS)/flat_%.txt: $(VIEW_CHECKS)/flat_%.stamp \
-                                            | $(VIEWS)/$(DESIGN)_%.spef $(BUILD)/8_eco.def
+                                            | $(VIEWS)/$(DESIGN)_%.spef $(VIEW_LAYOUT)/$(VIEW_STAGE).def
 	rm -f $(@:.txt=.sdc)
-	CHECK_CORNER=$* CHECK_FLAT_DEF=$(BUILD)/8_eco.def CHECK_FLAT_SPEF=$(VIEWS)/$(DESIGN)_$*.spef \
+	$(VIEW_ENV) CHECK_CORNER=$* CHECK_FLAT_DEF=$(VIEW_LAYOUT)/$(VIEW_STAGE).def CHECK_FLAT_SPEF=$(VIEWS)/$(DESIGN)_$*.spef \
 	  CHECK_FLAT_SLACK=$@ CHECK_FLAT_SDC=$(@:.txt=.sdc) \
 	  $(OPENROAD) scripts/flat_ports.tcl > $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); exit 1; }
 
@@ -194,9 +286,9 @@ CHECK_VIEWS = CHECK_VIEWS_LEF=$(or $(4),$(VIEWS)/$(DESIGN).lef) CHECK_VIEWS_FLAT
               CHECK_VIEWS_LIBS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(if $(filter $(corner),$(2)),$(3),$(VIEWS)/$(DESIGN)_$(corner).lib))" \
               $(OPENROAD) scripts/check_views.tcl
 
-check-views: $(VIEW_FILES) $(BUILD)/$(DESIGN).gds $(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.txt) \
+check-views: $(VIEW_FILES) $(VIEW_LAYOUT)/$(DESIGN).gds $(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.txt) \
              scripts/check_views.tcl scripts/port_groups.tcl scripts/check_withdrawn.py
-	$(PYTHON) scripts/check_withdrawn.py --netlist $(VIEWS)/$(DESIGN).v --gds $(BUILD)/$(DESIGN).gds \
+	$(PYTHON) scripts/check_withdrawn.py --netlist $(VIEWS)/$(DESIGN).v --gds $(VIEW_LAYOUT)/$(DESIGN).gds \
 	  --lef $(VIEWS)/$(DESIGN).lef $(addprefix --liberty ,$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib))
 	$(call CHECK_VIEWS,$(VIEW_CHECKS))
 
@@ -251,15 +343,20 @@ eco:       $(BUILD)/8_eco.odb
 gds:       $(BUILD)/$(DESIGN).gds
 picture:   $(BUILD)/$(DESIGN).png
 sources:   signoff/cpf_sources.toml
-views:     $(VIEW_FILES) $(BUILD)/$(DESIGN).gds
+views:     $(VIEW_FILES) $(VIEW_LAYOUT)/$(DESIGN).gds
 
 # Synthesis through placement, with the stage's own checks on constraints,
 # macros and supplies, then the floorplan and scan targets, and the proof
 # that the floorplan check fails on a turned bank.
 ci-flow: place check-floorplan test-check-floorplan
 
-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/check_floorplan.tcl $(FLOW_COMMON)
-	CHECK_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/5_place.def \
+# The placed layout checked is FLOORPLAN_PLACED, and the revised layout's DEF
+# may stand in for the placement.
+FLOORPLAN_PLACED ?= $(BUILD)/5_place.def
+FLOORPLAN_REVISED ?= 0
+
+check-floorplan: $(BUILD)/2_floorplan.def $(FLOORPLAN_PLACED) scripts/check_floorplan.tcl $(FLOW_COMMON)
+	CHECK_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def CHECK_PLACED_DEF=$(FLOORPLAN_PLACED) CHECK_REVISED=$(FLOORPLAN_REVISED) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on the turned bank, on a CGT block pressed east, on a
@@ -310,8 +407,9 @@ include scripts/checks.mk
 CI_OUT := build/ci
 
 .PHONY: ci ci-function ci-early checks-synth
-ci-function:
+ci-function: eco-sources
 	signoff run signoff/cpf.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	signoff run signoff/cpf_eco.toml --only lock,design,bench --out $(CI_OUT)/function_eco
 
 # Constraints and taps of the placed design, in every mode and corner
 ci-early: $(BUILD)/5_place.def

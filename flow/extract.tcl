@@ -4,7 +4,7 @@
 
 set corners [list $::env(VIEW_CORNER)]
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 8_eco
+load_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "8_eco"}]
 file mkdir $build_dir/views
 
 # The kit has one set of extraction rules, so both corners get the same

@@ -9,7 +9,7 @@ set corners [list $::env(VIEW_CORNER)]
 set ::clock_tree_built 1
 set ::cpf_views 1
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 8_eco
+load_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "8_eco"}]
 load_modes {func}
 
 set corner [lindex $corners 0]

@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 8_eco
+load_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "8_eco"}]
 load_modes {func shift capture}
 file mkdir $build_dir/views
 

@@ -252,6 +252,43 @@ check-rows test-check-rows:
 
 endif
 
+# ------------------------------------------------------------------------------
+# Base layers of a metal-only revision
+# ------------------------------------------------------------------------------
+
+# The released GDS is GDS_BASE and the revision GDS_REVISED. Every layer but
+# M1 to M7 and V1 to V6 must be equal, and so must the outline.
+GDS_BASE    ?=
+GDS_REVISED ?=
+
+# The rebuilt release 1.3 routed DEF must be the released one, whose MD5 sum
+# runs r14 and r15 gave
+RELEASED_DEF_MD5 := 8dada19ee6d3db664bcf5edb8b8b820a
+
+.PHONY: check-base-def check-gds-xor test-check-gds-xor
+check-base-def: $(BUILD)/8_eco.def
+	@sum=$$(md5sum < $< | cut -d' ' -f1); echo "$< md5 $$sum, released $(RELEASED_DEF_MD5)"; \
+	  [ "$$sum" = "$(RELEASED_DEF_MD5)" ] || { echo "check-base-def: FAIL, the rebuilt base differs from release 1.3"; exit 1; }
+check-gds-xor: scripts/gds_xor.py
+	@test -n "$(GDS_BASE)" -a -n "$(GDS_REVISED)" || { echo "check-gds-xor: FAIL, give GDS_BASE and GDS_REVISED"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	$(GDS_PYTHON) scripts/gds_xor.py --base $(GDS_BASE) --revised $(GDS_REVISED) | tee $(CHECK_DIR)/gds_xor.log
+
+# The check must fail on a copy of GDS_BASE with one logic cell moved by one
+# site, for the base layers that the move changes.
+test-check-gds-xor: scripts/gds_xor.py tests/cases/moved_cell.py
+	@test -n "$(GDS_BASE)" || { echo "test-check-gds-xor: FAIL, give GDS_BASE"; exit 1; }
+	@mkdir -p $(CHECK_TEST_DIR)
+	$(GDS_PYTHON) tests/cases/moved_cell.py $(GDS_BASE) $(CHECK_TEST_DIR)/moved_cell.gds
+	@status=0; \
+	  $(GDS_PYTHON) scripts/gds_xor.py --base $(GDS_BASE) --revised $(CHECK_TEST_DIR)/moved_cell.gds \
+	    > $(CHECK_TEST_DIR)/moved_cell.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    cat $(CHECK_TEST_DIR)/moved_cell.log; echo "gds_xor did not fail on the moved cell (exit $$status)"; exit 1; \
+	  fi
+	@grep -E '^gds_xor: FAIL \([0-9]+ layers? differ: .*V0 drawing 18/0' $(CHECK_TEST_DIR)/moved_cell.log
+	@echo "gds_xor fails on a GDS with one cell moved, as it must"
+
 test-checks: test-check-scan test-check-reset-x test-check-scripts test-check-withdrawn test-check-rows
 
 # ------------------------------------------------------------------------------
@@ -274,23 +311,58 @@ endef
 # The level is rebuilt from nothing to GDS, ECO included, and then judged.
 # signoff-checks judges the present build alone: every step runs, also after
 # one has failed, and the target fails if any step failed.
-SIGNOFF_RUN ?= signoff run signoff/$(DESIGN).toml
+SIGNOFF_FLAGS ?=
+SIGNOFF_RUN   ?= signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
+# The layout that signoff-checks judges, release 1.3's unless the revision's
+# variables below are given
+LEVEL_DEF      ?= $(BUILD)/8_eco.def
+LEVEL_NETLIST  ?= $(BUILD)/8_eco.v
+LEVEL_SPEF     ?= $(BUILD)/8_eco.spef
+LEVEL_GDS      ?= $(BUILD)/$(DESIGN).gds
+LEVEL_SDC      ?= constraints/func.sdc
+LEVEL_ROWS     ?=
+LEVEL_STEPS    ?= 11
+
+REVISION_LEVEL := SIGNOFF_RUN="signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS)" CHECK_LAYOUT=$(ECO) CHECK_DB=$(ECO)/9_revision.odb \
+                  CHECK_SYNTH=$(ECO)/synth/$(DESIGN).v CHECK_SCAN_REPORT=$(BUILD)/scan_chains.txt \
+                  CHECK_DIR=build/checks/$(DESIGN)_eco LEVEL_DEF=$(ECO)/9_revision.def LEVEL_NETLIST=$(ECO)/9_revision.v \
+                  LEVEL_SPEF=$(ECO)/9_revision.spef LEVEL_GDS=$(ECO)/$(DESIGN).gds LEVEL_SDC=$(ECO_SRC)/constraints/func.sdc \
+                  LEVEL_ROWS="DESIGN_JSON=$(ECO_JSON) ROWS_DIR=build/bench_rows_eco" FLOORPLAN_PLACED=$(ECO)/9_revision.def FLOORPLAN_REVISED=1 \
+                  LEVEL_STEPS=14
+
+# Both levels are rebuilt from nothing to GDS, the revision included, and
+# then judged in turn.
+# The revision is judged even when release 1.3 fails, so that one run shows
+# both levels, and the target fails if either did.
 signoff:
-	rm -rf $(BUILD) $(CHECK_DIR)
+	rm -rf $(BUILD) $(ECO) build/checks
 	$(MAKE) gds picture sources hold-report
-	$(MAKE) signoff-checks
+	status=0; \
+	  $(MAKE) signoff-checks || status=1; \
+	  $(MAKE) revision-layout && $(MAKE) signoff-checks $(REVISION_LEVEL) || status=1; \
+	  if [ $$status -ne 0 ]; then echo "signoff: a level failed"; exit 1; fi
+	@echo "signoff: both levels passed"
 
 # The release build: the same clean rebuild, the sign-off command with its
 # release bars, which compare the figures with runs/signoff.csv, every own
-# check, and the hand-off views with their check.
+# check, and the hand-off views of the revised layout with their check.
 release:
-	rm -rf $(BUILD) $(CHECK_DIR)
+	rm -rf $(BUILD) $(ECO) build/checks
 	$(MAKE) gds picture sources hold-report
-	$(MAKE) signoff-checks SIGNOFF_RUN="signoff run signoff/$(DESIGN).toml --release"
-	$(MAKE) views
-	$(MAKE) check-views test-check-views
+	status=0; \
+	  $(MAKE) signoff-checks SIGNOFF_RUN="signoff run signoff/$(DESIGN).toml --release" || status=1; \
+	  $(MAKE) revision-layout || exit 1; \
+	  $(MAKE) signoff-checks $(REVISION_LEVEL) SIGNOFF_RUN="signoff run signoff/$(DESIGN)_eco.toml --release" || status=1; \
+	  $(MAKE) revision-views || status=1; \
+	  if [ $$status -ne 0 ]; then echo "release: a step failed"; exit 1; fi
 	@echo "release: every step passed"
+
+# The revised layout, its GDS, picture, hold buffer and spare reports
+.PHONY: revision-layout
+revision-layout:
+	$(MAKE) eco-synth
+	$(MAKE) revision-gds revision-picture revision-hold-report revision-spares
 
 signoff-checks:
 	@mkdir -p $(CHECK_DIR)
@@ -298,17 +370,21 @@ signoff-checks:
 	$(call signoff_step,signoff,$(SIGNOFF_RUN),^SIGNOFF PASS)
 	$(call signoff_step,scan,$(MAKE) check-scan)
 	$(call signoff_step,reset_x,$(MAKE) check-reset-x)
-	$(call signoff_step,rows,$(MAKE) check-rows)
-	$(call signoff_step,withdrawn,$(PYTHON) scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) \
-	  --netlist $(BUILD)/4_scan.v --netlist $(BUILD)/8_eco.v --gds $(BUILD)/$(DESIGN).gds)
+	$(call signoff_step,rows,$(MAKE) check-rows $(LEVEL_ROWS))
+	$(call signoff_step,withdrawn,$(PYTHON) scripts/check_withdrawn.py --netlist $(CHECK_SYNTH) \
+	  --netlist $(BUILD)/4_scan.v --netlist $(LEVEL_NETLIST) --gds $(LEVEL_GDS))
 	$(call signoff_step,macro_list,$(MAKE) check-macro-list)
-	$(call signoff_step,vt,$(PYTHON) scripts/check_vt.py $(BUILD)/8_eco.v)
-	$(call signoff_step,clock_ss,CPF_DEF=$(BUILD)/8_eco.def CPF_SPEF=$(BUILD)/8_eco.spef CPF_CORNER=SS \
+	$(call signoff_step,vt,$(PYTHON) scripts/check_vt.py $(LEVEL_NETLIST))
+	$(call signoff_step,clock_ss,CPF_DEF=$(LEVEL_DEF) CPF_SPEF=$(LEVEL_SPEF) CPF_SDC=$(LEVEL_SDC) CPF_CORNER=SS \
 	  $(OPENROAD) scripts/clock_insertion.tcl)
-	$(call signoff_step,clock_ff,CPF_DEF=$(BUILD)/8_eco.def CPF_SPEF=$(BUILD)/8_eco.spef CPF_CORNER=FF \
+	$(call signoff_step,clock_ff,CPF_DEF=$(LEVEL_DEF) CPF_SPEF=$(LEVEL_SPEF) CPF_SDC=$(LEVEL_SDC) CPF_CORNER=FF \
 	  $(OPENROAD) scripts/clock_insertion.tcl)
-	$(call signoff_step,cell_count,$(PYTHON) scripts/cell_count.py $(BUILD)/8_eco.def)
-	$(call signoff_step,floorplan,$(MAKE) check-floorplan)
-	@test $$(grep -c -E ' (pass|FAIL) ' $(SIGNOFF_STEPS)) -eq 11 || { echo "signoff: a step left no result"; exit 1; }
+	$(call signoff_step,cell_count,$(PYTHON) scripts/cell_count.py $(LEVEL_DEF))
+	$(call signoff_step,floorplan,$(MAKE) check-floorplan FLOORPLAN_PLACED=$(FLOORPLAN_PLACED) FLOORPLAN_REVISED=$(FLOORPLAN_REVISED))
+	$(if $(filter 14,$(LEVEL_STEPS)),$(call signoff_step,base_def,$(MAKE) check-base-def))
+	$(if $(filter 14,$(LEVEL_STEPS)),$(call signoff_step,gds_xor,$(MAKE) check-gds-xor GDS_BASE=$(BUILD)/$(DESIGN).gds \
+	  GDS_REVISED=$(LEVEL_GDS)))
+	$(if $(filter 14,$(LEVEL_STEPS)),$(call signoff_step,gds_xor_test,$(MAKE) test-check-gds-xor GDS_BASE=$(BUILD)/$(DESIGN).gds))
+	@test $$(grep -c -E ' (pass|FAIL) ' $(SIGNOFF_STEPS)) -eq $(LEVEL_STEPS) || { echo "signoff: a step left no result"; exit 1; }
 	@! grep -q ' FAIL ' $(SIGNOFF_STEPS) || { echo "signoff: FAIL"; exit 1; }
 	@echo "signoff: every step passed"
