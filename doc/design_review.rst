@@ -5,7 +5,7 @@ Call-Target Prefill Engine: Design Review
 1. Findings
 ===========
 
-The plan of the block was reviewed before design work in independent passes that had only the statement of work and the plan. Each pass worked concrete cases through it, recomputed its budgets and reported only faults that it could show with a failing case. Findings R1 to R12 come from the first review and R13 to R15 from a second review of the plan. Findings R16 to R21 come from a review of the release 1.1 recorder (Design Specification, section 3.1, and Interface Specification, sections 6.1, 6.3 and 7.5), made against the rest of both specifications at resets, mode changes and full buffers. Findings R22 to R24 are faults of the release 1.1 recorder that every bench run passed, because the state of the region buffer rows is not seen at the ports. R22 survived the sign-off command's mutant draw of seed 3, and R23 and R24 were applied to the RTL by hand against the other row rules of the Interface Specification, section 6.1. The plan and the specifications were corrected for every finding except R12 and R20, and R22 to R24 are covered by a check of the rows. Findings R25 to R27 are points of the release 1.2 hand-off that a chip team would return, and release 1.3 closes them.
+The plan of the block was reviewed before design work in independent passes that had only the statement of work and the plan. Each pass worked concrete cases through it, recomputed its budgets and reported only faults that it could show with a failing case. Findings R1 to R12 come from the first review and R13 to R15 from a second review of the plan. Findings R16 to R21 come from a review of the release 1.1 recorder (Design Specification, section 3.1, and Interface Specification, sections 6.1, 6.3 and 7.5), made against the rest of both specifications at resets, mode changes and full buffers. Findings R22 to R24 are faults of the release 1.1 recorder that every bench run passed, because the state of the region buffer rows is not seen at the ports. R22 survived the sign-off command's mutant draw of seed 3, and R23 and R24 were applied to the RTL by hand against the other row rules of the Interface Specification, section 6.1. The plan and the specifications were corrected for every finding except R12 and R20, and R22 to R24 are covered by a check of the rows. Findings R25 to R27 are points of the release 1.2 hand-off that a chip team would return, and release 1.3 closes them. Findings E1 to E5 come from a review of the plan for release 1.4, the metal-only revision that adds CTRL.WALK_IND (Design Specification, section 7.6, and Interface Specification, section 7.6). It was made in one pass that had the statement of work, the plan and the documents and RTL of release 1.3, and the plan was corrected for every one of them.
 
 The findings are listed below with the fix, or the reason for none, and the test or run that covers each.
 
@@ -153,3 +153,28 @@ The findings are listed below with the fix, or the reason for none, and the test
      - medium
      - The input port nets are held during timing-driven placement, so every input port gets its buffer at the pin (Integration Notes, section 8.2).
      - View check and ``make test-check-views``; run r15.
+   * - E1
+     - WALK_IND was planned as a term on the inputs of the walker's four eligible registers, but the walker prepares its next candidate one cycle early from the ungated hit bits. With the bit at 0 and a set holding an indirect record 0 ahead of a direct record 1, record 1 was cleared as offered while its candidate's valid was 0, so it never reached the BTB port.
+     - high
+     - Each record's hit bit is gated where it enters the eligibility logic, ahead of every use. The delay of the spares on this path is checked against its slack in the revision's path report.
+     - Bench run directed, phase ``walk_ind`` (WALK_IND at 0 and at 1 over sets with an indirect record ahead of a direct one), checked against the patched model on the patched RTL and on the final netlist in sign-off's gate simulation.
+   * - E2
+     - A new flip-flop joined to a gated leaf near the walker, such as that of the result row gate, is clocked only in lookup cycles. It captures neither its reset nor the configuration load and keeps its power-up value.
+     - medium
+     - Each new flip-flop joins an ungated register leaf of its own clock, named in the change list (``eco/walk_ind.txt``). The ECO stage (``flow/revision.tcl``) stops when a named leaf passes a clock gate or is not the nearest ungated register leaf to the spare.
+     - That check in the ECO stage. The four-state reset simulation and equivalence on the revised netlist. The clock arrivals of the three flip-flops in the revision's path report.
+   * - E3
+     - Routing the changed nets again can move neighbouring wires and clock trunks, and the frozen check of the clock tree compares its cells, places and sinks but not its wires. In run r13 route changes alone delayed the latest clock leaf by 6 ps and took the skew over the ``clk`` registers to 27.0 ps, over the 25 ps limit.
+     - medium
+     - The clock insertion and skew check also runs on the revised layout, at the same 25 ps limit.
+     - Clock insertion check (``scripts/clock_insertion.tcl``) on the revised layout in the sign-off of revision 2.
+   * - E4
+     - Read data bit 9 has no ID term in release 1.3, because bit 9 of ID and of STATUS is 0. Moving gate inputs to a constant can only take terms away, so rewiring alone could clear bit 8 but not set bit 9, and ID would read revision 8'h00.
+     - low
+     - Bit 8 loses its ID term through two gate inputs moved to a tie-low net, and bit 9 gains it through one spare OR2.
+     - Bench run apb, phase ``id``, on the final netlist in sign-off's gate simulation.
+   * - E5
+     - The WALK_IND transfer bit is a spare instance. Named in the crossing entry or the constraints of release 1.3, it matches nothing there and fails that level. Left out, its crossing is unlisted and its hold is timed in the capture mode.
+     - low
+     - The bit has a crossing entry of its own in the sign-off configuration of revision 2 and exceptions of its own in the patched constraints.
+     - The crossing entry in ``signoff/cpf_eco.toml`` and the exceptions in ``eco/constraints.patch``, judged by the crossings check and the timing in every mode in the sign-off of revision 2.

@@ -5,7 +5,7 @@ Call-Target Prefill Engine: Integration Notes
 1. Block
 ========
 
-``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. These notes cover release 1.3. The RTL was frozen at commit 2f06064, and release 1.1 changed its recorder (Design Specification, section 3.1). Release 1.2 kept that function, testbench and outline and recovered cell area, hold buffers and clock skew (Design Specification, sections 7.1, 8.1, 8.2 and 9.1). Release 1.3 keeps them too and adds spare cells for metal-only fixes (section 9), keeps the hold delay cells to hold repair and buffers every input port at its pin. It was built and checked in run r14, by ``make signoff`` from a fresh clone of commit 20d0c19, and released in run r15, by ``make release`` from a fresh clone of commit a834592, which gave SIGNOFF PASS under the release bars with every own check and the view check passing. Both runs built the same layout (equal DEF checksums). Every measured figure in these notes names the run that gave it.
+``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. These notes cover release 1.3 and its metal-only revision, release 1.4 (section 10). The RTL was frozen at commit 2f06064, and release 1.1 changed its recorder (Design Specification, section 3.1). Release 1.2 kept that function, testbench and outline and recovered cell area, hold buffers and clock skew (Design Specification, sections 7.1, 8.1, 8.2 and 9.1). Release 1.3 keeps them too and adds spare cells for metal-only fixes (section 9), keeps the hold delay cells to hold repair and buffers every input port at its pin. It was built and checked in run r14, by ``make signoff`` from a fresh clone of commit 20d0c19, and released in run r15, by ``make release`` from a fresh clone of commit a834592, which gave SIGNOFF PASS under the release bars with every own check and the view check passing. Both runs built the same layout (equal DEF checksums). Every measured figure in these notes names the run that gave it.
 
 The size of the block in run r14 is given below. The outline was fixed at RTL freeze (Design Specification, section 7.1), and the die area is held to at most 29,200 um2 from then on.
 
@@ -312,7 +312,56 @@ A metal-only fix uses the signal layers M1 to M7 and leaves M8 and M9, which car
 
 Every spare is named with the prefix ``spare_``. A cluster is ``spare_cCC_rRR`` (grid column and row) or ``spare_aNN`` (added at the macros' edges), its cells end in ``_01`` to ``_10`` in the order of the table above, its tie cell in ``_tie``, and its tie net is the cluster's name with ``_low``. ``make spare-report SPARE_NETS="NET ..."`` lists the clusters by region and, for each net named, the nearest spare of each type with its Manhattan distance from the net's driver.
 
-10. Known Limitations
+10. Revision 2
+==============
+
+Release 1.4 is revision 2 of the block. It adds one control bit, ``CTRL.WALK_IND``, which when cleared keeps the walker from offering indirect targets, and it is made in the metal layers of the release 1.3 layout alone, by rewiring spare cells of section 9 (Design Specification, section 7.6). Its ports, pins, outline, cells and supply straps are those of release 1.3, and so are its timing budgets and test modes.
+
+10.1 Masks
+----------
+
+The revision changes the signal wiring only. The masks are listed below.
+
+=================================================== ==========================================
+Layers                                              Revision 2
+=================================================== ==========================================
+M1 to M7, V1 to V6                                  new masks
+every base layer below M1, V0 included              reused from release 1.3
+V7, M8, V8, M9                                      reused from release 1.3 (power grid)
+=================================================== ==========================================
+
+The pins and the outline stay exactly as in release 1.3. ``make check-gds-xor`` compares the GDS of the revision with that of release 1.3 on every layer but M1 to M7 and V1 to V6 and requires them to be equal, and ``make check-base-def`` requires the rebuilt release 1.3 routed DEF to equal the released one. The locked ``[frozen]`` table of the revision's sign-off configuration lists M1 to M7 and V1 to V6 among the layers that must stay unchanged, which are exactly the layers that a metal-only revision must change. That item of the sign-off command therefore stays open in the pending list (``signoff/pending``), and the GDS comparison shows in its place that the base layers are equal. The command's frozen check of ports, clock tree, placement, base layers, pins, pin order and outline still applies, with the three new flip-flops as the only clock sinks excepted.
+
+10.2 Registers
+--------------
+
+The ID register reads revision 8'h02 in bits [15:8], against 8'h01 in release 1.3, and software tells the two apart by that read. CTRL gains WALK_IND in bit 5, read-write and reset to 1, so CTRL resets to 0x0000013F. While the core's copy of WALK_IND is 0, the walker leaves records of indirect kinds out of its walks and the indirect port receives no walker candidate. With the bit at 1 the block behaves at every port and counter as release 1.3 (Interface Specification, sections 6.2 and 7.6).
+
+Software written for release 1.3 that writes CTRL byte 0 with bit 5 at 0 clears WALK_IND on revision 2, so it must set the bit to keep indirect walks (0x13F where it wrote 0x11F). ``pwdata[5]`` is read in revision 2, which leaves 27 input bits with no function. WALK_IND reaches the core with the configuration word through the existing handshake. Its transfer bit is a spare flip-flop with a crossing entry and timing exceptions of its own in the revision's sign-off configuration and constraints, and the SDC views of revision 2 are written with those constraints. ``make revision-views`` builds the views of section 8 from the revised layout and its constraints into ``build/cpf_eco/views``, with the GDS in ``build/cpf_eco``, and checks them as in section 8.2.
+
+10.3 Spares
+-----------
+
+The change takes three spare flip-flops (the APB copy of WALK_IND, the transfer bit and the core's copy) and the gates around them, near the APB registers, the handshake and the walker. The spares taken and left are listed below by type.
+
+=============== ======== ======== ======== ================================================================
+Cell            In all   Taken    Left     Use in revision 2
+=============== ======== ======== ======== ================================================================
+INVx2           170      6        164      register outputs, an inverted load, kind bits of walker records
+NAND2x1         85       0        85
+NOR2x1          85       1        84       hit gating of a walker record
+AND2x2          85       4        81       hit gating, reset of the core's copy, read select and read data
+OR2x2           85       5        80       APB data with reset, hit gating, read data bits 5 and 9
+AO22x1          85       7        78       next state of the three flip-flops, hit gating, read data terms
+XOR2x1          85       0        85
+BUFx4           85       2        83       hold delay on ``pwdata[5]``, the core's copy to its load gate
+DFFHQNx1        85       3        82       APB copy, transfer bit and core's copy of WALK_IND
+Total           850      28       822
+=============== ======== ======== ======== ================================================================
+
+The counts are those of the development run of the ECO stage (``flow/revision.tcl``) and are checked against the spare report of the recorded run (``make revision-spares``). The other 822 spares stay free for later fixes, at least 78 of every type. Read data bit 8 gives up its ID term by moving two gate inputs to a cluster's tie-low net, which takes no spare.
+
+11. Known Limitations
 =====================
 
 The limits below are known and accepted.

@@ -513,6 +513,25 @@ Starting utilization            52.21%, spares included
 
 Every spare cell is named with the prefix ``spare_``. A grid cluster is ``spare_cCC_rRR`` after its grid column and row, an added one ``spare_aNN``. Its cells end in ``_01`` to ``_10`` in the order of the table above and its tie cell in ``_tie``, and its tie net is the cluster's name with ``_low``. The floorplan check requires every cluster to be whole, fixed and tied, and every row point to lie within 20 um of a whole cluster, and it counts the spares into the starting utilization.
 
+7.6 Revision 2
+--------------
+
+Release 1.4 is revision 2 of the block. It adds ``CTRL.WALK_IND`` (Interface Specification, section 7.6) as a metal-only change of the routed layout of release 1.3, made by rewiring spare cells in M1 to M7 and V1 to V6. Every cell, its place and the filler stay as they are. The RTL, testbench, model and constraints of release 1.3 stay frozen, so that make rebuilds the release 1.3 database from them, and the change to each stands as a patch in ``eco/`` that make applies to copies (``make eco-sources``). The patched RTL is synthesized with the same script and settings (``make eco-synth``), and that netlist is the reference for equivalence with the revised layout.
+
+The change list (``eco/walk_ind.txt``) gives the new logic as cells, each with its spare type and the nets on its pins, and the existing pins that move to a new net or to the tie-low net of the nearest cluster. The ECO stage (``flow/revision.tcl``) reads the routed release 1.3 database and takes each cell's spare by query. The spare is the nearest free one of the type, by the sum of Manhattan distances to the cells that it joins: the drivers of the existing nets that it reads, the pins moved onto its new nets and the spares already taken on those nets. The clock pin and the pins marked ~ in the change list are left out of that choice. A clock leaf spreads over many registers, and a marked net has time to spare or changes only with a configuration word, so neither should draw the spare towards its driver. A cell whose nets are all new waits until a neighbour has been taken.
+
+Each new flip-flop joins a leaf net of its own clock that the clock port reaches through buffers and inverters alone and that drives only registers. A leaf behind a clock gate would miss the reset and the configuration load, and a leaf that also reaches macros runs ahead of the registers by design (section 8). The change list names the leaf, and the stage stops unless it is the nearest such leaf to the spare. The spare flip-flop has no reset or scan pin, so its reset is gated into D from its domain's synchronized reset, and it stays outside the scan chains. The three new clock sinks are the only exceptions to the frozen clock tree in the sign-off of revision 2.
+
+Only the nets whose pins change lose their wires. They are routed again incrementally on M1 to M7, and no placement step runs. Antennas are checked on the result, and a violation must be repaired by a layer change, because a diode is a cell. For the same reason hold and setup can only be fixed with spare buffers and inverter pairs, as on ``pwdata[5]``, which gets a spare buffer for its hold at FF. The clock insertion and skew check of section 8.1 runs on the revised layout at the same 25 ps, because rerouting can move neighbouring wires and clock trunks.
+
+The walker's hit path is the tightest path that the change touches. Each record's hit bit is gated where it enters the eligibility logic, ahead of every use, because the walker prepares its next candidate from the load as well as from its eligible register. By the figures of section 7.5, a spare AO22x1 at 19.3 um adds 38.6 + 1.70 x 19.3, about 71 ps, to that path. Only four clusters lie within 20 um of the walker's gates, so the four records are gated in three ways that keep the added stage and its wires short:
+
+* Records 0 and 3: an AO22x1 gives the gated hit inverted. Kind bit 1 comes from a spare inverter by the record's register, which also drives the wire to the AO22x1 in place of the register's weak QN.
+* Record 1: a NOR2x1 and an OR2x2 give the gated hit inverted.
+* Record 2: an OR2x2 and an AND2x2 gate the walker's own inverted hit at the AO32 that takes it, which lies 13 um from the inverter ahead of it.
+
+The core's copy of WALK_IND is placed by the hit gates, because its output is timed into the walker's candidate in one cycle, while its load path has most of a cycle to spare. Its load gates sit by the driver of the configuration load, and a spare buffer takes the copy's value back to them. The revision's path report (``build/cpf_eco/reports/revision_paths.rpt``) gives the worst setup and hold slack through every new cell and the clock arrivals of the new flip-flops at SS and FF.
+
 8. Clock Tree
 =============
 
