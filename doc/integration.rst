@@ -5,7 +5,7 @@ Call-Target Prefill Engine: Integration Notes
 1. Block
 ========
 
-``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. These notes cover release 1.3 and its metal-only revision, release 1.4 (section 10). The RTL was frozen at commit 2f06064, and release 1.1 changed its recorder (Design Specification, section 3.1). Release 1.2 kept that function, testbench and outline and recovered cell area, hold buffers and clock skew (Design Specification, sections 7.1, 8.1, 8.2 and 9.1). Release 1.3 keeps them too and adds spare cells for metal-only fixes (section 9), keeps the hold delay cells to hold repair and buffers every input port at its pin. It was built and checked in run r14, by ``make signoff`` from a fresh clone of commit 20d0c19, and released in run r15, by ``make release`` from a fresh clone of commit a834592, which gave SIGNOFF PASS under the release bars with every own check and the view check passing. Both runs built the same layout (equal DEF checksums). Every measured figure in these notes names the run that gave it.
+``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. These notes cover release 1.3 and its metal-only revision, release 1.4 (section 10), which was built and checked in run r16 and released in run r17, at commit 2b02706. The RTL was frozen at commit 2f06064, and release 1.1 changed its recorder (Design Specification, section 3.1). Release 1.2 kept that function, testbench and outline and recovered cell area, hold buffers and clock skew (Design Specification, sections 7.1, 8.1, 8.2 and 9.1). Release 1.3 keeps them too and adds spare cells for metal-only fixes (section 9), keeps the hold delay cells to hold repair and buffers every input port at its pin. It was built and checked in run r14, by ``make signoff`` from a fresh clone of commit 20d0c19, and released in run r15, by ``make release`` from a fresh clone of commit a834592, which gave SIGNOFF PASS under the release bars with every own check and the view check passing. Both runs built the same layout (equal DEF checksums). Every measured figure in these notes names the run that gave it.
 
 The size of the block in run r14 is given below. The outline was fixed at RTL freeze (Design Specification, section 7.1), and the die area is held to at most 29,200 um2 from then on.
 
@@ -167,7 +167,7 @@ scan outputs        500 ps     252.4 ps                         457.6 ps        
 
 An input may change as early as its hold slack before the mean clock arrival, and an output keeps its value for at least its hold slack after it. The redirect inputs have the least hold margin, 7.5 ps at FF, and the lookahead and line inputs follow with 10.3 and 11.3 ps, so a neighbour whose launching registers are clocked more than its interface's margin ahead of the mean arrival in the block must delay its outputs by the difference. ``btb_ready`` and ``ind_ready`` are not registered at the pins. They reach the skid buffer, the filter stage and the queue's dequeue in the same cycle (Interface Specification, section 6.6).
 
-Apart from the ready inputs and ``scan_en``, every input that the logic reads passes an input buffer at its pin and ends in a register on its own edge, and the 28 input bits listed in section 2.2 of the Interface Specification are read by nothing. Every output is driven through an output buffer from a register, or from a register and one gate where a payload is held at 0 while its valid is 0. No output depends on an input in the same cycle.
+Apart from the ready inputs and ``scan_en``, every input that the logic reads passes an input buffer at its pin and ends in a register on its own edge, and the input bits listed in section 2.2 of the Interface Specification are read by nothing (28 in revision 1, 27 in revision 2). Every output is driven through an output buffer from a register, or from a register and one gate where a payload is held at 0 while its valid is 0. No output depends on an input in the same cycle.
 
 6. Power and IR Drop
 ====================
@@ -306,7 +306,7 @@ DFFHQNx1        85       1             state bit, outside the scan chains
 TIELOx1         85       1             holds the cluster's spare inputs at 0
 =============== ======== ============= ==================================================
 
-All are LVT. Every spare input is tied to its cluster's tie net and every output is open, so an unused spare does not switch. The spare flip-flops have their clock pins tied low and are not on the clock tree or in the scan chains. The spares are fixed and marked dont_touch, so the block's own repairs never size, move or remove them.
+All are LVT. Every spare input is tied to its cluster's tie net and every output is open, so an unused spare does not switch. The unused spare flip-flops have their clock pins tied low and are not on the clock tree or in the scan chains. The spares are fixed and marked dont_touch, so the block's own repairs never size, move or remove them.
 
 A metal-only fix uses the signal layers M1 to M7 and leaves M8 and M9, which carry the supplies, as they are. It takes each spare input that it needs off the cluster's tie net and wires it, and the spare's output, on M1 to M7. A spare flip-flop's clock pin must be joined to a nearby leaf net of the ``clk`` tree, and a fix that adds such a flip-flop adds a state bit that no scan chain reaches. The cells, their places and the filler stay as they are, which the sign-off command's frozen check of the base layers can confirm against the released layout.
 
@@ -359,7 +359,7 @@ DFFHQNx1        85       3        82       APB copy, transfer bit and core's cop
 Total           850      28       822
 =============== ======== ======== ======== ================================================================
 
-The counts are those of the development run of the ECO stage (``flow/revision.tcl``) and are checked against the spare report of the recorded run (``make revision-spares``). The other 822 spares stay free for later fixes, at least 78 of every type. Read data bit 8 gives up its ID term by moving two gate inputs to a cluster's tie-low net, which takes no spare.
+The counts are those of run r16's spare report (``make revision-spares``), and the record of that run gives the clusters. The other 822 spares stay free for later fixes, at least 78 of every type. Read data bit 8 gives up its ID term by moving two gate inputs to a cluster's tie-low net, which takes no spare.
 
 11. Known Limitations
 =====================
