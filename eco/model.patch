@@ -18,27 +18,31 @@
    logic [63:0] walk_slot [2];
  
    // trainer
-@@ -298,6 +300,9 @@
+@@ -298,6 +300,11 @@
    int unsigned ev_walk_btb;
    int unsigned ev_walk_ind;
    int unsigned ev_walk_itt_denied;
 +  int unsigned ev_walk_ind_skipped;
 +  int unsigned ev_walk_ind_held;
 +  int unsigned ev_walk_skip_held;
++  int unsigned ev_walk_ind_taken;
++  int unsigned ev_walk_ind_kept;
    int unsigned ev_train_denied;
    int unsigned ev_train_write;
    int unsigned ev_itt_same_index;
-@@ -369,6 +374,9 @@
+@@ -369,6 +376,11 @@
      ev_walk_btb = 0;
      ev_walk_ind = 0;
      ev_walk_itt_denied = 0;
 +    ev_walk_ind_skipped = 0;
 +    ev_walk_ind_held = 0;
 +    ev_walk_skip_held = 0;
++    ev_walk_ind_taken = 0;
++    ev_walk_ind_kept = 0;
      ev_train_denied = 0;
      ev_train_write = 0;
      ev_itt_same_index = 0;
-@@ -712,6 +720,7 @@
+@@ -712,6 +724,7 @@
      look_count      = 0;
      walk_state      = W_IDLE;
      walk_eligible   = 4'd0;
@@ -46,7 +50,7 @@
      redir_pin_valid = 1'b0;
      train_count     = 0;
      train_update    = 1'b0;
-@@ -758,6 +767,7 @@
+@@ -758,6 +771,7 @@
      logic        cfg_train;
      logic        cfg_filter;
      logic [1:0]  cfg_conf;
@@ -54,7 +58,7 @@
      logic [31:0] increment [COUNTERS];
  
      reset_now = !rst_sync2;
-@@ -796,6 +806,7 @@
+@@ -796,6 +810,7 @@
        cfg_walk          = core_ctrl[2];
        cfg_train         = core_ctrl[3];
        cfg_filter        = core_ctrl[4];
@@ -62,7 +66,7 @@
        cfg_conf          = core_ctrl[9:8];
  
        // ----------------------------------------------------------------------
-@@ -834,8 +845,8 @@
+@@ -834,8 +849,8 @@
        if (!active) begin
          clear_engine();
        end else begin
@@ -73,7 +77,7 @@
        end
  
        for (int i = 0; i < COUNTERS; i++)
-@@ -893,7 +904,8 @@
+@@ -893,7 +908,8 @@
  
    task automatic engine_cycle(input logic cfg_record, input logic cfg_prefill,
                                input logic cfg_walk, input logic cfg_train,
@@ -83,7 +87,7 @@
                                inout logic [31:0] increment [COUNTERS]);
      logic              walk_lookup;
      logic [7:0]        walk_set;
-@@ -969,8 +981,16 @@
+@@ -969,8 +985,23 @@
        end
        W_LOAD: begin
          walk_row = cgt_result_row;
@@ -98,11 +102,18 @@
 +          walk_eligible[i] = entered && !walk_skipped[i];
 +          if (walk_skipped[i])
 +            ev_walk_ind_skipped++;
++
++          // kept: the core's copy still at 1 while the APB copy reads 0
++          if (walk_eligible[i] && cgt_result_row[64*i + 3]) begin
++            ev_walk_ind_taken++;
++            if (!apb_ctrl[5])
++              ev_walk_ind_kept++;
++          end
 +        end
          walk_next = W_SCAN;
        end
        W_SCAN: begin
-@@ -984,6 +1004,13 @@
+@@ -984,6 +1015,13 @@
            first   = first_eligible(walk_eligible);
            rec     = walk_row[64*first +: 64];
            site_pc = {look_fifo[0][47:8], rec[10:4]};
@@ -116,7 +127,7 @@
            if (!rec[3]) begin
              walk_offer       = 1'b1;
              walk_cand.ind    = 1'b0;
-@@ -1685,12 +1712,12 @@
+@@ -1685,12 +1723,12 @@
            if (!aligned) begin
              pslverr_q = 1'b1;
            end else if (word == 10'h000 && !pwrite) begin

@@ -205,7 +205,7 @@ diff -ru a/tb/cpf_tb.sv b/tb/cpf_tb.sv
          3: begin
            off_edge();
            pulse_resets(1'b1, 1'b0);
-@@ -1925,17 +1928,629 @@
+@@ -1925,17 +1928,736 @@
        endcase
      end
      drain();
@@ -228,7 +228,10 @@ diff -ru a/tb/cpf_tb.sv b/tb/cpf_tb.sv
 +        phase_id();
 +      end
 +      "directed":   phase_walk_ind();
-+      "meet":       phase_walk_ind_change();
++      "meet": begin
++        phase_walk_ind_change();
++        phase_walk_ind_transfer();
++      end
 +      "reset_core": phase_walk_ind_reset(1'b1, 1'b0);
 +      "reset_apb":  phase_walk_ind_reset(1'b0, 1'b1);
 +      "reset_both": phase_walk_ind_reset(1'b1, 1'b1);
@@ -241,6 +244,7 @@ diff -ru a/tb/cpf_tb.sv b/tb/cpf_tb.sv
 +      "walk_ind_ctrl", "id": return test == "apb";
 +      "walk_ind":            return test == "directed";
 +      "walk_ind_change":     return test == "meet";
++      "walk_ind_transfer":   return test == "meet";
 +      "walk_ind_reset":      return test inside {"reset_core", "reset_apb", "reset_both"};
 +      default:               return 1'b0;
 +    endcase
@@ -255,6 +259,7 @@ diff -ru a/tb/cpf_tb.sv b/tb/cpf_tb.sv
 +      "id":              phase_id();
 +      "walk_ind":        phase_walk_ind();
 +      "walk_ind_change": phase_walk_ind_change();
++      "walk_ind_transfer": phase_walk_ind_transfer();
 +      "walk_ind_reset":  phase_walk_ind_reset(test != "reset_apb", test != "reset_core");
 +    endcase
 +    finish_run();
@@ -720,6 +725,108 @@ diff -ru a/tb/cpf_tb.sv b/tb/cpf_tb.sv
 +  endtask
 +
 +  // ==========================================================================
++  // Phase: WALK_IND written while a transfer is open
++  // ==========================================================================
++
++  // At the full clock the core takes a transfer within three clk cycles of
++  // its request, before the next pclk edge, so a transfer bit that follows
++  // CTRL would still carry the value of the start. clk runs at SLOW_NS here,
++  // below pclk, so that the second write lands in the APB copy before the
++  // core acts on the first transfer. The handshake holds at any ratio of the
++  // two clocks.
++  localparam real SLOW_NS         = 40.0;
++  localparam int  TRANSFER_SWEEP  = 10;
++
++  task automatic phase_walk_ind_transfer();
++    int  sets [3];
++    real full_ns;
++    int  open_writes;
++    int  before_load;
++    int  old_in_window [2];
++    int  new_after [2];
++
++    $display("PHASE walk_ind_transfer");
++    restart_core();
++    u_traffic.line_mode = LINES_QUEUE;
++    set_ctrl(10'h12D);
++    build_walk_sets();
++
++    // I I D D, I D I D and I I I D
++    sets           = '{17, 19, 21};
++    full_ns        = period_ns;
++    open_writes    = 0;
++    before_load    = 0;
++    old_in_window  = '{0, 0};
++    new_after      = '{0, 0};
++    walk_ind_exact = 1'b0;
++    walk_watch     = 1'b1;
++
++    // WALK_IND cleared by the second write in the first pass, set in the second
++    for (int to = 0; to < 2; to++) begin
++      logic [9:0] first;
++      logic [9:0] second;
++      first  = (to == 0) ? 10'h12D : 10'h10D;
++      second = (to == 0) ? 10'h10D : 10'h12D;
++      for (int delay = 0; delay < TRANSFER_SWEEP; delay++) begin
++        int n;
++        int old_before;
++        int new_before;
++        n = sets[delay % 3];
++        set_ctrl(first);
++        period_ns = SLOW_NS;
++        cycles(2);
++
++        // the first write starts a transfer, the second lands while it is open
++        apb_write(ADDR_CTRL, 32'(first), 4'b0001);
++        fork
++          apb_write(ADDR_CTRL, 32'(second), 4'b0001);
++        join_none
++        @(posedge pclk iff (psel && !penable));
++        @(posedge pclk);
++        #(1.0);
++        if (model.req && model.xfer_is_cfg)
++          open_writes++;
++        if (model.core_ctrl[5] == first[5] && !model.ack)
++          before_load++;
++
++        // a walk requested this many clk cycles after the second write, so
++        // that its LOAD moves from the open transfer, through the cycles
++        // between the two, to after the second one's load
++        u_traffic.queue_look_gap(delay);
++        walk_set(n, 0, 1'b0);
++        while (model.req)
++          pclk_cycles(1);
++        old_before = (to == 0) ? model.ev_walk_ind_kept : model.ev_walk_ind_skipped;
++        while (model.core_ctrl[5] == first[5])
++          pclk_cycles(1);
++        if (((to == 0) ? model.ev_walk_ind_kept : model.ev_walk_ind_skipped) > old_before)
++          old_in_window[to]++;
++        new_before = (to == 0) ? model.ev_walk_ind_skipped : model.ev_walk_ind_taken;
++        sync_queues();
++        cycles(16);
++        if (((to == 0) ? model.ev_walk_ind_skipped : model.ev_walk_ind_taken) > new_before)
++          new_after[to]++;
++        period_ns = full_ns;
++        cycles(40);
++      end
++    end
++    check_walks("walks across a WALK_IND write during a transfer");
++    require(open_writes == 2 * TRANSFER_SWEEP, "a WALK_IND write did not meet an open transfer");
++    require(before_load > 0, "no WALK_IND write came before the core took the open transfer");
++    require(old_in_window[0] > 0 && old_in_window[1] > 0,
++            "no LOAD between the two transfers ran on the old WALK_IND");
++    require(new_after[0] > 0 && new_after[1] > 0, "no LOAD after the second transfer ran on the new WALK_IND");
++
++    walk_watch     = 1'b0;
++    walk_ind_exact = 1'b1;
++    set_ctrl(10'h13F);
++    drain();
++    read_counters();
++    $display("walker: %0d of %0d writes before the core's load; walks on the old value between the transfers %0d and %0d, on the new after them %0d and %0d",
++             before_load, 2 * TRANSFER_SWEEP, old_in_window[0], old_in_window[1], new_after[0], new_after[1]);
++  endtask
++
++  // ==========================================================================
 +  // Phase: resets in each cycle of a transfer that changes WALK_IND
 +  // ==========================================================================
 +
@@ -838,7 +945,7 @@ diff -ru a/tb/cpf_tb.sv b/tb/cpf_tb.sv
  
    // one process for each test keeps each compiled function small
    initial begin wait (started); if (test == "workload")     run_workload(1'b0); end
-@@ -1949,6 +2564,7 @@
+@@ -1949,6 +2671,7 @@
    initial begin wait (started); if (test == "directed")     run_directed(); end
    initial begin wait (started); if (test == "random")       run_random(); end
    initial begin wait (started); if (test == "record")       run_record(); end
@@ -846,7 +953,7 @@ diff -ru a/tb/cpf_tb.sv b/tb/cpf_tb.sv
  
    initial begin
      rst_n   = 1'b0;
-@@ -1965,6 +2581,8 @@
+@@ -1965,6 +2688,8 @@
        seed = 1;
      if (!$value$plusargs("test=%s", test))
        test = "workload";
@@ -855,7 +962,7 @@ diff -ru a/tb/cpf_tb.sv b/tb/cpf_tb.sv
      $display("test %s, seed %0d, clk %0.3f ns, pclk phase %0.3f ns", test, seed, period_ns,
               pclk_phase_ns);
  
-@@ -1994,7 +2612,14 @@
+@@ -1994,7 +2719,14 @@
        $display("BENCH FAIL: no test named %s", test);
        $finish;
      end

@@ -253,6 +253,49 @@ check-rows test-check-rows:
 endif
 
 # ------------------------------------------------------------------------------
+# Revision 2 transfer bit
+# ------------------------------------------------------------------------------
+
+# The meet run must fail on a copy of the patched RTL whose WALK_IND transfer
+# bit loads at every pclk edge, and only in its phase walk_ind_transfer. The
+# bench passed that copy before the phase was added.
+TRANSFER_CASE_DIR := $(CHECK_TEST_DIR)/transfer_bit_free
+TRANSFER_RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_JSON)"))["files"]))' 2>/dev/null)
+TRANSFER_BENCH    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_JSON)"))["bench"]["files"]))' 2>/dev/null)
+TRANSFER_CASE_RTL := $(addprefix $(TRANSFER_CASE_DIR)/rtl/,$(notdir $(TRANSFER_RTL)))
+
+.PHONY: test-walk-ind-transfer
+
+ifdef bench_build
+
+TRANSFER_CASE_BIN := $(call bench_binary,$(TRANSFER_CASE_DIR))
+
+$(TRANSFER_CASE_BIN): $(ECO_SRC)/patched $(ECO_JSON) $(BENCH_MODELS) tests/cases/transfer_bit_free.patch
+	@test -n "$(TRANSFER_RTL)" -a -n "$(TRANSFER_BENCH)" || { echo "no sources in $(ECO_JSON)"; exit 1; }
+	rm -rf $(TRANSFER_CASE_DIR)
+	mkdir -p $(TRANSFER_CASE_DIR)/rtl
+	cp $(TRANSFER_RTL) $(TRANSFER_CASE_DIR)/rtl/
+	patch --quiet $(TRANSFER_CASE_DIR)/rtl/cpf_cdc.sv tests/cases/transfer_bit_free.patch
+	$(call bench_build,$(TRANSFER_CASE_DIR),$(TRANSFER_CASE_RTL) $(TRANSFER_BENCH))
+
+test-walk-ind-transfer: $(TRANSFER_CASE_BIN)
+	@rm -f $(TRANSFER_CASE_DIR)/run.*.log
+	@printf '%s\n' '+test=meet +pclk_phase_ns=0.41' > $(TRANSFER_CASE_DIR)/runs.txt
+	@if $(call bench_runs,$(TRANSFER_CASE_BIN),$(TRANSFER_CASE_DIR)/runs.txt,$(TRANSFER_CASE_DIR)); then \
+	  echo "the bench passed a transfer bit that loads at every edge"; exit 1; \
+	fi
+	@awk '/^PHASE /{phase = $$2} /MISMATCH/ && !found {found = 1; wrong = phase != "walk_ind_transfer"; \
+	  print "first mismatch in phase " phase} END {exit !found || wrong}' $(TRANSFER_CASE_DIR)/run.*.log
+	@echo "the bench fails on a transfer bit that loads at every edge, in phase walk_ind_transfer, as it must"
+
+else
+
+test-walk-ind-transfer:
+	@echo "$@: FAIL, no testbench rules under tools/"; exit 1
+
+endif
+
+# ------------------------------------------------------------------------------
 # Base layers of a metal-only revision
 # ------------------------------------------------------------------------------
 
@@ -289,7 +332,8 @@ test-check-gds-xor: scripts/gds_xor.py tests/cases/moved_cell.py
 	@grep -E '^gds_xor: FAIL \([0-9]+ layers? differ: .*V0 drawing 18/0' $(CHECK_TEST_DIR)/moved_cell.log
 	@echo "gds_xor fails on a GDS with one cell moved, as it must"
 
-test-checks: test-check-scan test-check-reset-x test-check-scripts test-check-withdrawn test-check-rows
+test-checks: test-check-scan test-check-reset-x test-check-scripts test-check-withdrawn test-check-rows \
+             test-walk-ind-transfer
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean build
