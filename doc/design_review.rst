@@ -177,4 +177,4 @@ The findings are listed below with the fix, or the reason for none, and the test
      - The WALK_IND transfer bit is a spare instance. Named in the crossing entry or the constraints of release 1.3, it matches nothing there and fails that level. Left out, its crossing is unlisted and its hold is timed in the capture mode.
      - low
      - The bit has a crossing entry of its own in the sign-off configuration of revision 2 and exceptions of its own in the patched constraints.
-     - The crossing entry in ``signoff/cpf_eco.toml`` and the exceptions in ``eco/constraints.patch``, judged by the crossings check and the timing in every mode in the sign-off of revision 2.
+     - The crossing entry in ``signoff/cpf_eco.toml`` and the exceptions in ``eco/constraints.patch``, judged by the crossings check and the timing in every mode in the sign-off of revision 2. That the bit holds through an open transfer is closed by bench run meet, phase ``walk_ind_transfer`` (release 1.4.1): WALK_IND is written while a transfer is open, with ``clk`` slowed below ``pclk``, and walks over sets with an indirect record ahead of a direct one load between the end of that transfer and the load of the next. The phase fails on a copy of the patched RTL whose bit loads at every ``pclk`` edge (``make test-walk-ind-transfer``), which every run passed before.

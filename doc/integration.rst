@@ -328,9 +328,10 @@ Layers                                              Revision 2
 M1 to M7, V1 to V6                                  new masks
 every base layer below M1, V0 included              reused from release 1.3
 V7, M8, V8, M9                                      reused from release 1.3 (power grid)
+V9, Pad                                             reused from release 1.3 (no shapes)
 =================================================== ==========================================
 
-The pins and the outline stay exactly as in release 1.3. ``make check-gds-xor`` compares the GDS of the revision with that of release 1.3 on every layer but M1 to M7 and V1 to V6 and requires them to be equal, and ``make check-base-def`` requires the rebuilt release 1.3 routed DEF to equal the released one. The locked ``[frozen]`` table of the revision's sign-off configuration lists M1 to M7 and V1 to V6 among the layers that must stay unchanged, which are exactly the layers that a metal-only revision must change. That item of the sign-off command therefore stays open in the pending list (``signoff/pending``), and the GDS comparison shows in its place that the base layers are equal. The command's frozen check of ports, clock tree, placement, base layers, pins, pin order and outline still applies, with the three new flip-flops as the only clock sinks excepted.
+The pins and the outline stay exactly as in release 1.3. ``make check-gds-xor`` compares the GDS of the revision with that of release 1.3 on every layer but M1 to M7 and V1 to V6 and requires them to be equal, and ``make check-base-def`` requires the rebuilt release 1.3 routed DEF to equal the released one. The sign-off configuration of the revision holds V7, M8, V8, M9, V9 and Pad unchanged in its ``[frozen]`` table, that is every layer above the signal wiring. The command's frozen check of ports, clock tree, placement, base layers, pins, pin order and outline applies as well, with the three new flip-flops as the only clock sinks excepted.
 
 10.2 Registers
 --------------

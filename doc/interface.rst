@@ -425,7 +425,7 @@ The two domains share one four-phase handshake. The ``pclk`` side owns a request
 
 A transfer starts at an edge of ``pclk`` at which the request and the synchronized acknowledge are both 0, the synchronized core reset is 0 and a transfer is wanted. The data register then loads either the configuration word (CTRL) or a counter read with its index, and the request rises. A configuration transfer has priority over a counter read. The core acts at the first edge of ``clk`` at which the synchronized request is 1 and its acknowledge is 0. A configuration word is loaded into the core's copy of CTRL and ``cfg_loaded`` is set. For a counter read the snapshot register loads the counter's value as it stands before that edge. The acknowledge rises at the same edge. At the first edge of ``pclk`` at which the synchronized acknowledge is 1 and the request is 1, the request falls, and a counter read ends with ``prdata`` taken from the snapshot register. The core's acknowledge falls at the first edge at which the synchronized request is 0.
 
-The configuration is wanted after an APB reset, after a write to CTRL, and while the synchronized core reset is 1, and is no longer wanted from the edge at which its transfer starts. A write to CTRL at the same edge keeps it wanted. A counter read is wanted from the edge that ends its setup phase. A new configuration applies in the core from the cycle after the edge at which it is loaded. In revision 2 the configuration word also carries WALK_IND, which the core loads into its copy with the other bits and which applies in the same way.
+The configuration is wanted after an APB reset, after a write to CTRL, and while the synchronized core reset is 1, and is no longer wanted from the edge at which its transfer starts. A write to CTRL at the same edge keeps it wanted. A counter read is wanted from the edge that ends its setup phase. A new configuration applies in the core from the cycle after the edge at which it is loaded. In revision 2 the configuration word also carries WALK_IND, which the core loads into its copy with the other bits and which applies in the same way. The handshake assumes no ratio between the two clocks, and it holds when ``clk`` runs slower than ``pclk``.
 
 7.4 Core reset seen from the APB side
 -------------------------------------
