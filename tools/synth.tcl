@@ -73,7 +73,15 @@ set_design_rules -needed_arms
 set_keep_hierarchy -all -across
 
 read_rtl -top cpf {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# A timing study synthesizes at another period from a changed copy of the
+# constraints, named in SYNTH_SDC
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    set sdc_file $::env(SYNTH_SDC)
+} else {
+    set sdc_file constraints/func.sdc
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Aim 8% under the period, so that the slack that placement and the clock tree
 # take is left on the recorder's merge path; at LANES = 6 this cost no area

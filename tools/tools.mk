@@ -27,7 +27,11 @@ SYNTH_NETLIST ?= $(SYNTH_DIR)/cpf.v
 # simulation model of a cell
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("$(DESIGN_JSON)"))["files"] if f.startswith("rtl/") or "/rtl/" in f))' 2>/dev/null)
 
-SYNTH_INPUTS = tools/synth.tcl constraints/cpf.sdc constraints/func.sdc /opt/signoff/sdc.tcl \
+# The functional constraints set the period. A study gives a changed copy,
+# with its cpf.sdc beside it.
+SYNTH_SDC ?= constraints/func.sdc
+
+SYNTH_INPUTS = tools/synth.tcl $(dir $(SYNTH_SDC))cpf.sdc $(SYNTH_SDC) /opt/signoff/sdc.tcl \
                $(DESIGN_JSON) $(RTL_FILES)
 
 # The netlist is rebuilt when the content of an input changes, not its date
@@ -39,7 +43,7 @@ $(SYNTH_DIR)/inputs.sha256: tools-always
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256 scripts/cell_count.py scripts/cells.py
 	@test -n "$(RTL_FILES)" || { echo "tools.mk: no RTL files in $(DESIGN_JSON)"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages $@
-	THREADS=$(THREADS) $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) \
+	THREADS=$(THREADS) SYNTH_SDC=$(SYNTH_SDC) $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 	$(PYTHON) scripts/cell_count.py $@ > $(SYNTH_DIR)/cells_by_unit.txt || { rm -f $@; exit 1; }
