@@ -398,6 +398,85 @@ test-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/chec
 	  "and the missing spare cluster, as it must"
 
 # ------------------------------------------------------------------------------
+# Timing study at another core period
+# ------------------------------------------------------------------------------
+
+# The revision's constraints are copied with the func period, and the crossing
+# bounds of one core period, set to STUDY_PERIOD_PS. Every other constraint
+# stays as released.
+STUDY           := build/study
+STUDY_PERIOD_PS ?= 1111
+STUDY_SDC       := $(STUDY)/sdc_$(STUDY_PERIOD_PS)
+
+$(STUDY_SDC)/func.sdc $(STUDY_SDC)/shift.sdc $(STUDY_SDC)/capture.sdc $(STUDY_SDC)/cpf.sdc &: $(ECO_SDC)
+	mkdir -p $(STUDY_SDC)
+	cp $(ECO_SDC) $(STUDY_SDC)/
+	sed -i -e 's/^\( *set clk_period\) 1250$$/\1 $(STUDY_PERIOD_PS)/' \
+	       -e 's/^\( *set_max_delay\) 1250 /\1 $(STUDY_PERIOD_PS) /' $(STUDY_SDC)/cpf.sdc
+	test "$$(grep -c '^ *set clk_period $(STUDY_PERIOD_PS)$$' $(STUDY_SDC)/cpf.sdc)" = 1
+	test "$$(grep -c '^ *set_max_delay $(STUDY_PERIOD_PS) ' $(STUDY_SDC)/cpf.sdc)" = \
+	     "$$(grep -c '^ *set_max_delay 1250 ' $(ECO_SRC)/constraints/cpf.sdc)"
+
+# A saved layout STUDY_LAYOUT/STUDY_STAGE.def is timed at SS in func and
+# capture with the constraints in STUDY_CONSTRAINTS, which for a trial layout
+# is the trial's copy. STUDY_PARASITICS is extract, placement or a SPEF file.
+# The router's own extraction read the revision 13.6 ps worse than sign-off,
+# so the layout is extracted in OpenROAD as sign-off extracts it, and the SPEF
+# serves every period. A layout before its clock tree takes STUDY_CLOCK_TREE=0.
+STUDY_LAYOUT      ?= $(ECO)
+STUDY_STAGE       ?= 9_revision
+STUDY_PARASITICS  ?= extract
+STUDY_CLOCK_TREE  ?= 1
+STUDY_CONSTRAINTS ?= $(STUDY_SDC)
+STUDY_NAME        := $(STUDY)/$(notdir $(STUDY_LAYOUT))_$(STUDY_STAGE)
+STUDY_REPORT      := $(STUDY_NAME)_$(STUDY_PERIOD_PS)
+STUDY_WIRES       := $(if $(filter extract,$(STUDY_PARASITICS)),$(STUDY_NAME).spef,$(STUDY_PARASITICS))
+
+$(STUDY_NAME).spef: $(STUDY_LAYOUT)/$(STUDY_STAGE).def flow/study_extract.tcl $(FLOW_COMMON)
+	@mkdir -p $(STUDY)
+	BUILD_DIR=$(STUDY) STUDY_DEF=$< STUDY_SPEF=$@ $(OPENROAD) flow/study_extract.tcl > $(STUDY_NAME)_extract.log 2>&1 \
+	  || { tail -n 20 $(STUDY_NAME)_extract.log; exit 1; }
+
+.PHONY: timing-study study-sources trial-layout
+study-sources: $(STUDY_SDC)/func.sdc
+
+timing-study: $(STUDY_CONSTRAINTS)/func.sdc $(STUDY_LAYOUT)/$(STUDY_STAGE).def $(filter %.spef,$(STUDY_WIRES)) \
+              flow/timing_study.tcl flow/study.tcl flow/paths.tcl $(FLOW_COMMON)
+	@mkdir -p $(STUDY_REPORT)
+	BUILD_DIR=$(STUDY_REPORT) SDC_FUNC=$(STUDY_CONSTRAINTS)/func.sdc SDC_CAPTURE=$(STUDY_CONSTRAINTS)/capture.sdc \
+	  STUDY_DEF=$(STUDY_LAYOUT)/$(STUDY_STAGE).def STUDY_PERIOD_PS=$(STUDY_PERIOD_PS) \
+	  STUDY_PARASITICS=$(STUDY_WIRES) STUDY_CLOCK_TREE=$(STUDY_CLOCK_TREE) \
+	  $(PNR) flow/timing_study.tcl > $(STUDY_REPORT)/timing_study.log 2>&1 \
+	  || { tail -n 20 $(STUDY_REPORT)/timing_study.log; exit 1; }
+	@sed -n '/^1\. /,/^2\. /p' $(STUDY_REPORT)/timing_study.rpt | head -n -1
+
+# Trial layout of the patched RTL at the study period, on the released
+# floorplan script, through the clock tree and global route. The stages run
+# in their own build folder with the study's constraints.
+TRIAL     := $(STUDY)/trial_$(STUDY_PERIOD_PS)
+TRIAL_SDC := $(TRIAL)/sdc
+TRIAL_ENV := BUILD=$(TRIAL) SYNTH_DIR=$(TRIAL)/synth DESIGN_JSON=$(ECO_JSON) SYNTH_SDC=$(STUDY_SDC)/func.sdc \
+             SDC_FUNC=$(TRIAL_SDC)/func.sdc SDC_SHIFT=$(TRIAL_SDC)/shift.sdc SDC_CAPTURE=$(TRIAL_SDC)/capture.sdc
+
+# A new layout holds an unused spare flop under the name that WALK_IND's
+# transfer bit takes in the revision, so the trial's copy looks for the
+# synthesized register alone.
+$(TRIAL_SDC)/func.sdc $(TRIAL_SDC)/shift.sdc $(TRIAL_SDC)/capture.sdc $(TRIAL_SDC)/cpf.sdc &: $(STUDY_SDC)/func.sdc
+	mkdir -p $(TRIAL_SDC)
+	cp $(STUDY_SDC)/*.sdc $(TRIAL_SDC)/
+	sed -i 's/\[get_cells -quiet spare_c00_r04_10\]/{}/' $(TRIAL_SDC)/cpf.sdc
+	test "$$(grep -c 'set transfer_walk_ind \[concat {} ' $(TRIAL_SDC)/cpf.sdc)" = 1
+
+$(STAMPS)/7_global_route: $(STAMPS)/6_cts flow/global_route.tcl flow/study.tcl flow/paths.tcl $(FLOW_COMMON) \
+                          $(CONSTRAINTS) stamp-always
+	$(sum_inputs)
+$(BUILD)/7_global_route.odb $(BUILD)/7_global_route.def &: $(STAMPS)/7_global_route | $(BUILD)/6_cts.odb
+	$(call run_stage,7_global_route,global_route)
+
+trial-layout: $(ECO_SRC)/patched $(STUDY_SDC)/func.sdc $(TRIAL_SDC)/func.sdc
+	$(MAKE) $(TRIAL)/7_global_route.odb $(TRIAL_ENV)
+
+# ------------------------------------------------------------------------------
 # Bench, project checks and continuous integration
 # ------------------------------------------------------------------------------
 
