@@ -64,6 +64,31 @@ proc report_group_slack {scene out} {
   }
 }
 
+# Failing ends of every group by register, with bit and entry indices folded
+# into [*]: a dict of the register's name to its count of ends and its worst
+# path
+proc failing_registers {scene} {
+  set registers [dict create]
+  foreach end [group_ends $scene ""] {
+    set name [get_full_name [get_property $end endpoint]]
+    regsub {\$_[A-Z_]+/[A-Z]+$} $name "" name
+    regsub -all {\[[0-9]+\]} $name {[*]} name
+    set pin [get_full_name [get_property $end endpoint]]
+    if {![dict exists $registers $name]} {
+      dict set registers $name [list 0 $end {}]
+    }
+    lassign [dict get $registers $name] count worst pins
+    if {$pin in $pins} {
+      continue
+    }
+    if {[get_property $end slack] < [get_property $worst slack]} {
+      set worst $end
+    }
+    dict set registers $name [list [expr {$count + 1}] $worst [concat $pins [list $pin]]]
+  }
+  return $registers
+}
+
 # ------------------------------------------------------------------------------
 # Path anatomy
 # ------------------------------------------------------------------------------
@@ -263,8 +288,8 @@ proc stage_path {scene from to} {
 # One line a stage, with the slack that the stage and the next one leave
 # together, which a register moved between them would share out
 proc report_stage_map {scene stages out} {
-  puts $out [format "%-4s %-26s %8s %9s %5s %7s %7s  %s" edge stage slack "with next" cells cell_ps wire_ps \
-    "worst path"]
+  puts $out [format "%-4s %-26s %8s %9s %5s %7s %7s %6s %-9s  %s" edge stage slack "with next" cells cell_ps wire_ps \
+    um "L/R/SL" "worst path"]
   set slacks {}
   set lines {}
   foreach stage $stages {
@@ -286,8 +311,9 @@ proc report_stage_map {scene stages out} {
       continue
     }
     set pair [expr {$next eq "" ? "" : [format %.1f [expr {$slack + $next}]]}]
-    puts $out [format "%-4s %-26s %8.1f %9s %5d %7.1f %7.1f  %s -> %s" $edge $name $slack $pair \
-      [dict get $anatomy cells] [dict get $anatomy cell_ps] [dict get $anatomy wire_ps] \
+    puts $out [format "%-4s %-26s %8.1f %9s %5d %7.1f %7.1f %6.1f %-9s  %s -> %s" $edge $name $slack $pair \
+      [dict get $anatomy cells] [dict get $anatomy cell_ps] [dict get $anatomy wire_ps] [dict get $anatomy distance] \
+      "[dict get $anatomy LVT]/[dict get $anatomy RVT]/[dict get $anatomy SLVT]" \
       [dict get $anatomy start] [dict get $anatomy end]]
   }
 }

@@ -73,6 +73,25 @@ puts $report [format "Period that meets setup: %.1f ps (%.1f MHz), set by %s -> 
   [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]] \
   [$worst path_group_name]]
 
+# The failing ends by register, and the worst path into each in full in a
+# second report
+puts $report ""
+puts $report "Failing ends by register, scene ss"
+puts $report [format "%-48s %6s %9s" register ends "WNS ps"]
+set paths_report $build_dir/timing_study_paths.rpt
+file delete $paths_report
+set registers [failing_registers ss]
+set order [lsort -real -index 1 [lmap name [dict keys $registers] {
+  list $name [get_property [lindex [dict get $registers $name] 1] slack]
+}]]
+foreach item $order {
+  set name [lindex $item 0]
+  lassign [dict get $registers $name] count worst
+  puts $report [format "%-48s %6d %9.1f" $name $count [get_property $worst slack]]
+  report_checks -scenes ss -path_delay max -to [get_property $worst endpoint] -format full_clock_expanded \
+                -fields {input_pins fanout capacitance slew} -digits 1 >> $paths_report
+}
+
 # ------------------------------------------------------------------------------
 # 2. Worst paths of the failing groups
 # ------------------------------------------------------------------------------
@@ -113,6 +132,8 @@ foreach {title from to} $table_reads {
   foreach {part value} [table_read_parts $path] {
     puts $report [format "  %-44s %8.1f" $part $value]
   }
+  report_checks -scenes ss -path_delay max -through [get_property $path startpoint] -to [get_property $path endpoint] \
+                -format full_clock_expanded -fields {input_pins fanout capacitance slew} -digits 1 >> $paths_report
 }
 
 # ------------------------------------------------------------------------------
