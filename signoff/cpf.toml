@@ -78,11 +78,11 @@ reason = "scan flops, chains and lockup latches are inserted after the floorplan
 
 [[allow]]
 what   = "unread_input"
-names  = ["look_target[0]", "pstrb[2]", "pstrb[3]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[10]",
+names  = ["look_target[0]", "pstrb[2]", "pstrb[3]", "pwdata[6]", "pwdata[7]", "pwdata[10]",
           "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]",
           "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]",
           "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "callee addresses are parcel aligned, and CTRL has no field in bits 7 to 5 and 31 to 10 or in bytes 2 and 3"
+reason = "callee addresses are parcel aligned, and CTRL has no field in bits 7 and 6 and 31 to 10 or in bytes 2 and 3"
 
 [[allow]]
 what   = "latch"
