@@ -140,95 +140,45 @@ spare-report: $(BUILD)/8_eco.def scripts/spare_map.tcl $(FLOW_COMMON)
 	@sed -n '/^Spare clusters/,$$p' $(LOGS)/spare_map.log | tee $(BUILD)/reports/spares.rpt
 
 # ------------------------------------------------------------------------------
-# Revision 2: metal-only change of the release 1.3 layout
+# Metal-only revision
 # ------------------------------------------------------------------------------
 
-# The frozen RTL, bench, model and constraints are copied under $(ECO_SRC) and
-# patched there. The copy is made again whenever a source or a patch is newer.
-ECO         := build/$(DESIGN)_eco
-ECO_SRC     := $(ECO)/src
-ECO_JSON    := eco/design.json
-ECO_PATCHES := $(wildcard eco/*.patch)
-ECO_FROZEN  := $(wildcard rtl/*.sv tb/*.sv model/*.sv constraints/*.sdc)
+# A later revision of this layout rewires spare cells on the routed database.
+# REVISION_CHANGES is its change list and REVISION_NEW_NETS the pattern of the
+# nets that it adds. REVISION_SDC_DIR holds the revision's constraints.
+REVISION          := build/$(DESIGN)_revision
+REVISION_CHANGES  ?=
+REVISION_NEW_NETS ?=
+REVISION_SDC_DIR  ?= constraints
+REVISION_SDC      := $(addprefix $(REVISION_SDC_DIR)/,func.sdc shift.sdc capture.sdc cpf.sdc)
+REVISION_ENV      := BUILD_DIR=$(REVISION) SDC_FUNC=$(REVISION_SDC_DIR)/func.sdc SDC_SHIFT=$(REVISION_SDC_DIR)/shift.sdc \
+                     SDC_CAPTURE=$(REVISION_SDC_DIR)/capture.sdc
 
-$(ECO_SRC)/patched: $(ECO_FROZEN) $(ECO_PATCHES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model constraints $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$patch; done
-	touch $@
-
-.PHONY: eco-sources eco-synth
-eco-sources: $(ECO_SRC)/patched
-
-# The patched RTL goes through the same synthesis script and settings
-eco-synth: $(ECO_SRC)/patched
-	$(MAKE) synth SYNTH_DIR=$(ECO)/synth DESIGN_JSON=$(ECO_JSON)
-
-ECO_SDC := $(ECO_SRC)/constraints/func.sdc $(ECO_SRC)/constraints/shift.sdc $(ECO_SRC)/constraints/capture.sdc \
-           $(ECO_SRC)/constraints/cpf.sdc
-$(ECO_SDC): $(ECO_SRC)/patched ;
-
-# The revision is a stage on the routed release 1.3 database, which the
-# stages above rebuild. It rewires spares only.
-ECO_ENV := BUILD_DIR=$(ECO) SDC_FUNC=$(ECO_SRC)/constraints/func.sdc SDC_SHIFT=$(ECO_SRC)/constraints/shift.sdc \
-           SDC_CAPTURE=$(ECO_SRC)/constraints/capture.sdc
-
-$(ECO)/stamps/9_revision: $(STAMPS)/8_eco flow/revision.tcl eco/walk_ind.txt $(ECO_SDC) flow/paths.tcl $(FLOW_COMMON) \
-                          stamp-always
+$(REVISION)/stamps/9_revision: $(STAMPS)/8_eco flow/revision.tcl $(REVISION_CHANGES) $(REVISION_SDC) flow/paths.tcl \
+                               $(FLOW_COMMON) stamp-always
+	@test -n "$(REVISION_CHANGES)" -a -n "$(REVISION_NEW_NETS)" || { echo "revision: give REVISION_CHANGES and REVISION_NEW_NETS"; exit 1; }
 	$(sum_inputs)
 
-$(ECO)/9_revision.odb $(ECO)/9_revision.def $(ECO)/9_revision.v $(ECO)/9_revision.spef &: $(ECO)/stamps/9_revision \
-                                                                                        | $(BUILD)/8_eco.odb
-	@mkdir -p $(ECO)/logs
+$(REVISION)/9_revision.odb $(REVISION)/9_revision.def $(REVISION)/9_revision.v $(REVISION)/9_revision.spef &: \
+    $(REVISION)/stamps/9_revision | $(BUILD)/8_eco.odb
+	@mkdir -p $(REVISION)/logs
 	@echo "stage 9_revision"
-	$(ECO_ENV) REVISION_BASE=$(BUILD)/8_eco.odb REVISION_CHANGES=eco/walk_ind.txt $(PNR) flow/revision.tcl \
-	  > $(ECO)/logs/9_revision.log 2>&1 || { tail -n 40 $(ECO)/logs/9_revision.log; exit 1; }
-	@sed -n '/^After the revision/,/^capture_ff/p' $(ECO)/logs/9_revision.log
+	$(REVISION_ENV) REVISION_BASE=$(BUILD)/8_eco.odb REVISION_CHANGES=$(REVISION_CHANGES) REVISION_NEW_NETS="$(REVISION_NEW_NETS)" \
+	  $(PNR) flow/revision.tcl > $(REVISION)/logs/9_revision.log 2>&1 || { tail -n 40 $(REVISION)/logs/9_revision.log; exit 1; }
+	@sed -n '/^After the revision/,/^capture_ff/p' $(REVISION)/logs/9_revision.log
 
-$(ECO)/$(DESIGN).gds: $(ECO)/9_revision.def flow/gds.py
-	$(GDS_PYTHON) flow/gds.py $< $@ > $(ECO)/logs/gds.log 2>&1 || { tail -n 20 $(ECO)/logs/gds.log; exit 1; }
+$(REVISION)/$(DESIGN).gds: $(REVISION)/9_revision.def flow/gds.py
+	$(GDS_PYTHON) flow/gds.py $< $@ > $(REVISION)/logs/gds.log 2>&1 || { tail -n 20 $(REVISION)/logs/gds.log; exit 1; }
 
-$(ECO)/$(DESIGN).png: $(ECO)/9_revision.def flow/picture.tcl $(FLOW_COMMON)
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 PICTURE_LAYERS="M3 M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) flow/picture.tcl > $(ECO)/logs/picture.log 2>&1 || { tail -n 20 $(ECO)/logs/picture.log; exit 1; }
-
-.PHONY: revision revision-gds revision-picture revision-hold-report revision-spares revision-views
-revision:         $(ECO)/9_revision.odb
-revision-gds:     $(ECO)/$(DESIGN).gds
-revision-picture: $(ECO)/$(DESIGN).png
-
-# The hold buffers of the revised layout, classed against the stages of
-# release 1.3
-revision-hold-report: $(ECO)/9_revision.odb $(BUILD)/6_cts.def $(BUILD)/7_route.def flow/hold_buffers.tcl \
-                      scripts/port_groups.tcl $(FLOW_COMMON) $(ECO_SDC)
-	$(ECO_ENV) HOLD_DB=$(ECO)/9_revision.odb HOLD_SPEF=$(ECO)/9_revision.spef HOLD_CELLS=$(BUILD)/reports/8_eco_cells.txt \
-	  HOLD_CTS_DEF=$(BUILD)/6_cts.def HOLD_ROUTE_DEF=$(BUILD)/7_route.def HOLD_REPORT=$(ECO)/reports/hold_buffers.rpt \
-	  $(PNR) flow/hold_buffers.tcl > $(ECO)/logs/hold_buffers.log 2>&1 || { tail -n 20 $(ECO)/logs/hold_buffers.log; exit 1; }
-	@tail -n 1 $(ECO)/logs/hold_buffers.log
-
-# Spares taken and left, by type and cluster
-revision-spares: $(ECO)/9_revision.def scripts/spare_map.tcl $(FLOW_COMMON)
-	SPARE_DEF=$< SPARE_NETS="" SPARE_SVG=$(ECO)/reports/spares.svg $(OPENROAD) scripts/spare_map.tcl \
-	  > $(ECO)/logs/spare_map.log 2>&1 || { tail -n 20 $(ECO)/logs/spare_map.log; exit 1; }
-	convert $(ECO)/reports/spares.svg -colors 16 $(ECO)/reports/spares.png
-	@sed -n '/^Spare clusters/,$$p' $(ECO)/logs/spare_map.log | tee $(ECO)/reports/spares.rpt
-
-# Views of the revised layout, with its constraints. The constraints reach
-# the view scripts alone, so that the stages of release 1.3 keep theirs.
-ECO_VIEWS = VIEW_LAYOUT=$(ECO) VIEW_STAGE=9_revision VIEW_STAMP=$(ECO)/stamps/9_revision VIEW_CHECKS=build/checks/views_eco \
-            VIEW_SDC="$(ECO_SDC)" VIEW_ENV="$(ECO_ENV) VIEW_STAGE=9_revision"
-
-revision-views: $(ECO)/$(DESIGN).gds
-	$(MAKE) views $(ECO_VIEWS)
-	$(MAKE) check-views test-check-views $(ECO_VIEWS)
+.PHONY: revision revision-gds
+revision:     $(REVISION)/9_revision.odb
+revision-gds: $(REVISION)/$(DESIGN).gds
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# The views are written from the layout VIEW_LAYOUT/VIEW_STAGE, which is the
-# release 1.3 layout unless the revision's is named.
+# The views are written from the layout VIEW_LAYOUT/VIEW_STAGE.
 VIEW_LAYOUT  ?= $(BUILD)
 VIEW_STAGE   ?= 8_eco
 VIEW_STAMP   ?= $(STAMPS)/8_eco
@@ -401,30 +351,30 @@ test-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/chec
 # Timing study at another core period
 # ------------------------------------------------------------------------------
 
-# The revision's constraints are copied with the func period, and the crossing
-# bounds of one core period, set to STUDY_PERIOD_PS. Every other constraint
-# stays as released.
+# The constraints are copied with the func period, and the crossing bounds of
+# one core period, set to STUDY_PERIOD_PS. Every other constraint stays as
+# released.
 STUDY           := build/study
 STUDY_PERIOD_PS ?= 1111
 STUDY_SDC       := $(STUDY)/sdc_$(STUDY_PERIOD_PS)
 
-$(STUDY_SDC)/func.sdc $(STUDY_SDC)/shift.sdc $(STUDY_SDC)/capture.sdc $(STUDY_SDC)/cpf.sdc &: $(ECO_SDC)
+$(STUDY_SDC)/func.sdc $(STUDY_SDC)/shift.sdc $(STUDY_SDC)/capture.sdc $(STUDY_SDC)/cpf.sdc &: $(CONSTRAINTS)
 	mkdir -p $(STUDY_SDC)
-	cp $(ECO_SDC) $(STUDY_SDC)/
+	cp $(CONSTRAINTS) $(STUDY_SDC)/
 	sed -i -e 's/^\( *set clk_period\) 1250$$/\1 $(STUDY_PERIOD_PS)/' \
 	       -e 's/^\( *set_max_delay\) 1250 /\1 $(STUDY_PERIOD_PS) /' $(STUDY_SDC)/cpf.sdc
 	test "$$(grep -c '^ *set clk_period $(STUDY_PERIOD_PS)$$' $(STUDY_SDC)/cpf.sdc)" = 1
 	test "$$(grep -c '^ *set_max_delay $(STUDY_PERIOD_PS) ' $(STUDY_SDC)/cpf.sdc)" = \
-	     "$$(grep -c '^ *set_max_delay 1250 ' $(ECO_SRC)/constraints/cpf.sdc)"
+	     "$$(grep -c '^ *set_max_delay 1250 ' constraints/cpf.sdc)"
 
 # A saved layout STUDY_LAYOUT/STUDY_STAGE.def is timed at SS in func and
 # capture with the constraints in STUDY_CONSTRAINTS, which for a trial layout
 # is the trial's copy. STUDY_PARASITICS is extract, placement or a SPEF file.
-# The router's own extraction read the revision 13.6 ps worse than sign-off,
+# The router's own extraction read release 1.4 13.6 ps worse than sign-off,
 # so the layout is extracted in OpenROAD as sign-off extracts it, and the SPEF
 # serves every period. A layout before its clock tree takes STUDY_CLOCK_TREE=0.
-STUDY_LAYOUT      ?= $(ECO)
-STUDY_STAGE       ?= 9_revision
+STUDY_LAYOUT      ?= $(BUILD)
+STUDY_STAGE       ?= 8_eco
 STUDY_PARASITICS  ?= extract
 STUDY_CLOCK_TREE  ?= 1
 STUDY_CONSTRAINTS ?= $(STUDY_SDC)
@@ -450,22 +400,12 @@ timing-study: $(STUDY_CONSTRAINTS)/func.sdc $(STUDY_LAYOUT)/$(STUDY_STAGE).def $
 	  || { tail -n 20 $(STUDY_REPORT)/timing_study.log; exit 1; }
 	@sed -n '/^1\. /,/^2\. /p' $(STUDY_REPORT)/timing_study.rpt | head -n -1
 
-# Trial layout of the patched RTL at the study period, on the released
-# floorplan script, through the clock tree and global route. The stages run
-# in their own build folder with the study's constraints.
+# Trial layout at the study period, on the released floorplan script,
+# through the clock tree and global route. The stages run in their own build
+# folder with the study's constraints.
 TRIAL     := $(STUDY)/trial_$(STUDY_PERIOD_PS)
-TRIAL_SDC := $(TRIAL)/sdc
-TRIAL_ENV := BUILD=$(TRIAL) SYNTH_DIR=$(TRIAL)/synth DESIGN_JSON=$(ECO_JSON) SYNTH_SDC=$(STUDY_SDC)/func.sdc \
-             SDC_FUNC=$(TRIAL_SDC)/func.sdc SDC_SHIFT=$(TRIAL_SDC)/shift.sdc SDC_CAPTURE=$(TRIAL_SDC)/capture.sdc
-
-# A new layout holds an unused spare flop under the name that WALK_IND's
-# transfer bit takes in the revision, so the trial's copy looks for the
-# synthesized register alone.
-$(TRIAL_SDC)/func.sdc $(TRIAL_SDC)/shift.sdc $(TRIAL_SDC)/capture.sdc $(TRIAL_SDC)/cpf.sdc &: $(STUDY_SDC)/func.sdc
-	mkdir -p $(TRIAL_SDC)
-	cp $(STUDY_SDC)/*.sdc $(TRIAL_SDC)/
-	sed -i 's/\[get_cells -quiet spare_c00_r04_10\]/{}/' $(TRIAL_SDC)/cpf.sdc
-	test "$$(grep -c 'set transfer_walk_ind \[concat {} ' $(TRIAL_SDC)/cpf.sdc)" = 1
+TRIAL_ENV := BUILD=$(TRIAL) SYNTH_DIR=$(TRIAL)/synth SYNTH_SDC=$(STUDY_SDC)/func.sdc \
+             SDC_FUNC=$(STUDY_SDC)/func.sdc SDC_SHIFT=$(STUDY_SDC)/shift.sdc SDC_CAPTURE=$(STUDY_SDC)/capture.sdc
 
 $(STAMPS)/7_global_route: $(STAMPS)/6_cts flow/global_route.tcl flow/study.tcl flow/paths.tcl $(FLOW_COMMON) \
                           $(CONSTRAINTS) stamp-always
@@ -473,7 +413,7 @@ $(STAMPS)/7_global_route: $(STAMPS)/6_cts flow/global_route.tcl flow/study.tcl f
 $(BUILD)/7_global_route.odb $(BUILD)/7_global_route.def &: $(STAMPS)/7_global_route | $(BUILD)/6_cts.odb
 	$(call run_stage,7_global_route,global_route)
 
-trial-layout: $(ECO_SRC)/patched $(STUDY_SDC)/func.sdc $(TRIAL_SDC)/func.sdc
+trial-layout: $(STUDY_SDC)/func.sdc
 	$(MAKE) $(TRIAL)/7_global_route.odb $(TRIAL_ENV)
 
 # ------------------------------------------------------------------------------
@@ -486,9 +426,8 @@ include scripts/checks.mk
 CI_OUT := build/ci
 
 .PHONY: ci ci-function ci-early checks-synth
-ci-function: eco-sources
+ci-function:
 	signoff run signoff/cpf.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
-	signoff run signoff/cpf_eco.toml --only lock,design,bench --out $(CI_OUT)/function_eco
 
 # Constraints and taps of the placed design, in every mode and corner
 ci-early: $(BUILD)/5_place.def

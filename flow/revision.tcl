@@ -199,7 +199,7 @@ proc net_named {name} {
   global block
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    if {![string match walk_ind_* $name]} {
+    if {![string match $::env(REVISION_NEW_NETS) $name]} {
       error "revision: no net $name"
     }
     set net [odb::dbNet_create $block $name]
@@ -265,7 +265,7 @@ global_route -start_incremental
 # Pins that move onto new nets
 set moved [dict create]
 foreach change $changes {
-  if {[lindex $change 0] eq "pin" && [string match walk_ind_* [lindex $change 2]]} {
+  if {[lindex $change 0] eq "pin" && [string match $::env(REVISION_NEW_NETS) [lindex $change 2]]} {
     regexp {^(.+)/([^/]+)$} [lindex $change 1] -> inst_name pin
     dict lappend moved [lindex $change 2] [$block findInst $inst_name]
   }

@@ -253,16 +253,14 @@ check-rows test-check-rows:
 endif
 
 # ------------------------------------------------------------------------------
-# Revision 2 transfer bit
+# WALK_IND transfer bit
 # ------------------------------------------------------------------------------
 
-# The meet run must fail on a copy of the patched RTL whose WALK_IND transfer
-# bit loads at every pclk edge, and only in its phase walk_ind_transfer. The
-# bench passed that copy before the phase was added.
+# The meet run must fail on a copy of the RTL whose WALK_IND transfer bit
+# loads at every pclk edge, and only in its phase walk_ind_transfer. The bench
+# passed that copy before the phase was added.
 TRANSFER_CASE_DIR := $(CHECK_TEST_DIR)/transfer_bit_free
-TRANSFER_RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_JSON)"))["files"]))' 2>/dev/null)
-TRANSFER_BENCH    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_JSON)"))["bench"]["files"]))' 2>/dev/null)
-TRANSFER_CASE_RTL := $(addprefix $(TRANSFER_CASE_DIR)/rtl/,$(notdir $(TRANSFER_RTL)))
+TRANSFER_CASE_RTL := $(patsubst rtl/%,$(TRANSFER_CASE_DIR)/rtl/%,$(BENCH_RTL))
 
 .PHONY: test-walk-ind-transfer
 
@@ -270,13 +268,12 @@ ifdef bench_build
 
 TRANSFER_CASE_BIN := $(call bench_binary,$(TRANSFER_CASE_DIR))
 
-$(TRANSFER_CASE_BIN): $(ECO_SRC)/patched $(ECO_JSON) $(BENCH_MODELS) tests/cases/transfer_bit_free.patch
-	@test -n "$(TRANSFER_RTL)" -a -n "$(TRANSFER_BENCH)" || { echo "no sources in $(ECO_JSON)"; exit 1; }
+$(TRANSFER_CASE_BIN): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) tests/cases/transfer_bit_free.patch
 	rm -rf $(TRANSFER_CASE_DIR)
 	mkdir -p $(TRANSFER_CASE_DIR)/rtl
-	cp $(TRANSFER_RTL) $(TRANSFER_CASE_DIR)/rtl/
+	cp $(filter rtl/%,$(BENCH_RTL)) $(TRANSFER_CASE_DIR)/rtl/
 	patch --quiet $(TRANSFER_CASE_DIR)/rtl/cpf_cdc.sv tests/cases/transfer_bit_free.patch
-	$(call bench_build,$(TRANSFER_CASE_DIR),$(TRANSFER_CASE_RTL) $(TRANSFER_BENCH))
+	$(call bench_build,$(TRANSFER_CASE_DIR),$(TRANSFER_CASE_RTL) $(BENCH_FILES))
 
 test-walk-ind-transfer: $(TRANSFER_CASE_BIN)
 	@rm -f $(TRANSFER_CASE_DIR)/run.*.log
@@ -304,14 +301,7 @@ endif
 GDS_BASE    ?=
 GDS_REVISED ?=
 
-# The rebuilt release 1.3 routed DEF must be the released one, whose MD5 sum
-# runs r14 and r15 gave
-RELEASED_DEF_MD5 := 8dada19ee6d3db664bcf5edb8b8b820a
-
-.PHONY: check-base-def check-gds-xor test-check-gds-xor
-check-base-def: $(BUILD)/8_eco.def
-	@sum=$$(md5sum < $< | cut -d' ' -f1); echo "$< md5 $$sum, released $(RELEASED_DEF_MD5)"; \
-	  [ "$$sum" = "$(RELEASED_DEF_MD5)" ] || { echo "check-base-def: FAIL, the rebuilt base differs from release 1.3"; exit 1; }
+.PHONY: check-gds-xor test-check-gds-xor
 check-gds-xor: scripts/gds_xor.py
 	@test -n "$(GDS_BASE)" -a -n "$(GDS_REVISED)" || { echo "check-gds-xor: FAIL, give GDS_BASE and GDS_REVISED"; exit 1; }
 	@mkdir -p $(CHECK_DIR)
@@ -352,61 +342,35 @@ define signoff_step
 	    | tee -a $(SIGNOFF_STEPS)
 endef
 
-# The level is rebuilt from nothing to GDS, ECO included, and then judged.
-# signoff-checks judges the present build alone: every step runs, also after
-# one has failed, and the target fails if any step failed.
+# The design is rebuilt from nothing to GDS and then judged. signoff-checks
+# judges the present build alone: every step runs, also after one has
+# failed, and the target fails if any step failed.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN   ?= signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+LEVEL_DEF     := $(BUILD)/8_eco.def
+LEVEL_NETLIST := $(BUILD)/8_eco.v
+LEVEL_SPEF    := $(BUILD)/8_eco.spef
+LEVEL_GDS     := $(BUILD)/$(DESIGN).gds
+LEVEL_SDC     := constraints/func.sdc
+LEVEL_STEPS   := 11
 
-# The layout that signoff-checks judges, release 1.3's unless the revision's
-# variables below are given
-LEVEL_DEF      ?= $(BUILD)/8_eco.def
-LEVEL_NETLIST  ?= $(BUILD)/8_eco.v
-LEVEL_SPEF     ?= $(BUILD)/8_eco.spef
-LEVEL_GDS      ?= $(BUILD)/$(DESIGN).gds
-LEVEL_SDC      ?= constraints/func.sdc
-LEVEL_ROWS     ?=
-LEVEL_STEPS    ?= 11
-
-REVISION_LEVEL := SIGNOFF_RUN="signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS)" CHECK_LAYOUT=$(ECO) CHECK_DB=$(ECO)/9_revision.odb \
-                  CHECK_SYNTH=$(ECO)/synth/$(DESIGN).v CHECK_SCAN_REPORT=$(BUILD)/scan_chains.txt \
-                  CHECK_DIR=build/checks/$(DESIGN)_eco LEVEL_DEF=$(ECO)/9_revision.def LEVEL_NETLIST=$(ECO)/9_revision.v \
-                  LEVEL_SPEF=$(ECO)/9_revision.spef LEVEL_GDS=$(ECO)/$(DESIGN).gds LEVEL_SDC=$(ECO_SRC)/constraints/func.sdc \
-                  LEVEL_ROWS="DESIGN_JSON=$(ECO_JSON) ROWS_DIR=build/bench_rows_eco" FLOORPLAN_PLACED=$(ECO)/9_revision.def FLOORPLAN_REVISED=1 \
-                  LEVEL_STEPS=14
-
-# Both levels are rebuilt from nothing to GDS, the revision included, and
-# then judged in turn.
-# The revision is judged even when release 1.3 fails, so that one run shows
-# both levels, and the target fails if either did.
 signoff:
-	rm -rf $(BUILD) $(ECO) build/checks
+	rm -rf $(BUILD) build/checks
 	$(MAKE) gds picture sources hold-report
-	status=0; \
-	  $(MAKE) signoff-checks || status=1; \
-	  $(MAKE) revision-layout && $(MAKE) signoff-checks $(REVISION_LEVEL) || status=1; \
-	  if [ $$status -ne 0 ]; then echo "signoff: a level failed"; exit 1; fi
-	@echo "signoff: both levels passed"
+	$(MAKE) signoff-checks
 
 # The release build: the same clean rebuild, the sign-off command with its
 # release bars, which compare the figures with runs/signoff.csv, every own
-# check, and the hand-off views of the revised layout with their check.
+# check, and the hand-off views with their check.
 release:
-	rm -rf $(BUILD) $(ECO) build/checks
+	rm -rf $(BUILD) build/checks
 	$(MAKE) gds picture sources hold-report
 	status=0; \
 	  $(MAKE) signoff-checks SIGNOFF_RUN="signoff run signoff/$(DESIGN).toml --release" || status=1; \
-	  $(MAKE) revision-layout || exit 1; \
-	  $(MAKE) signoff-checks $(REVISION_LEVEL) SIGNOFF_RUN="signoff run signoff/$(DESIGN)_eco.toml --release" || status=1; \
-	  $(MAKE) revision-views || status=1; \
+	  $(MAKE) views || status=1; \
+	  $(MAKE) check-views test-check-views || status=1; \
 	  if [ $$status -ne 0 ]; then echo "release: a step failed"; exit 1; fi
 	@echo "release: every step passed"
-
-# The revised layout, its GDS, picture, hold buffer and spare reports
-.PHONY: revision-layout
-revision-layout:
-	$(MAKE) eco-synth
-	$(MAKE) revision-gds revision-picture revision-hold-report revision-spares
 
 signoff-checks:
 	@mkdir -p $(CHECK_DIR)
@@ -414,7 +378,7 @@ signoff-checks:
 	$(call signoff_step,signoff,$(SIGNOFF_RUN),^SIGNOFF PASS)
 	$(call signoff_step,scan,$(MAKE) check-scan)
 	$(call signoff_step,reset_x,$(MAKE) check-reset-x)
-	$(call signoff_step,rows,$(MAKE) check-rows $(LEVEL_ROWS))
+	$(call signoff_step,rows,$(MAKE) check-rows)
 	$(call signoff_step,withdrawn,$(PYTHON) scripts/check_withdrawn.py --netlist $(CHECK_SYNTH) \
 	  --netlist $(BUILD)/4_scan.v --netlist $(LEVEL_NETLIST) --gds $(LEVEL_GDS))
 	$(call signoff_step,macro_list,$(MAKE) check-macro-list)
@@ -424,11 +388,7 @@ signoff-checks:
 	$(call signoff_step,clock_ff,CPF_DEF=$(LEVEL_DEF) CPF_SPEF=$(LEVEL_SPEF) CPF_SDC=$(LEVEL_SDC) CPF_CORNER=FF \
 	  $(OPENROAD) scripts/clock_insertion.tcl)
 	$(call signoff_step,cell_count,$(PYTHON) scripts/cell_count.py $(LEVEL_DEF))
-	$(call signoff_step,floorplan,$(MAKE) check-floorplan FLOORPLAN_PLACED=$(FLOORPLAN_PLACED) FLOORPLAN_REVISED=$(FLOORPLAN_REVISED))
-	$(if $(filter 14,$(LEVEL_STEPS)),$(call signoff_step,base_def,$(MAKE) check-base-def))
-	$(if $(filter 14,$(LEVEL_STEPS)),$(call signoff_step,gds_xor,$(MAKE) check-gds-xor GDS_BASE=$(BUILD)/$(DESIGN).gds \
-	  GDS_REVISED=$(LEVEL_GDS)))
-	$(if $(filter 14,$(LEVEL_STEPS)),$(call signoff_step,gds_xor_test,$(MAKE) test-check-gds-xor GDS_BASE=$(BUILD)/$(DESIGN).gds))
+	$(call signoff_step,floorplan,$(MAKE) check-floorplan)
 	@test $$(grep -c -E ' (pass|FAIL) ' $(SIGNOFF_STEPS)) -eq $(LEVEL_STEPS) || { echo "signoff: a step left no result"; exit 1; }
 	@! grep -q ' FAIL ' $(SIGNOFF_STEPS) || { echo "signoff: FAIL"; exit 1; }
 	@echo "signoff: every step passed"

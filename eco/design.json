@@ -1,98 +1,0 @@
-{
-  "top": "cpf",
-  "files": [
-    "build/cpf_eco/src/rtl/cpf_cdc.sv",
-    "build/cpf_eco/src/rtl/cpf_cgt.sv",
-    "build/cpf_eco/src/rtl/cpf_clock_gate.sv",
-    "build/cpf_eco/src/rtl/cpf_counters.sv",
-    "build/cpf_eco/src/rtl/cpf_filter.sv",
-    "build/cpf_eco/src/rtl/cpf_itt.sv",
-    "build/cpf_eco/src/rtl/cpf_pick.sv",
-    "build/cpf_eco/src/rtl/cpf_predecode.sv",
-    "build/cpf_eco/src/rtl/cpf_queue.sv",
-    "build/cpf_eco/src/rtl/cpf_record.sv",
-    "build/cpf_eco/src/rtl/cpf_regs.sv",
-    "build/cpf_eco/src/rtl/cpf_rf_128x64.sv",
-    "build/cpf_eco/src/rtl/cpf_scan.sv",
-    "build/cpf_eco/src/rtl/cpf_sram_256x64.sv",
-    "build/cpf_eco/src/rtl/cpf_sram_64x256.sv",
-    "build/cpf_eco/src/rtl/cpf_sync.sv",
-    "build/cpf_eco/src/rtl/cpf_walk.sv",
-    "build/cpf_eco/src/rtl/cpf.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
-    },
-    {
-      "port": "pclk",
-      "period_ns": 10,
-      "target_ns": 10
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "cpf_tb",
-    "files": [
-      "build/cpf_eco/src/model/cpf_model.sv",
-      "build/cpf_eco/src/tb/cpf_tb_apb.sv",
-      "build/cpf_eco/src/tb/cpf_tb_compare.sv",
-      "build/cpf_eco/src/tb/cpf_tb_ready.sv",
-      "build/cpf_eco/src/tb/cpf_tb_traffic.sv",
-      "build/cpf_eco/src/tb/cpf_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 10,
-    "plusargs": [
-      "+test=workload",
-      "+test=dense +pclk_phase_ns=0.64",
-      "+test=reset_core +pclk_phase_ns=0.52",
-      "+test=reset_apb +pclk_phase_ns=0.91",
-      "+test=reset_both +pclk_phase_ns=0.33",
-      "+test=backpressure +pclk_phase_ns=1.07",
-      "+test=meet +pclk_phase_ns=0.41",
-      "+test=record +pclk_phase_ns=0.23",
-      "+test=apb +pclk_phase_ns=0.77",
-      "+test=directed +pclk_phase_ns=1.19",
-      "+test=random +seed=1 +pclk_phase_ns=0.52",
-      "+test=random +seed=2 +pclk_phase_ns=0.91"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/cpf_eco/src/model/cpf_model.sv",
-  "macros": [
-    "fakeram7_64x256",
-    "fakeram_256x64",
-    "fakeregfile_128x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/settings.tcl",
-    "sdc": [
-      "build/cpf_eco/src/constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_line_rate_pct",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
