@@ -70,7 +70,7 @@
       "+test=apb +pclk_phase_ns=0.77",
       "+test=directed +pclk_phase_ns=1.19",
       "+test=random +seed=1 +pclk_phase_ns=0.52",
-      "+test=random +seed=2 +pclk_phase_ns=0.91"
+      "+test=random +seed=2 +pclk_phase_ns=0.91 +clk_whole_ps=1"
     ]
   },
   "spec": "doc/interface.rst",

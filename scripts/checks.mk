@@ -323,7 +323,23 @@ test-check-gds-xor: scripts/gds_xor.py tests/cases/moved_cell.py
 	@echo "gds_xor fails on a GDS with one cell moved, as it must"
 
 test-checks: test-check-scan test-check-reset-x test-check-scripts test-check-withdrawn test-check-rows \
-             test-walk-ind-transfer
+             test-walk-ind-transfer test-periods
+
+# ------------------------------------------------------------------------------
+# Bench at the 900 MHz grade's period
+# ------------------------------------------------------------------------------
+
+# Every bench run at 10/9 ns, and the faulty copies that the bench and the
+# row check must fail there as at 1.25 ns
+FAST_PERIOD := 1.111111
+
+.PHONY: bench-fast test-periods
+bench-fast:
+	$(MAKE) bench BENCH_DIR=build/bench_fast BENCH_PERIOD=$(FAST_PERIOD)
+
+test-periods:
+	$(MAKE) test-walk-ind-transfer BENCH_PERIOD=$(FAST_PERIOD)
+	$(MAKE) test-check-rows BENCH_PERIOD=$(FAST_PERIOD)
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean build
