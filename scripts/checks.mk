@@ -293,6 +293,50 @@ test-walk-ind-transfer:
 endif
 
 # ------------------------------------------------------------------------------
+# Recorder merge against the row a cycle late
+# ------------------------------------------------------------------------------
+
+# The record run must fail on a copy of the RTL whose merge compares each
+# bundle with the rows as they stood a cycle earlier, and first in its phase
+# region_pair or line_twice. RECORD_STALE_PERIOD sets the core period of the
+# run, for example 1.111111.
+RECORD_STALE_DIR    := $(CHECK_TEST_DIR)/record_stale_row
+RECORD_STALE_RTL    := $(patsubst rtl/%,$(RECORD_STALE_DIR)/rtl/%,$(BENCH_RTL))
+RECORD_STALE_PERIOD ?= $(BENCH_PERIOD)
+
+.PHONY: test-record-stale
+
+ifdef bench_build
+
+RECORD_STALE_BIN := $(call bench_binary,$(RECORD_STALE_DIR))
+
+$(RECORD_STALE_BIN): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) tests/cases/record_stale_row.patch
+	rm -rf $(RECORD_STALE_DIR)
+	mkdir -p $(RECORD_STALE_DIR)/rtl
+	cp $(filter rtl/%,$(BENCH_RTL)) $(RECORD_STALE_DIR)/rtl/
+	patch --quiet $(RECORD_STALE_DIR)/rtl/cpf_record.sv tests/cases/record_stale_row.patch
+	$(call bench_build,$(RECORD_STALE_DIR),$(RECORD_STALE_RTL) $(BENCH_FILES))
+
+test-record-stale: BENCH_PERIOD := $(RECORD_STALE_PERIOD)
+test-record-stale: $(RECORD_STALE_BIN)
+	@rm -f $(RECORD_STALE_DIR)/run.*.log
+	@printf '%s\n' '+test=record +pclk_phase_ns=0.23' > $(RECORD_STALE_DIR)/runs.txt
+	@if $(call bench_runs,$(RECORD_STALE_BIN),$(RECORD_STALE_DIR)/runs.txt,$(RECORD_STALE_DIR)); then \
+	  echo "the bench passed a recorder that compares with the row a cycle late"; exit 1; \
+	fi
+	@awk '/^PHASE /{phase = $$2} /MISMATCH|CHECK FAILED/ && !found {found = 1; \
+	  wrong = phase != "region_pair" && phase != "line_twice"; print "first failure in phase " phase ": " $$0} \
+	  END {exit !found || wrong}' $(RECORD_STALE_DIR)/run.*.log
+	@echo "the bench fails on a recorder that compares with the row a cycle late, in its own phases, as it must"
+
+else
+
+test-record-stale:
+	@echo "$@: FAIL, no testbench rules under tools/"; exit 1
+
+endif
+
+# ------------------------------------------------------------------------------
 # Base layers of a metal-only revision
 # ------------------------------------------------------------------------------
 
@@ -323,7 +367,7 @@ test-check-gds-xor: scripts/gds_xor.py tests/cases/moved_cell.py
 	@echo "gds_xor fails on a GDS with one cell moved, as it must"
 
 test-checks: test-check-scan test-check-reset-x test-check-scripts test-check-withdrawn test-check-rows \
-             test-walk-ind-transfer
+             test-walk-ind-transfer test-record-stale
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean build
