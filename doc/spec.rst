@@ -30,7 +30,7 @@ Static IR drop                   within 3% on each rail
 Record rate                      at least 85% of the site bundles of the sustained workload
 ================================ ==================================================================
 
-The RTL was frozen at commit 2f06064, after the bench, coverage and mutants passed on it. A later RTL change needs a reason from a report, a review or a failing test, written in its commit. Release 1.1 changes the recorder, for the reason that section 3.1 gives. Release 1.2 keeps the function and the outline and recovers cell area and hold buffers through the synthesis settings, the clock tree's scan order and the hold repair (sections 7.1, 8 and 9). The figures in this document are planned or estimated, except the model's figures in section 3.1 and the measured bases of release 1.2, which name their runs. Other measured figures are kept with the runs.
+The RTL was frozen at commit 2f06064, after the bench, coverage and mutants passed on it. A later RTL change needs a reason from a report, a review or a failing test, written in its commit. Release 1.1 changes the recorder, for the reason that section 3.1 gives. Release 1.2 keeps the function and the outline and recovers cell area and hold buffers through the synthesis settings, the clock tree's scan order and the hold repair (sections 7.1, 8 and 9). Release 1.5 is revision 2 of the block, with the control bit ``CTRL.WALK_IND``, built from its own sources as a new layout on the floorplan of release 1.4.1 (section 7.6). The figures in this document are planned or estimated, except the model's figures in section 3.1 and the measured bases of release 1.2, which name their runs. Other measured figures are kept with the runs.
 
 2. Units
 ========
@@ -98,7 +98,7 @@ Without contention the insert handshake can take place at edge 7, which meets th
 
 An instruction or an AUIPC and JALR pair that begins in the last three parcels of a line is completed from the next line when that line is its sequential successor and fetch enters it at parcel 0. The scanner keeps the last three parcels and their boundary state for this. A site belongs to the region of its first parcel.
 
-The scanner's candidates go to the BTB port only. The walker turns each direct record of the callee's region into a BTB candidate and each indirect record into an ITT lookup, whose valid targets become indirect candidates, and it offers one candidate a cycle. The queue has ``LANES`` + 1 write ports, so every lane's candidate is written while free entries remain. The walker's candidate is written first and the scanner's follow in lane order. Each insert port takes the oldest entry of its own kind.
+The scanner's candidates go to the BTB port only. The walker turns each direct record of the callee's region into a BTB candidate and each indirect record into an ITT lookup, whose valid targets become indirect candidates, and it offers one candidate a cycle. While the core's copy of ``CTRL.WALK_IND`` is 0, records of indirect kinds are left out when the walker loads a set. Each record's hit bit is gated where it enters the eligibility logic, ahead of every use, because the walker prepares its next candidate from the loaded row as well as from its eligible register. The queue has ``LANES`` + 1 write ports, so every lane's candidate is written while free entries remain. The walker's candidate is written first and the scanner's follow in lane order. Each insert port takes the oldest entry of its own kind.
 
 Work is dropped at the five points below, each with its counter.
 
@@ -513,24 +513,22 @@ Starting utilization            52.21%, spares included
 
 Every spare cell is named with the prefix ``spare_``. A grid cluster is ``spare_cCC_rRR`` after its grid column and row, an added one ``spare_aNN``. Its cells end in ``_01`` to ``_10`` in the order of the table above and its tie cell in ``_tie``, and its tie net is the cluster's name with ``_low``. The floorplan check requires every cluster to be whole, fixed and tied, and every row point to lie within 20 um of a whole cluster, and it counts the spares into the starting utilization.
 
-7.6 Revision 2
---------------
+7.6 Revisions
+-------------
 
-Release 1.4 is revision 2 of the block. It adds ``CTRL.WALK_IND`` (Interface Specification, section 7.6) as a metal-only change of the routed layout of release 1.3, made by rewiring spare cells in M1 to M7 and V1 to V6. Every cell, its place and the filler stay as they are. The RTL, testbench, model and constraints of release 1.3 stay frozen, so that make rebuilds the release 1.3 database from them, and the change to each stands as a patch in ``eco/`` that make applies to copies (``make eco-sources``). The patched RTL is synthesized with the same script and settings (``make eco-synth``), and that netlist is the reference for equivalence with the revised layout.
+The revisions of the block and the layouts that carry them are listed below. The registers that tell them apart are given in the Interface Specification, section 7.6.
 
-The change list (``eco/walk_ind.txt``) gives the new logic as cells, each with its spare type and the nets on its pins, and the existing pins that move to a new net or to the tie-low net of the nearest cluster. The ECO stage (``flow/revision.tcl``) reads the routed release 1.3 database and takes each cell's spare by query. The spare is the nearest free one of the type, by the sum of Manhattan distances to the cells that it joins: the drivers of the existing nets that it reads, the pins moved onto its new nets and the spares already taken on those nets. The clock pin and the pins marked ~ in the change list are left out of that choice. A clock leaf spreads over many registers, and a marked net has time to spare or changes only with a configuration word, so neither should draw the spare towards its driver. A cell whose nets are all new waits until a neighbour has been taken.
+=========== ========== ================================================================================
+Release     Revision   Layout
+=========== ========== ================================================================================
+1.3         1          full layers, without WALK_IND
+1.4, 1.4.1  2          metal-only change of the 1.3 layout, on spare cells in M1 to M7 and V1 to V6
+1.5         2          full layers from the design's own sources, on the floorplan of release 1.4.1
+=========== ========== ================================================================================
 
-Each new flip-flop joins a leaf net of its own clock that the clock port reaches through buffers and inverters alone and that drives only registers. A leaf behind a clock gate would miss the reset and the configuration load, and a leaf that also reaches macros runs ahead of the registers by design (section 8). The change list names the leaf, and the stage stops unless it is the nearest such leaf to the spare. The spare flip-flop has no reset or scan pin, so its reset is gated into D from its domain's synchronized reset, and it stays outside the scan chains. The three new clock sinks are the only exceptions to the frozen clock tree in the sign-off of revision 2.
+Releases 1.4 and 1.4.1 kept the RTL of release 1.3 frozen and applied the change as patches to copies of the sources. Their three new registers were spare flip-flops outside the scan chains, joined to ungated clock leaves, with the reset gated into D, and the walker's hit gating was built from spare gates.
 
-Only the nets whose pins change lose their wires. They are routed again incrementally on M1 to M7, and no placement step runs. Antennas are checked on the result, and a violation must be repaired by a layer change, because a diode is a cell. For the same reason hold and setup can only be fixed with spare buffers and inverter pairs, as on ``pwdata[5]``, which gets a spare buffer for its hold at FF. The clock insertion and skew check of section 8.1 runs on the revised layout at the same 25 ps, because rerouting can move neighbouring wires and clock trunks.
-
-The walker's hit path is the tightest path that the change touches. Each record's hit bit is gated where it enters the eligibility logic, ahead of every use, because the walker prepares its next candidate from the load as well as from its eligible register. By the figures of section 7.5, a spare AO22x1 at 19.3 um adds 38.6 + 1.70 x 19.3, about 71 ps, to that path. Only four clusters lie within 20 um of the walker's gates, so the four records are gated in three ways that keep the added stage and its wires short:
-
-* Records 0 and 3: an AO22x1 gives the gated hit inverted. Kind bit 1 comes from a spare inverter by the record's register, which also drives the wire to the AO22x1 in place of the register's weak QN.
-* Record 1: a NOR2x1 and an OR2x2 give the gated hit inverted.
-* Record 2: an OR2x2 and an AND2x2 gate the walker's own inverted hit at the AO32 that takes it, which lies 13 um from the inverter ahead of it.
-
-The core's copy of WALK_IND is placed by the hit gates, because its output is timed into the walker's candidate in one cycle, while its load path has most of a cycle to spare. Its load gates sit by the driver of the configuration load, and a spare buffer takes the copy's value back to them. The revision's path report (``build/cpf_eco/reports/revision_paths.rpt``) gives the worst setup and hold slack through every new cell and the clock arrivals of the new flip-flops at SS and FF.
+Release 1.5 merges revision 2 into the RTL, the testbench, the model and the constraints. The WALK_IND registers are synthesized as every other register (section 5), and the hit gating is synthesized logic (section 3). The layout is new at every layer and reuses the floorplan of release 1.4.1: its outline, macro places and orientations, pins, power grid and spare clusters (sections 7.1 to 7.5). All 850 spares are free for revisions of release 1.5. The sustained workload must give the figures of revision 2 in release 1.4: record rate 94.48%, 61.54% in the dense run, 7 cycles of latency, and 707 BTB and 352 indirect inserts (run r16).
 
 8. Clock Tree
 =============
