@@ -211,7 +211,40 @@ capture     0             both clocks at 10 ns, timed together
 
 ``rst_n`` and ``presetn`` are asynchronous, active-low inputs. Each passes through a two-flop synchronizer in its own domain and is then used as a synchronous reset. No flip-flop has an asynchronous reset, so every flip-flop can be a scan flop. What a reset of each domain does alone, the start-up of the core and the minimum length of each reset are specified in the Interface Specification (sections 3.2 to 3.5 and 7.4).
 
-The domains exchange the configuration and counter values over one four-phase request and acknowledge handshake (Interface Specification, section 7.3). The ``pclk`` side owns the request flop and the transfer data register, and the core owns the acknowledge flop and the snapshot register. Each side reads the other's flop through a two-flop synchronizer, and the core's reset reaches the ``pclk`` side through one more. The two data registers have no reset and load only while their side is idle, so the other side always samples a held value. Every crossing path is bounded by a maximum delay of one core period, counted without clock latency.
+The domains exchange the configuration and counter values over one four-phase request and acknowledge handshake (Interface Specification, section 7.3). Each side reads the other's flop through a two-flop synchronizer, and the core's reset reaches the ``pclk`` side through one more. The registers of the handshake are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 22 46
+
+   * - Register
+     - Clock
+     - Reset
+     - Content
+   * - ``u_cdc.request_q``
+     - ``pclk``
+     - 0 at the APB reset and while the core reset is seen
+     - request
+   * - ``u_cdc.transfer_q[8:0]``
+     - ``pclk``
+     - none
+     - transfer word, loaded when a transfer starts: [8] WALK_IND, [7] 1 for a counter read, [6:0] CTRL bits 9, 8 and 4 to 0 for a configuration word, or the counter index in [3:0]
+   * - ``u_cdc.ack_q``
+     - ``clk``
+     - 0 at the core reset
+     - acknowledge
+   * - ``u_cdc.snapshot_q[31:0]``
+     - ``clk``
+     - none
+     - counter value, loaded when the core takes a counter read
+   * - ``u_cdc.cfg_q[7:0]``
+     - ``clk``
+     - 0 at the core reset
+     - the core's copy of CTRL, loaded from a configuration word: [7] WALK_IND, [6:5] PREFILL_CONF, [4:0] FILTER to RECORD
+
+WALK_IND is carried in bit 8 of every transfer word, and the core takes it only with a configuration word. Its APB copy, ``u_regs.walk_ind_q``, is reset to 1 by the synchronized APB reset like the other CTRL fields. The transfer word and the snapshot have no reset and load only while their side is idle, so the other side always samples a held value. Every crossing path is bounded by a maximum delay of one core period, counted without clock latency, with no hold check. The crossings are listed in the sign-off configuration by their synchronizers and by the two held registers, so WALK_IND is covered by the transfer word's entry and exceptions.
+
+In ``func`` the scan paths carry no function, because ``scan_en`` is 0, but they are still timed. The two clocks share no period, so each scan input is timed against the clock of the register that it feeds, at 40% of that clock's period (500 ps for ``clk`` and 4 ns for ``pclk``). Before scan insertion the scan inputs feed no register and take ``clk``. ``scan_en`` and ``scan_out`` are timed against ``clk``, since every chain ends on a ``clk`` register. A chain step between the clocks passes through a lockup latch on the launching clock (section 9), and the path from the latch into the register of the other clock is bounded as a crossing to one core period, with no hold check. The test modes time these paths over the common 10 ns period of both clocks. Up to release 1.4.1 they were timed in ``func`` over the common period of the two clocks, which depends on their ratio and which asynchronous clocks never have (Design Review, finding S2).
 
 Because the test modes time ``pclk`` registers against ``clk`` registers, the ``pclk`` tree is built to the ``clk`` tree's insertion delay within 30 ps, and hold is repaired in every mode.
 
@@ -287,7 +320,7 @@ The other budgets follow from the port budgets and the macros' requirements. Por
      - 5.7 ns
      - APB registers along the west edge
    * - every port in ``shift`` and ``capture``, scan ports in ``func``
-     - 40% of the period
+     - 40% of the period of its clock (section 5)
      - 60% of the period less the uncertainty
      - scan ports on the west edge
 
