@@ -663,7 +663,9 @@ In release 1.1, which stitched by place only, 2,577 of the 4,406 hold buffers sa
 
 The Interface Specification and a cycle-accurate reference model come before the RTL. The model is written for the single 256 x 256 call-graph table, with the same port grants and latency, so the rebanked RTL is checked against the table it replaces. The self-checking testbench is written from the Interface Specification by someone other than the RTL's author. It drives the design and the model with the same inputs and compares every output in every cycle of its clock.
 
-The state of the region buffer rows is not seen at the ports, so the row check (``make check-rows``, also run by ``make signoff``) builds the testbench again with a checker bound into the recorder. Once the port comparison has started, it compares the valid, dirty, set and LRU state of both rows with the model's in every cycle of every bench run and stops the run at the first difference. The checker is not part of the sign-off command's testbench, which may not reach into the design.
+The bench must hold at every core period from 10/9 ns to 1.25 ns, because its stimulus is the only part of it that depends on the ratio of the clocks. Its core clock averages the stated period, since a half period rounded to 1 ps would drift against ``pclk`` in every ``pclk`` cycle. Every phase that places an event against a transfer measures the transfer's latency in core cycles, or sweeps across it, instead of assuming one ratio. One run keeps a period that does not divide 10 ns, so that the phase between the clocks still moves. Each run prints its clock period, and CI runs the bench at 1.25 ns and at 10/9 ns.
+
+The state of the region buffer rows is not seen at the ports, so the row check (``make check-rows``, also run by ``make signoff``) builds the testbench again with a checker bound into the recorder. Once the port comparison has started, it compares the valid, dirty, set and LRU state of both rows with the model's in every cycle of every bench run and stops the run at the first difference. It must fail on a copy of the recorder that compares a bundle with the rows as they stood one cycle earlier (tests/cases), which the directed cases of the recorder expose. The checker is not part of the sign-off command's testbench, which may not reach into the design.
 
 10.2 Runs
 ---------
@@ -687,7 +689,9 @@ The bench runs are planned as follows.
    * - meeting points
      - every case of the Interface Specification, section 7.5, except the recorder's
    * - recorder
-     - each rule of the Interface Specification, section 6.1, and the recorder's cases of section 7.5, built from a known state after a core reset, with walker lookups in every cycle around the fills, resets and ``CTRL.RECORD`` cleared in mid-fill, and full buffers
+     - each rule of the Interface Specification, section 6.1, and the recorder's cases of section 7.5, built from a known state after a core reset, with walker lookups in every cycle around the fills, resets and ``CTRL.RECORD`` cleared in mid-fill, and full buffers, two bundles of one region that reach the head of the bundle buffer in consecutive cycles, and the same line offered twice
+   * - WALK_IND phases
+     - hosted by other runs: ``walk_ind_ctrl`` and ``id`` in the APB run (reset value, writes under byte strobes with read-back, core and APB resets, the ID read), ``walk_ind`` in the directed run (walks with the bit at 0 and at 1 over sets with an indirect record ahead of a direct one), ``walk_ind_change`` and ``walk_ind_transfer`` in the meet run (the bit changed in mid-walk, and written while a transfer is open), ``walk_ind_reset`` in the three reset runs (each reset in mid-transfer with the bit in the configuration word)
    * - drop points
      - each of the five drop points, with the counters read back
    * - APB traffic
@@ -721,7 +725,7 @@ The whole build and check are run by::
 
    make signoff
 
-This rebuilds the block from a clean checkout to GDS and the hand-off views, ECOs included, and runs the command and then the project's own checks. The block is signed off when one such run gives SIGNOFF PASS and the project's checks pass. Until then each miss is listed as pending with its figure and cause.
+This rebuilds the block from a clean checkout to GDS and the hand-off views, ECOs included, and runs the command and then the project's own checks. The block is signed off when one such run gives SIGNOFF PASS and the project's checks pass. Until then each miss is listed as pending with its figure and cause. An earlier release is rebuilt from its own commit, whose files hold its own limits. Without the locked folder beside that checkout, the command's lock check is not applicable, and the rest of the run stands.
 
 The locked limits hold the clock periods and uncertainties by mode, the port budgets by mode, the driver and load of every port, the 1.25 ns bound on crossings, the 3% IR limit, signals no higher than M7, the macro powers, and the goals of 100% line rate and 7 cycles of latency. The block's own configuration adds the goal of at least 85% on the record rate. Their cell setting of 100,000 is a ceiling against a runaway synthesis, at twice the estimate, because synthesis settings alone move the count by half. The targets that the command does not measure are held by the project's own checks below.
 
