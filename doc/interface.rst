@@ -7,7 +7,7 @@ Call-Target Prefill Engine: Interface Specification
 
 This document specifies everything that can be seen at the ports and registers of ``cpf``, cycle by cycle, so that the block can be verified from it alone. The reference model implements this text for a single 256 x 256 call-graph table. Where this text gives a cycle, the model and the RTL agree on that cycle, so the bench compares every output in every cycle.
 
-The text covers both revisions of the block. Revision 1 is release 1.3, and revision 2 is release 1.4, a metal-only change of it that adds ``CTRL.WALK_IND``. Every rule holds for both revisions unless the text names one, and section 7.6 lists the differences.
+The text specifies revision 2 of the block, which has the control bit ``CTRL.WALK_IND``. Section 7.6 lists how revision 1 differs.
 
 Cycle numbers count rising edges of ``clk``. "Edge t" is a rising edge, and "cycle t" is the cycle that ends at edge t. A register "loads at edge t" from values that stand during cycle t. ``LANES`` is the number of scanner extraction lanes (section 5.4).
 
@@ -85,7 +85,6 @@ Bits             Reason
 ================ ===========================================================================
 look_target[0]   instructions are parcel aligned, so bit 0 of a callee address is always 0
 pstrb[3:2]       bytes 2 and 3 of the writable register hold no field
-pwdata[5]        CTRL has no field there in revision 1 (WALK_IND in revision 2, where it is read)
 pwdata[7:6]      CTRL has no field there
 pwdata[31:10]    CTRL has no field there
 ================ ===========================================================================
@@ -334,7 +333,7 @@ EMIT0     offer slot 0 as an indirect candidate if it is valid; go to EMIT1
 EMIT1     offer slot 1 as an indirect candidate if it is valid; the record is no longer eligible; go to SCAN
 ========= ========================================================================================
 
-In revision 2 a record of an indirect kind (codes 2 and 3) is not eligible in LOAD while the core's copy of ``CTRL.WALK_IND`` is 0 in that cycle. Direct and far calls are walked as before. A walk that loaded its set with the bit at 0 therefore makes no read of the indirect-target table, and the indirect port receives no candidate from it. Eligibility is decided only in LOAD, so a change of the bit applies from the next LOAD. A record that was eligible at its LOAD is walked to its end, and a record that was left out stays out of that walk. In revision 1, and in revision 2 with the bit at 1, the walker behaves as the table above says.
+A record of an indirect kind (codes 2 and 3) is not eligible in LOAD while the core's copy of ``CTRL.WALK_IND`` is 0 in that cycle. Direct and far calls are walked as before. A walk that loaded its set with the bit at 0 therefore makes no read of the indirect-target table, and the indirect port receives no candidate from it. Eligibility is decided only in LOAD, so a change of the bit applies from the next LOAD. A record that was eligible at its LOAD is walked to its end, and a record that was left out stays out of that walk. The core's copy of WALK_IND is 0 after a core reset until the configuration loads, like the other configuration bits (section 3.3). The engine becomes active only after that load (section 3.5), so no walk sees the reset value of the copy.
 
 A slot is valid when its conf is not 0 and its tag equals the site's. The site's pc is {``look_target[47:8]``, offset}. The walker's candidates carry these fields.
 
@@ -400,8 +399,8 @@ The register map follows. Counters are 32 bits wide, wrap around, are cleared by
 ======= ============= ===== ======================================================================
 Offset  Name          Type  Content
 ======= ============= ===== ======================================================================
-0x000   ID            RO    {16'h4350, REVISION, 8'(LANES)}, REVISION 8'h01 in revision 1 and 8'h02 in revision 2
-0x004   CTRL          RW    [0] RECORD, [1] PREFILL, [2] WALK, [3] TRAIN, [4] FILTER, [5] WALK_IND (revision 2), [9:8] PREFILL_CONF; reset 0x0000011F in revision 1 and 0x0000013F in revision 2; other bits read 0
+0x000   ID            RO    {16'h4350, 8'h02, 8'(LANES)}, with the revision in bits [15:8]
+0x004   CTRL          RW    [0] RECORD, [1] PREFILL, [2] WALK, [3] TRAIN, [4] FILTER, [5] WALK_IND, [9:8] PREFILL_CONF; reset 0x0000013F; other bits read 0
 0x008   STATUS        RO    [0] synchronized core reset, [1] configuration wanted or its request still 1, [2] request flop is 1
 0x100   LINES         core  lines accepted
 0x104   SITES         core  sites picked
@@ -416,7 +415,7 @@ Offset  Name          Type  Content
 0x128   BUNDLES       core  bundles merged
 ======= ============= ===== ======================================================================
 
-CTRL bytes 0 and 1 are written where ``pstrb`` bits 0 and 1 are set. In revision 2 WALK_IND is written with byte 0 and resets to 1. In revision 1 bit 5 reads 0 and a write to it is ignored. A counter increments at the edge of the event, by the number of events at that edge: LINES at acceptance, SITES by the picked sites at edge t + 4, BTB_INSERTS and IND_INSERTS at the handshake, DROP_BUNDLE, DROP_QUEUE at edge t + 4 or the walker's offer edge, DROP_LOOK, DROP_REDIR and DROP_PARITY at the buffer edge, FILTER_HITS when the candidate leaves P, BUNDLES when the bundle leaves the recorder's buffer.
+CTRL bytes 0 and 1 are written where ``pstrb`` bits 0 and 1 are set. WALK_IND is written with byte 0. A counter increments at the edge of the event, by the number of events at that edge: LINES at acceptance, SITES by the picked sites at edge t + 4, BTB_INSERTS and IND_INSERTS at the handshake, DROP_BUNDLE, DROP_QUEUE at edge t + 4 or the walker's offer edge, DROP_LOOK, DROP_REDIR and DROP_PARITY at the buffer edge, FILTER_HITS when the candidate leaves P, BUNDLES when the bundle leaves the recorder's buffer.
 
 7.3 Transfer handshake
 ----------------------
@@ -425,7 +424,7 @@ The two domains share one four-phase handshake. The ``pclk`` side owns a request
 
 A transfer starts at an edge of ``pclk`` at which the request and the synchronized acknowledge are both 0, the synchronized core reset is 0 and a transfer is wanted. The data register then loads either the configuration word (CTRL) or a counter read with its index, and the request rises. A configuration transfer has priority over a counter read. The core acts at the first edge of ``clk`` at which the synchronized request is 1 and its acknowledge is 0. A configuration word is loaded into the core's copy of CTRL and ``cfg_loaded`` is set. For a counter read the snapshot register loads the counter's value as it stands before that edge. The acknowledge rises at the same edge. At the first edge of ``pclk`` at which the synchronized acknowledge is 1 and the request is 1, the request falls, and a counter read ends with ``prdata`` taken from the snapshot register. The core's acknowledge falls at the first edge at which the synchronized request is 0.
 
-The configuration is wanted after an APB reset, after a write to CTRL, and while the synchronized core reset is 1, and is no longer wanted from the edge at which its transfer starts. A write to CTRL at the same edge keeps it wanted. A counter read is wanted from the edge that ends its setup phase. A new configuration applies in the core from the cycle after the edge at which it is loaded. In revision 2 the configuration word also carries WALK_IND, which the core loads into its copy with the other bits and which applies in the same way. The handshake assumes no ratio between the two clocks, and it holds when ``clk`` runs slower than ``pclk``.
+The configuration is wanted after an APB reset, after a write to CTRL, and while the synchronized core reset is 1, and is no longer wanted from the edge at which its transfer starts. A write to CTRL at the same edge keeps it wanted. A counter read is wanted from the edge that ends its setup phase. A new configuration applies in the core from the cycle after the edge at which it is loaded. The configuration word carries every CTRL field, WALK_IND included, and the core loads them together. The handshake assumes no ratio between the two clocks, and it holds when ``clk`` runs slower than ``pclk``.
 
 7.4 Core reset seen from the APB side
 -------------------------------------
@@ -460,18 +459,18 @@ APB counter read while a configuration transfer is waiting      waits behind it,
 APB write to CTRL during a transfer                             takes effect in the APB copy at once and is sent afterwards
 core reset during a counter read                                ``pslverr``, or the snapshot if its acknowledge was seen first
 APB reset during a transfer                                     transfer abandoned, the new reset values are sent afterwards
-WALK_IND cleared in the core after a walk's LOAD (revision 2)   records eligible at that LOAD are walked to their end, indirect ones included
-WALK_IND set in the core after a walk's LOAD (revision 2)       records left out at that LOAD stay out of that walk
-configuration loaded at the edge that ends a LOAD (revision 2)  that LOAD uses the core's copy of WALK_IND from before the edge
+WALK_IND cleared in the core after a walk's LOAD                records eligible at that LOAD are walked to their end, indirect ones included
+WALK_IND set in the core after a walk's LOAD                    records left out at that LOAD stay out of that walk
+configuration loaded at the edge that ends a LOAD               that LOAD uses the core's copy of WALK_IND from before the edge
 =============================================================== ==========================================================
 
 7.6 Revisions
 -------------
 
-Software tells the revisions apart by the ID register, whose bits [15:8] read 8'h01 in revision 1 and 8'h02 in revision 2. Bits [31:16] and [7:0] read the same in both. The behaviours that differ are listed below. Everything else behaves alike in both revisions.
+Release 1.3 is revision 1 of the block, without WALK_IND. Releases 1.4 and 1.4.1 built revision 2 as a metal-only change of the release 1.3 layout, and release 1.5 builds it from the design's own sources. Both builds of revision 2 follow this specification. Software tells the revisions apart by bits [15:8] of the ID register, and bits [31:16] and [7:0] read the same in both. The behaviours that differ are listed below.
 
 ================================= ================================== ==========================================================
-Behaviour                         Revision 1 (release 1.3)           Revision 2 (release 1.4)
+Behaviour                         Revision 1                         Revision 2
 ================================= ================================== ==========================================================
 ID bits [15:8]                    8'h01                              8'h02
 CTRL bit 5                        reads 0, writes ignored            WALK_IND, read-write, written with byte 0, reset 1
@@ -481,4 +480,4 @@ configuration word (section 7.3)  CTRL bits [4:0] and [9:8]          CTRL bits [
 walker LOAD (section 6.2)         eligible as in the state table     indirect kinds left out while the core's copy of WALK_IND is 0
 ================================= ================================== ==========================================================
 
-With WALK_IND at 1, its reset value, revision 2 behaves at every port and counter exactly as revision 1. The core's copy of WALK_IND is 0 after a core reset until the configuration loads, like the other configuration bits (section 3.3). The engine becomes active only after that load (section 3.5), so no walk sees the reset value of the copy.
+With WALK_IND at 1, its reset value, revision 2 behaves at every port and counter exactly as revision 1.
