@@ -5,12 +5,14 @@ Call-Target Prefill Engine: Integration Notes
 1. Block
 ========
 
-``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. These notes cover release 1.3 and its metal-only revision, release 1.4 (section 10), which was built and checked in run r16 and released in run r17, at commit 2b02706. The RTL was frozen at commit 2f06064, and release 1.1 changed its recorder (Design Specification, section 3.1). Release 1.2 kept that function, testbench and outline and recovered cell area, hold buffers and clock skew (Design Specification, sections 7.1, 8.1, 8.2 and 9.1). Release 1.3 keeps them too and adds spare cells for metal-only fixes (section 9), keeps the hold delay cells to hold repair and buffers every input port at its pin. It was built and checked in run r14, by ``make signoff`` from a fresh clone of commit 20d0c19, and released in run r15, by ``make release`` from a fresh clone of commit a834592, which gave SIGNOFF PASS under the release bars with every own check and the view check passing. Both runs built the same layout (equal DEF checksums). Every measured figure in these notes names the run that gave it.
+``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. These notes cover release 1.5, which is revision 2 of the block with the control bit ``CTRL.WALK_IND`` (section 10). Release 1.5 builds revision 2 from the design's own sources as a new layout at full layers on the floorplan of release 1.4.1, with new masks for every layer. Its sign-off run is r20 and its release run r21.
 
-The size of the block in run r14 is given below. The outline was fixed at RTL freeze (Design Specification, section 7.1), and the die area is held to at most 29,200 um2 from then on.
+The RTL was frozen at commit 2f06064, and release 1.1 changed its recorder (Design Specification, section 3.1). Release 1.2 kept that function, testbench and outline and recovered cell area, hold buffers and clock skew (Design Specification, sections 7.1, 8.1, 8.2 and 9.1). Release 1.3 kept them too, added spare cells for metal-only fixes (section 9), kept the hold delay cells to hold repair and buffered every input port at its pin. It was signed off in run r14 and released in run r15. Releases 1.4 and 1.4.1 made revision 2 as a metal-only change of the release 1.3 layout (runs r16 to r18). Every measured figure in these notes names the run that gave it. Until runs r20 and r21 are recorded, the figures are those of the release 1.3 layout, whose cells, placement and clock tree releases 1.4 and 1.4.1 kept.
+
+The size of the release 1.3 layout is given below (run r14). Release 1.5 keeps its die, core, pins and power grid. The outline was fixed at RTL freeze (Design Specification, section 7.1), and the die area is held to at most 29,200 um2 from then on.
 
 ===================== ======================================================
-Figure                Run r14
+Figure                Release 1.3 (r14)
 ===================== ======================================================
 Die                   190.35 x 153.36 um, 29,192 um2
 Core                  186.03 x 149.04 um, 27,726 um2, 2.16 um inside the die
@@ -36,7 +38,7 @@ The first synthesis at ``LANES`` = 4 gave 32,608 cells, and its layout held 41,6
 
 Signal pins are placed in bit order on the edges below, bit 0 at the west end of the north and south edges and at the north end of the east and west edges. Pins on the north and south edges are on M5 (0.024 x 0.084 um), and pins on the east and west edges on M4 (0.084 x 0.024 um). On the east, south and west edges the ports of an interface follow in the order of their names, so ``btb_ready`` and ``ind_ready`` lie among the payload bits of their ports. Each edge keeps a twentieth of its length free at both ends.
 
-The pin groups of run r14 are listed below, placed as in release 1.0, each edge in the order in which its pins are placed. The span runs along the edge from the die's lower-left corner and gives the centres of the first and last pins. The LEF abstract gives every pin's shape and place.
+The pin groups are listed below as placed in run r14, as in release 1.0 and in every release since, each edge in the order in which its pins are placed. The span runs along the edge from the die's lower-left corner and gives the centres of the first and last pins. The LEF abstract gives every pin's shape and place.
 
 ======= ===== ================================================================ ===== ===== =======================
 Edge    Layer Pins                                                             Count Dir   Span (um)
@@ -81,7 +83,7 @@ Clock       ``func``     ``shift``, ``capture``       Relation
 ``pclk``    10 ns        10 ns                        asynchronous to ``clk`` in ``func``, in phase with it in the test modes
 =========== ============ ============================ =====================================================================
 
-The ``clk`` insertion delay inside the block must stay within 350 ps at SS, so that the clock tree of the chip can balance the block against the fetch unit and the predictor. The ``pclk`` tree is built to the ``clk`` insertion delay within 30 ps, because the test modes time the two clocks against each other. The insertion delays of run r14 are given below, as late arrivals with the 5% derate, from the clock pin of the block to the clock pins of its registers and macros, at SS and at FF.
+The ``clk`` insertion delay inside the block must stay within 350 ps at SS, so that the clock tree of the chip can balance the block against the fetch unit and the predictor. The ``pclk`` tree is built to the ``clk`` insertion delay within 30 ps, because the test modes time the two clocks against each other. The insertion delays of the release 1.3 layout (run r14) are given below, as late arrivals with the 5% derate, from the clock pin of the block to the clock pins of its registers and macros, at SS and at FF.
 
 ================================== ================= ================= ============
 Quantity                           SS (r14)          FF (r14)          Limit
@@ -114,7 +116,7 @@ Reset       Minimum low time                             At the nominal clocks
 
 At power-up both resets are asserted with both clocks running and are released in any order after their minimum length. After a core reset the core clears its eight macros in 256 cycles and takes the configuration from the APB domain, and ``line_ready`` rises no earlier than 257 ``clk`` cycles after the synchronized core reset ends (edge R of the Interface Specification, section 3.5). The lookahead and redirect inputs have no ready signal, and the engine ignores them until ``line_ready`` is high. What a reset of one domain does alone is specified in sections 3.3, 3.4 and 7.4 of the Interface Specification.
 
-In ``func`` each reset pin is bounded to its synchronizer by a maximum delay of one core period (1.25 ns), and hold is not checked because the synchronizer resolves an arrival at any time. In run r14 the flow's timing met that bound with 1,094.8 ps to spare at SS. In the test modes the tester drives both resets as timed inputs (section 5.1).
+In ``func`` each reset pin is bounded to its synchronizer by a maximum delay of one core period (1.25 ns), and hold is not checked because the synchronizer resolves an arrival at any time. In run r14, on the release 1.3 layout, the flow's timing met that bound with 1,094.8 ps to spare at SS. In the test modes the tester drives both resets as timed inputs (section 5.1).
 
 5. Port Timing
 ==============
@@ -136,10 +138,12 @@ indirect insert     ``ind_*``                                               east
 APB                 ``paddr``, ``psel``, ``penable``, ``pwrite``,           west    ``pclk`` 4 ns       4 ns
                     ``pwdata``, ``pstrb``, ``prdata``, ``pready``,
                     ``pslverr``
-scan                ``scan_en``, ``scan_in``, ``scan_out``                  west    ``clk``  500 ps     500 ps
+scan                ``scan_en``, ``scan_out``, ``scan_in`` into ``clk``     west    ``clk``  500 ps     500 ps
+                    registers
+scan                ``scan_in`` into ``pclk`` registers                     west    ``pclk`` 4 ns
 =================== ======================================================= ======= ======== ========== ==========
 
-The scan ports take 40% of the ``clk`` period each way in ``func``. In the ``shift`` and ``capture`` modes every port, ``rst_n`` and ``presetn`` included, takes 40% of the 10 ns period each way. ``rst_n`` and ``presetn`` are asynchronous in ``func`` (section 4).
+In ``func`` each scan input is timed against the clock of the register that it feeds, at 40% of that clock's period, and ``scan_en`` and ``scan_out`` take 40% of the ``clk`` period. The clocks have no common period in ``func``, so the chain steps between them are bounded inside the block as crossings (Design Specification, section 5), and no scan budget depends on their ratio. In the ``shift`` and ``capture`` modes every port, ``rst_n`` and ``presetn`` included, takes 40% of the 10 ns period each way. ``rst_n`` and ``presetn`` are asynchronous in ``func`` (section 4).
 
 Every input, the clocks included, is assumed to be driven by ``BUFx2_ASAP7_75t_R``, and every output is assumed to drive 5 fF. A neighbour that drives more weakly or loads an output more heavily must have the timing of the block checked again with its own figures.
 
@@ -167,7 +171,7 @@ scan outputs        500 ps     252.4 ps                         457.6 ps        
 
 An input may change as early as its hold slack before the mean clock arrival, and an output keeps its value for at least its hold slack after it. The redirect inputs have the least hold margin, 7.5 ps at FF, and the lookahead and line inputs follow with 10.3 and 11.3 ps, so a neighbour whose launching registers are clocked more than its interface's margin ahead of the mean arrival in the block must delay its outputs by the difference. ``btb_ready`` and ``ind_ready`` are not registered at the pins. They reach the skid buffer, the filter stage and the queue's dequeue in the same cycle (Interface Specification, section 6.6).
 
-Apart from the ready inputs and ``scan_en``, every input that the logic reads passes an input buffer at its pin and ends in a register on its own edge, and the input bits listed in section 2.2 of the Interface Specification are read by nothing (28 in revision 1, 27 in revision 2). Every output is driven through an output buffer from a register, or from a register and one gate where a payload is held at 0 while its valid is 0. No output depends on an input in the same cycle.
+Apart from the ready inputs and ``scan_en``, every input that the logic reads passes an input buffer at its pin and ends in a register on its own edge, and the input bits listed in section 2.2 of the Interface Specification are read by nothing (27 bits). Every output is driven through an output buffer from a register, or from a register and one gate where a payload is held at 0 while its valid is 0. No output depends on an input in the same cycle.
 
 6. Power and IR Drop
 ====================
@@ -175,7 +179,7 @@ Apart from the ready inputs and ``scan_en``, every input that the logic reads pa
 6.1 Power
 ---------
 
-The sign-off power of run r14 comes from the sustained workload on the routed netlist at TT and 0.7 V, with ``clk`` at 1.25 ns and ``pclk`` at 10 ns over 15,045 core cycles. It is broken down below.
+The sign-off power of the release 1.3 layout (run r14) comes from the sustained workload on the routed netlist at TT and 0.7 V, with ``clk`` at 1.25 ns and ``pclk`` at 10 ns over 15,045 core cycles. It is broken down below.
 
 =================== ===========
 Part                Power (r14)
@@ -209,7 +213,7 @@ This gives 11 VDD and 10 VSS bumps on the die. Each bump is modelled as ideal su
 6.3 Static IR drop
 ------------------
 
-The chip allows a static drop of 3% on each rail, and the drops of the levels add. The block's own drop, from the bump pads to its cells, is planned within 2% of the supply, which leaves 1% to the levels above, and sign-off holds the block to 3%. The static drop of run r14, with the bumps of section 6.2 and the currents of section 6.1, is given below.
+The chip allows a static drop of 3% on each rail, and the drops of the levels add. The block's own drop, from the bump pads to its cells, is planned within 2% of the supply, which leaves 1% to the levels above, and sign-off holds the block to 3%. The static drop of the release 1.3 layout (run r14), with the bumps of section 6.2 and the currents of section 6.1, is given below.
 
 ==== ================ =================================================== ==============
 Rail Worst drop (r14) Where                                               Share of 0.7 V
@@ -242,7 +246,7 @@ shift       1             data shifted through the chains at 100 MHz
 capture     0             functional capture on both clocks
 =========== ============= ====================================================================
 
-The chains of run r14 are listed below, as traced in the routed netlist. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+The chains of the release 1.3 layout (run r14) are listed below, as traced in the routed netlist. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
 
 ======= ===== ============== ====================
 Chains  Flops Lockup latches Data at ``scan_out``
@@ -253,9 +257,9 @@ Chains  Flops Lockup latches Data at ``scan_out``
 6, 7    1,063 0              inverted
 ======= ===== ============== ====================
 
-The 8,506 scan flops are stitched by location after placement and again by clock leaf after the clock tree (Design Specification, section 9.1). The kit's scan flip-flop has an inverted output only, so data inverts at every flop, and a chain with an odd number of flops inverts its data. Each chain step between a ``pclk`` register and a ``clk`` register passes through a lockup latch on the launching register's clock, 10 in all. Every chain ends on a ``clk`` register that is no synchronizer's first stage, because ``scan_out`` is timed against ``clk``. Every clock gate passes the clock while ``scan_en`` is 1. In the RTL ``scan_out`` is tied to 0, and the chains exist only in the netlist after scan insertion.
+The scan flops, 8,506 in run r14, are stitched by location after placement and again by clock leaf after the clock tree (Design Specification, section 9.1). The kit's scan flip-flop has an inverted output only, so data inverts at every flop, and a chain with an odd number of flops inverts its data. Each chain step between a ``pclk`` register and a ``clk`` register passes through a lockup latch on the launching register's clock, 10 in all in run r14. Every chain ends on a ``clk`` register that is no synchronizer's first stage, because ``scan_out`` is timed against ``clk``. Every clock gate passes the clock while ``scan_en`` is 1. In the RTL ``scan_out`` is tied to 0, and the chains exist only in the netlist after scan insertion.
 
-``scan_en`` reaches its 8,539 pins through a buffer tree of four levels. Each mode fixes ``scan_en`` by case analysis, so its change between shift and capture is not part of the sign-off timing. Timed as a 40% input at 10 ns, it reached the last pin about 450 ps after the port at SS in run r05, and the tester must let it settle before the next clock edge. The shift simulation of run r14 passed 4,464 cycles at 10 ns through every chain of the routed netlist.
+In run r14 ``scan_en`` reached its 8,539 pins through a buffer tree of four levels. Each mode fixes ``scan_en`` by case analysis, so its change between shift and capture is not part of the sign-off timing. Timed as a 40% input at 10 ns, it reached the last pin about 450 ps after the port at SS in run r05, and the tester must let it settle before the next clock edge. The shift simulation of run r14 passed 4,464 cycles at 10 ns through every chain of the routed netlist.
 
 8. Views
 ========
