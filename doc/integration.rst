@@ -264,7 +264,7 @@ In run r14 ``scan_en`` reached its 8,539 pins through a buffer tree of four leve
 8. Views
 ========
 
-The block is handed over as the views below. ``make views`` builds them from the final database into ``build/cpf/views``, and the GDS into ``build/cpf``.
+Release 1.5 is handed over as the views below, built from its own full-layer layout. ``make views`` builds them from the final database into ``build/cpf/views``, and the GDS into ``build/cpf``. ``make release`` builds them in the release run, with the view check of section 8.2, which is run r21 for release 1.5. The SDC views carry the scan constraints of section 5.1, and the transfer word's exceptions cover WALK_IND, so they name no register of its own.
 
 ================ ================================================ ====================== ==============================================
 View             File                                             Corner or mode         Content
@@ -312,59 +312,37 @@ TIELOx1         85       1             holds the cluster's spare inputs at 0
 
 All are LVT. Every spare input is tied to its cluster's tie net and every output is open, so an unused spare does not switch. The unused spare flip-flops have their clock pins tied low and are not on the clock tree or in the scan chains. The spares are fixed and marked dont_touch, so the block's own repairs never size, move or remove them.
 
-A metal-only fix uses the signal layers M1 to M7 and leaves M8 and M9, which carry the supplies, as they are. It takes each spare input that it needs off the cluster's tie net and wires it, and the spare's output, on M1 to M7. A spare flip-flop's clock pin must be joined to a nearby leaf net of the ``clk`` tree, and a fix that adds such a flip-flop adds a state bit that no scan chain reaches. The cells, their places and the filler stay as they are, which the sign-off command's frozen check of the base layers can confirm against the released layout.
+Release 1.5 synthesizes the logic that revision 2 took from spares in releases 1.4 and 1.4.1, so every spare of its layout is free. A metal-only fix uses the signal layers M1 to M7 and leaves M8 and M9, which carry the supplies, as they are. It takes each spare input that it needs off the cluster's tie net and wires it, and the spare's output, on M1 to M7. A spare flip-flop's clock pin must be joined to a nearby leaf net of the ``clk`` tree, and a fix that adds such a flip-flop adds a state bit that no scan chain reaches. The cells, their places and the filler stay as they are, which the sign-off command's frozen check of the base layers can confirm against the released layout.
 
 Every spare is named with the prefix ``spare_``. A cluster is ``spare_cCC_rRR`` (grid column and row) or ``spare_aNN`` (added at the macros' edges), its cells end in ``_01`` to ``_10`` in the order of the table above, its tie cell in ``_tie``, and its tie net is the cluster's name with ``_low``. ``make spare-report SPARE_NETS="NET ..."`` lists the clusters by region and, for each net named, the nearest spare of each type with its Manhattan distance from the net's driver.
 
-10. Revision 2
-==============
+10. Revisions
+=============
 
-Release 1.4 is revision 2 of the block. It adds one control bit, ``CTRL.WALK_IND``, which when cleared keeps the walker from offering indirect targets, and it is made in the metal layers of the release 1.3 layout alone, by rewiring spare cells of section 9 (Design Specification, section 7.6). Its ports, pins, outline, cells and supply straps are those of release 1.3, and so are its timing budgets and test modes.
+Release 1.3 is revision 1 of the block. Revision 2 adds one control bit, ``CTRL.WALK_IND``, which when cleared keeps the walker from offering indirect targets. Releases 1.4 and 1.4.1 made it as a metal-only change of the release 1.3 layout, by rewiring 28 spare cells in M1 to M7 and V1 to V6 (run r16). Release 1.5 builds revision 2 from its own sources as a new layout at full layers, on the floorplan of release 1.4.1. Its ports, pins, outline, power grid, timing budgets and test modes are those of release 1.3, and its 85 spare clusters are kept for revisions of release 1.5.
 
 10.1 Masks
 ----------
 
-The revision changes the signal wiring only. The masks are listed below.
+The masks of the revisions are listed below.
 
-=================================================== ==========================================
-Layers                                              Revision 2
-=================================================== ==========================================
-M1 to M7, V1 to V6                                  new masks
-every base layer below M1, V0 included              reused from release 1.3
-V7, M8, V8, M9                                      reused from release 1.3 (power grid)
-V9, Pad                                             reused from release 1.3 (no shapes)
-=================================================== ==========================================
+=================================================== ============================ ============================
+Layers                                              Releases 1.4 and 1.4.1       Release 1.5
+=================================================== ============================ ============================
+M1 to M7, V1 to V6                                  new masks                    new masks
+every base layer below M1, V0 included              reused from release 1.3      new masks
+V7, M8, V8, M9                                      reused from release 1.3      new masks
+V9, Pad                                             reused, no shapes            no shapes
+=================================================== ============================ ============================
 
-The pins and the outline stay exactly as in release 1.3. ``make check-gds-xor`` compares the GDS of the revision with that of release 1.3 on every layer but M1 to M7 and V1 to V6 and requires them to be equal, and ``make check-base-def`` requires the rebuilt release 1.3 routed DEF to equal the released one. The sign-off configuration of the revision holds V7, M8, V8, M9, V9 and Pad unchanged in its ``[frozen]`` table, that is every layer above the signal wiring. The command's frozen check of ports, clock tree, placement, base layers, pins, pin order and outline applies as well, with the three new flip-flops as the only clock sinks excepted.
+The metal-only releases showed the reuse by comparing their GDS with that of release 1.3 on every layer but M1 to M7 and V1 to V6, and by the sign-off command's frozen check of their own level (run r18). Release 1.5 has a single level and no frozen layers.
 
 10.2 Registers
 --------------
 
-The ID register reads revision 8'h02 in bits [15:8], against 8'h01 in release 1.3, and software tells the two apart by that read. CTRL gains WALK_IND in bit 5, read-write and reset to 1, so CTRL resets to 0x0000013F. While the core's copy of WALK_IND is 0, the walker leaves records of indirect kinds out of its walks and the indirect port receives no walker candidate. With the bit at 1 the block behaves at every port and counter as release 1.3 (Interface Specification, sections 6.2 and 7.6).
+The ID register reads revision 8'h02 in bits [15:8], against 8'h01 in release 1.3, and software tells the two apart by that read. CTRL has WALK_IND in bit 5, read-write and reset to 1, so CTRL resets to 0x0000013F. While the core's copy of WALK_IND is 0, the walker leaves records of indirect kinds out of its walks and the indirect port receives no walker candidate. With the bit at 1 the block behaves at every port and counter as release 1.3 (Interface Specification, sections 6.2 and 7.6).
 
-Software written for release 1.3 that writes CTRL byte 0 with bit 5 at 0 clears WALK_IND on revision 2, so it must set the bit to keep indirect walks (0x13F where it wrote 0x11F). ``pwdata[5]`` is read in revision 2, which leaves 27 input bits with no function. WALK_IND reaches the core with the configuration word through the existing handshake. Its transfer bit is a spare flip-flop with a crossing entry and timing exceptions of its own in the revision's sign-off configuration and constraints, and the SDC views of revision 2 are written with those constraints. ``make revision-views`` builds the views of section 8 from the revised layout and its constraints into ``build/cpf_eco/views``, with the GDS in ``build/cpf_eco``, and checks them as in section 8.2.
-
-10.3 Spares
------------
-
-The change takes three spare flip-flops (the APB copy of WALK_IND, the transfer bit and the core's copy) and the gates around them, near the APB registers, the handshake and the walker. The spares taken and left are listed below by type.
-
-=============== ======== ======== ======== ================================================================
-Cell            In all   Taken    Left     Use in revision 2
-=============== ======== ======== ======== ================================================================
-INVx2           170      6        164      register outputs, an inverted load, kind bits of walker records
-NAND2x1         85       0        85
-NOR2x1          85       1        84       hit gating of a walker record
-AND2x2          85       4        81       hit gating, reset of the core's copy, read select and read data
-OR2x2           85       5        80       APB data with reset, hit gating, read data bits 5 and 9
-AO22x1          85       7        78       next state of the three flip-flops, hit gating, read data terms
-XOR2x1          85       0        85
-BUFx4           85       2        83       hold delay on ``pwdata[5]``, the core's copy to its load gate
-DFFHQNx1        85       3        82       APB copy, transfer bit and core's copy of WALK_IND
-Total           850      28       822
-=============== ======== ======== ======== ================================================================
-
-The counts are those of run r16's spare report (``make revision-spares``), and the record of that run gives the clusters. The other 822 spares stay free for later fixes, at least 78 of every type. Read data bit 8 gives up its ID term by moving two gate inputs to a cluster's tie-low net, which takes no spare.
+Software written for release 1.3 that writes CTRL byte 0 with bit 5 at 0 clears WALK_IND on revision 2, so it must set the bit to keep indirect walks (0x13F where it wrote 0x11F). ``pwdata[5]`` is read in revision 2 and not in revision 1.
 
 11. Known Limitations
 =====================
