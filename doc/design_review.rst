@@ -5,7 +5,7 @@ Call-Target Prefill Engine: Design Review
 1. Findings
 ===========
 
-The plan of the block was reviewed before design work in independent passes that had only the statement of work and the plan. Each pass worked concrete cases through it, recomputed its budgets and reported only faults that it could show with a failing case. Findings R1 to R12 come from the first review and R13 to R15 from a second review of the plan. Findings R16 to R21 come from a review of the release 1.1 recorder (Design Specification, section 3.1, and Interface Specification, sections 6.1, 6.3 and 7.5), made against the rest of both specifications at resets, mode changes and full buffers. Findings R22 to R24 are faults of the release 1.1 recorder that every bench run passed, because the state of the region buffer rows is not seen at the ports. R22 survived the sign-off command's mutant draw of seed 3, and R23 and R24 were applied to the RTL by hand against the other row rules of the Interface Specification, section 6.1. The plan and the specifications were corrected for every finding except R12 and R20, and R22 to R24 are covered by a check of the rows. Findings R25 to R27 are points of the release 1.2 hand-off that a chip team would return, and release 1.3 closes them. Findings E1 to E5 come from a review of the plan for release 1.4, the metal-only revision that adds CTRL.WALK_IND (Design Specification, section 7.6, and Interface Specification, section 7.6). It was made in one pass that had the statement of work, the plan and the documents and RTL of release 1.3, and the plan was corrected for every one of them.
+The plan of the block was reviewed before design work in independent passes that had only the statement of work and the plan. Each pass worked concrete cases through it, recomputed its budgets and reported only faults that it could show with a failing case. Findings R1 to R12 come from the first review and R13 to R15 from a second review of the plan. Findings R16 to R21 come from a review of the release 1.1 recorder (Design Specification, section 3.1, and Interface Specification, sections 6.1, 6.3 and 7.5), made against the rest of both specifications at resets, mode changes and full buffers. Findings R22 to R24 are faults of the release 1.1 recorder that every bench run passed, because the state of the region buffer rows is not seen at the ports. R22 survived the sign-off command's mutant draw of seed 3, and R23 and R24 were applied to the RTL by hand against the other row rules of the Interface Specification, section 6.1. The plan and the specifications were corrected for every finding except R12 and R20, and R22 to R24 are covered by a check of the rows. Findings R25 to R27 are points of the release 1.2 hand-off that a chip team would return, and release 1.3 closes them. Findings E1 to E5 come from a review of the plan for release 1.4, the metal-only revision that adds CTRL.WALK_IND (Design Specification, section 7.6, and Interface Specification, section 7.6). It was made in one pass that had the statement of work, the plan and the documents and RTL of release 1.3, and the plan was corrected for every one of them. Release 1.5 merges revision 2 into the design's sources, so rows E1 to E5 name the tests that cover them on the merged design. Findings S1 to S4 come from a review of the plan for release 1.5, which builds revision 2 at full layers, and for a later 900 MHz grade of it. That pass had the statement of work, the plan, the timing study of revision 2 (run r19) and the released documents, RTL and patches. The plan was corrected for S1, S2 and S4, and S3 is answered without a change.
 
 The findings are listed below with the fix, or the reason for none, and the test or run that covers each.
 
@@ -156,25 +156,45 @@ The findings are listed below with the fix, or the reason for none, and the test
    * - E1
      - WALK_IND was planned as a term on the inputs of the walker's four eligible registers, but the walker prepares its next candidate one cycle early from the ungated hit bits. With the bit at 0 and a set holding an indirect record 0 ahead of a direct record 1, record 1 was cleared as offered while its candidate's valid was 0, so it never reached the BTB port.
      - high
-     - Each record's hit bit is gated where it enters the eligibility logic, ahead of every use. The delay of the spares on this path is checked against its slack in the revision's path report.
-     - Bench run directed, phase ``walk_ind`` (WALK_IND at 0 and at 1 over sets with an indirect record ahead of a direct one), checked against the patched model on the patched RTL and on the final netlist in sign-off's gate simulation.
+     - Each record's hit bit is gated where it enters the eligibility logic, ahead of every use. In releases 1.4 and 1.4.1 the spares' delay on this path was checked against its slack. In release 1.5 the gating is synthesized in the walker and timed with the rest of the design.
+     - Bench run directed, phase ``walk_ind`` (WALK_IND at 0 and at 1 over sets with an indirect record ahead of a direct one), checked against the model on the RTL, and on the final netlist in the sign-off command's gate simulation, to be run in release 1.5's sign-off run.
    * - E2
      - A new flip-flop joined to a gated leaf near the walker, such as that of the result row gate, is clocked only in lookup cycles. It captures neither its reset nor the configuration load and keeps its power-up value.
      - medium
-     - Each new flip-flop joins an ungated register leaf of its own clock, named in the change list (``eco/walk_ind.txt``). The ECO stage (``flow/revision.tcl``) stops when a named leaf passes a clock gate or is not the nearest ungated register leaf to the spare.
-     - That check in the ECO stage. The four-state reset simulation and equivalence on the revised netlist. The clock arrivals of the three flip-flops in the revision's path report.
+     - In releases 1.4 and 1.4.1 each new spare flip-flop joined an ungated register leaf of its own clock, named in the change list and checked by the revision's layout stage. In release 1.5 the three registers are synthesized flip-flops with synchronous resets, and no clock gate drives them.
+     - The four-state reset simulation and the equivalence check on the final netlist of release 1.5. Bench phases ``walk_ind_ctrl`` (APB run) and ``walk_ind_reset`` (the three reset runs), which check the reset values and the load of the core's copy, on the RTL and in the gate simulation. All to be run in release 1.5's sign-off run.
    * - E3
      - Routing the changed nets again can move neighbouring wires and clock trunks, and the frozen check of the clock tree compares its cells, places and sinks but not its wires. In run r13 route changes alone delayed the latest clock leaf by 6 ps and took the skew over the ``clk`` registers to 27.0 ps, over the 25 ps limit.
      - medium
-     - The clock insertion and skew check also runs on the revised layout, at the same 25 ps limit.
-     - Clock insertion check (``scripts/clock_insertion.tcl``) on the revised layout in the sign-off of revision 2.
+     - The clock insertion and skew check also ran on the revised layout of releases 1.4 and 1.4.1, at the same 25 ps limit. Release 1.5 has a new clock tree, which the same check holds to 25 ps as on every routed run.
+     - Clock insertion check (``scripts/clock_insertion.tcl``) on the routed layout of release 1.5, to be run in its sign-off run.
    * - E4
      - Read data bit 9 has no ID term in release 1.3, because bit 9 of ID and of STATUS is 0. Moving gate inputs to a constant can only take terms away, so rewiring alone could clear bit 8 but not set bit 9, and ID would read revision 8'h00.
      - low
-     - Bit 8 loses its ID term through two gate inputs moved to a tie-low net, and bit 9 gains it through one spare OR2.
-     - Bench run apb, phase ``id``, on the final netlist in sign-off's gate simulation.
+     - In releases 1.4 and 1.4.1 bit 8 lost its ID term through two gate inputs moved to a tie-low net, and bit 9 gained it through one spare OR2. In release 1.5 the ID value is a constant of the RTL.
+     - Bench run apb, phase ``id``, on the RTL and on the final netlist of release 1.5 in the sign-off command's gate simulation, with the equivalence check of that netlist, to be run in its sign-off run.
    * - E5
      - The WALK_IND transfer bit is a spare instance. Named in the crossing entry or the constraints of release 1.3, it matches nothing there and fails that level. Left out, its crossing is unlisted and its hold is timed in the capture mode.
      - low
-     - The bit has a crossing entry of its own in the sign-off configuration of revision 2 and exceptions of its own in the patched constraints.
-     - The crossing entry in ``signoff/cpf_eco.toml`` and the exceptions in ``eco/constraints.patch``, judged by the crossings check and the timing in every mode in the sign-off of revision 2. That the bit holds through an open transfer is closed by bench run meet, phase ``walk_ind_transfer`` (release 1.4.1): WALK_IND is written while a transfer is open, with ``clk`` slowed below ``pclk``, and walks over sets with an indirect record ahead of a direct one load between the end of that transfer and the load of the next. The phase fails on a copy of the patched RTL whose bit loads at every ``pclk`` edge (``make test-walk-ind-transfer``), which every run passed before.
+     - In releases 1.4 and 1.4.1 the bit had a crossing entry of its own in the revision's sign-off configuration and exceptions of its own in patched constraints. In release 1.5 it is bit 8 of the transfer word ``u_cdc.transfer_q``, so the transfer word's crossing entry and exceptions cover it, and nothing names it alone.
+     - The crossing entry of ``u_cdc.transfer_q`` in ``signoff/cpf.toml`` and the transfer word's exceptions in ``constraints/cpf.sdc``, judged by the crossings check and the timing in every mode in release 1.5's sign-off run. Bench run meet, phase ``walk_ind_transfer``: WALK_IND is written while a transfer is open, with ``clk`` slowed below ``pclk``, and walks over sets with an indirect record ahead of a direct one load between the end of that transfer and the load of the next. ``make test-walk-ind-transfer`` runs the meet run on a copy whose transfer bit loads at every ``pclk`` edge, which must fail in that phase.
+   * - S1
+     - Comparing a bundle with the region buffer rows one cycle ahead, which was considered for the 900 MHz grade, breaks the merge. Two bundles of one region (a direct call X, then Y on the next line) reach the head of the bundle buffer in cycles n and n + 1. The present recorder writes X to record 0 and then Y to record 1. With the compare made in cycle n, Y misses with record 0 as its victim and overwrites X, so a later walk inserts only Y where the model inserts X and Y. The same line offered twice installs X again at conf 1 instead of raising it to 2. Forwarding the row does not help unless the compare returns to the loop.
+     - high
+     - The loop from the rows through the compare and the merge back to the rows stays in one cycle. Only the work on the bundle alone moves into the bundle write, the gated bundle entries are clocked at the row registers' arrival, and synthesis runs at the new period. Any change to the merge must give the same rows in every cycle as the present recorder.
+     - Directed bench cases added in release 1.5, before the bench is locked: two bundles of one region that reach the head of the bundle buffer in consecutive cycles (both sites recorded, the second in the next free record), and the same line offered twice (the sites' confidence rises, and no site is installed again), checked against the model. The row check (``make check-rows``) on every bench run. A faulty recorder copy in tests/cases, which compares the second bundle with the row as it stood a cycle earlier, must fail those cases. To be run in release 1.5's sign-off run.
+   * - S2
+     - In ``func`` the scan inputs into ``pclk`` registers and the lockup latch steps between the clocks were timed over the common period of the two clocks. At 1,111 ps the clocks have none, and the scan inputs read -923.5 ps. At 1,201 ps the lockup steps read -287.7 and -407.4 ps. The +186.5 ps at exactly 10/9 ns rests on a phase relation that asynchronous clocks never have (run r19).
+     - medium
+     - From release 1.5 each scan input is timed against the clock of the register that it feeds, and each chain step between the clocks is bounded through its lockup latch as a crossing of one core period with no hold check, with the reason written in the constraints (Design Specification, section 5). The core period of a faster grade is still stated exactly.
+     - The ``func`` constraints of release 1.5. ``make timing-study`` on the routed layout of release 1.5 at 1,201 and 1,111 ps, with no scan class failing, and the sign-off command's constrained and exceptions checks in every mode. To be run on release 1.5's layout.
+   * - S3
+     - With one level and the locked limits moved to 900 MHz for a faster grade, a later rebuild of release 1.5 at 800 MHz fails the locked period and crossing ceilings. It was also thought to fail the lock check when rebuilt without the locked folder.
+     - low
+     - Not changed. A run without the locked folder reports the lock check as not applicable, and the rest of the run stands, so each release is rebuilt from its own commit with the limits that its files hold (Design Specification, section 11). One level keeps one design.
+     - The README's rebuild of an earlier release from its commit, in which the lock check is not applicable without the locked folder beside the checkout.
+   * - S4
+     - The bench clock's half period of 0.5556 ns rounds to 0.556 ns, so runs meant for 10/9 ns ran at 1.112 ns and drifted 8 ps against ``pclk`` in each ``pclk`` cycle. The plan also gave the configuration load of about 16 core cycles at 1.25 ns as eight ``pclk`` periods, where it is two.
+     - low
+     - The bench's core clock averages the stated period, one run keeps a period that does not divide 10 ns, and the plan's text is corrected (Design Specification, section 10.1).
+     - The bench at 10/9 ns and at 1.25 ns in CI, each run printing its clock period.
