@@ -340,7 +340,7 @@ The metal-only releases showed the reuse by comparing their GDS with that of rel
 10.2 Registers
 --------------
 
-The ID register reads revision 8'h02 in bits [15:8], against 8'h01 in release 1.3, and software tells the two apart by that read. CTRL has WALK_IND in bit 5, read-write and reset to 1, so CTRL resets to 0x0000013F. While the core's copy of WALK_IND is 0, the walker leaves records of indirect kinds out of its walks and the indirect port receives no walker candidate. With the bit at 1 the block behaves at every port and counter as release 1.3 (Interface Specification, sections 6.2 and 7.6).
+The registers of revision 2 differ from those of release 1.3 in the ID revision, in WALK_IND at CTRL bit 5 and in the CTRL reset value, as the Interface Specification lists in section 7.6. While the core's copy of WALK_IND is 0, the walker leaves records of indirect kinds out of its walks and the indirect port receives no walker candidate. With the bit at 1 the block behaves at every port and counter as release 1.3.
 
 Software written for release 1.3 that writes CTRL byte 0 with bit 5 at 0 clears WALK_IND on revision 2, so it must set the bit to keep indirect walks (0x13F where it wrote 0x11F). ``pwdata[5]`` is read in revision 2 and not in revision 1.
 
