@@ -7,7 +7,7 @@ Call-Target Prefill Engine: Integration Notes
 
 ``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. These notes cover release 1.5, which is revision 2 of the block with the control bit ``CTRL.WALK_IND`` (section 10). Release 1.5 builds revision 2 from the design's own sources as a new layout at full layers on the floorplan of release 1.4.1, with new masks for every layer. Its sign-off run is r20 and its release run r21.
 
-The RTL was frozen at commit 2f06064, and release 1.1 changed its recorder (Design Specification, section 3.1). Release 1.2 kept that function, testbench and outline and recovered cell area, hold buffers and clock skew (Design Specification, sections 7.1, 8.1, 8.2 and 9.1). Release 1.3 kept them too, added spare cells for metal-only fixes (section 9), kept the hold delay cells to hold repair and buffered every input port at its pin. It was signed off in run r14 and released in run r15. Releases 1.4 and 1.4.1 made revision 2 as a metal-only change of the release 1.3 layout (runs r16 to r18). Every measured figure in these notes names the run that gave it. Until runs r20 and r21 are recorded, the figures are those of the release 1.3 layout, whose cells, placement and clock tree releases 1.4 and 1.4.1 kept.
+The RTL was frozen at commit 2f06064, and release 1.1 changed its recorder (Design Specification, section 3.1). Release 1.2 kept that function, testbench and outline and recovered cell area, hold buffers and clock skew (Design Specification, sections 7.1, 8.1, 8.2 and 9.1). Release 1.3 kept them too, added spare cells for metal-only fixes (section 9), kept the hold delay cells to hold repair and buffered every input port at its pin. It was signed off in run r14 and released in run r15. Releases 1.4 and 1.4.1 made revision 2 as a metal-only change of the release 1.3 layout (runs r16 to r18). Every measured figure in these notes names the run that gave it. Until runs r20 and r21 are recorded, the figures of the layout are those of release 1.3, whose cells, placement and clock tree releases 1.4 and 1.4.1 kept.
 
 The size of the release 1.3 layout is given below (run r14). Release 1.5 keeps its die, core, pins and power grid. The outline was fixed at RTL freeze (Design Specification, section 7.1), and the die area is held to at most 29,200 um2 from then on.
 
