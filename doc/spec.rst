@@ -30,7 +30,7 @@ Static IR drop                   within 3% on each rail
 Record rate                      at least 85% of the site bundles of the sustained workload
 ================================ ==================================================================
 
-The RTL was frozen at commit 2f06064, after the bench, coverage and mutants passed on it. A later RTL change needs a reason from a report, a review or a failing test, written in its commit. Release 1.1 changes the recorder, for the reason that section 3.1 gives. Release 1.2 keeps the function and the outline and recovers cell area and hold buffers through the synthesis settings, the clock tree's scan order and the hold repair (sections 7.1, 8 and 9). The figures in this document are planned or estimated, except the model's figures in section 3.1 and the measured bases of release 1.2, which name their runs. Other measured figures are kept with the runs.
+The RTL was frozen at commit 2f06064, after the bench, coverage and mutants passed on it. A later RTL change needs a reason from a report, a review or a failing test, written in its commit. Release 1.1 changes the recorder, for the reason that section 3.1 gives. Release 1.2 keeps the function and the outline and recovers cell area and hold buffers through the synthesis settings, the clock tree's scan order and the hold repair (sections 7.1, 8 and 9). Release 1.5 is revision 2 of the block, with the control bit ``CTRL.WALK_IND``, built from its own sources as a new layout on the floorplan of release 1.4.1 (section 7.6). The figures in this document are planned or estimated, except the model's figures in section 3.1 and the measured bases of release 1.2, which name their runs. Other measured figures are kept with the runs.
 
 2. Units
 ========
@@ -98,7 +98,7 @@ Without contention the insert handshake can take place at edge 7, which meets th
 
 An instruction or an AUIPC and JALR pair that begins in the last three parcels of a line is completed from the next line when that line is its sequential successor and fetch enters it at parcel 0. The scanner keeps the last three parcels and their boundary state for this. A site belongs to the region of its first parcel.
 
-The scanner's candidates go to the BTB port only. The walker turns each direct record of the callee's region into a BTB candidate and each indirect record into an ITT lookup, whose valid targets become indirect candidates, and it offers one candidate a cycle. The queue has ``LANES`` + 1 write ports, so every lane's candidate is written while free entries remain. The walker's candidate is written first and the scanner's follow in lane order. Each insert port takes the oldest entry of its own kind.
+The scanner's candidates go to the BTB port only. The walker turns each direct record of the callee's region into a BTB candidate and each indirect record into an ITT lookup, whose valid targets become indirect candidates, and it offers one candidate a cycle. While the core's copy of ``CTRL.WALK_IND`` is 0, records of indirect kinds are left out when the walker loads a set. Each record's hit bit is gated where it enters the eligibility logic, ahead of every use, because the walker prepares its next candidate from the loaded row as well as from its eligible register. The queue has ``LANES`` + 1 write ports, so every lane's candidate is written while free entries remain. The walker's candidate is written first and the scanner's follow in lane order. Each insert port takes the oldest entry of its own kind.
 
 Work is dropped at the five points below, each with its counter.
 
@@ -211,7 +211,40 @@ capture     0             both clocks at 10 ns, timed together
 
 ``rst_n`` and ``presetn`` are asynchronous, active-low inputs. Each passes through a two-flop synchronizer in its own domain and is then used as a synchronous reset. No flip-flop has an asynchronous reset, so every flip-flop can be a scan flop. What a reset of each domain does alone, the start-up of the core and the minimum length of each reset are specified in the Interface Specification (sections 3.2 to 3.5 and 7.4).
 
-The domains exchange the configuration and counter values over one four-phase request and acknowledge handshake (Interface Specification, section 7.3). The ``pclk`` side owns the request flop and the transfer data register, and the core owns the acknowledge flop and the snapshot register. Each side reads the other's flop through a two-flop synchronizer, and the core's reset reaches the ``pclk`` side through one more. The two data registers have no reset and load only while their side is idle, so the other side always samples a held value. Every crossing path is bounded by a maximum delay of one core period, counted without clock latency.
+The domains exchange the configuration and counter values over one four-phase request and acknowledge handshake (Interface Specification, section 7.3). Each side reads the other's flop through a two-flop synchronizer, and the core's reset reaches the ``pclk`` side through one more. The registers of the handshake are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 22 46
+
+   * - Register
+     - Clock
+     - Reset
+     - Content
+   * - ``u_cdc.request_q``
+     - ``pclk``
+     - 0 at the APB reset and while the core reset is seen
+     - request
+   * - ``u_cdc.transfer_q[8:0]``
+     - ``pclk``
+     - none
+     - transfer word, loaded when a transfer starts: [8] WALK_IND, [7] 1 for a counter read, [6:0] CTRL bits 9, 8 and 4 to 0 for a configuration word, or the counter index in [3:0]
+   * - ``u_cdc.ack_q``
+     - ``clk``
+     - 0 at the core reset
+     - acknowledge
+   * - ``u_cdc.snapshot_q[31:0]``
+     - ``clk``
+     - none
+     - counter value, loaded when the core takes a counter read
+   * - ``u_cdc.cfg_q[7:0]``
+     - ``clk``
+     - 0 at the core reset
+     - the core's copy of CTRL, loaded from a configuration word: [7] WALK_IND, [6:5] PREFILL_CONF, [4:0] FILTER to RECORD
+
+WALK_IND is carried in bit 8 of every transfer word, and the core takes it only with a configuration word. Its APB copy, ``u_regs.walk_ind_q``, is reset to 1 by the synchronized APB reset like the other CTRL fields. The transfer word and the snapshot have no reset and load only while their side is idle, so the other side always samples a held value. Every crossing path is bounded by a maximum delay of one core period, counted without clock latency, with no hold check. The crossings are listed in the sign-off configuration by their synchronizers and by the two held registers, so WALK_IND is covered by the transfer word's entry and exceptions.
+
+In ``func`` the scan paths carry no function, because ``scan_en`` is 0, but they are still timed. The two clocks share no period, so each scan input is timed against the clock of the register that it feeds, at 40% of that clock's period (500 ps for ``clk`` and 4 ns for ``pclk``). Before scan insertion the scan inputs feed no register and take ``clk``. ``scan_en`` and ``scan_out`` are timed against ``clk``, since every chain ends on a ``clk`` register. A chain step between the clocks passes through a lockup latch on the launching clock (section 9), and the path from the latch into the register of the other clock is bounded as a crossing to one core period, with no hold check. The test modes time these paths over the common 10 ns period of both clocks. Up to release 1.4.1 they were timed in ``func`` over the common period of the two clocks, which depends on their ratio and which asynchronous clocks never have (Design Review, finding S2).
 
 Because the test modes time ``pclk`` registers against ``clk`` registers, the ``pclk`` tree is built to the ``clk`` tree's insertion delay within 30 ps, and hold is repaired in every mode.
 
@@ -287,7 +320,7 @@ The other budgets follow from the port budgets and the macros' requirements. Por
      - 5.7 ns
      - APB registers along the west edge
    * - every port in ``shift`` and ``capture``, scan ports in ``func``
-     - 40% of the period
+     - 40% of the period of its clock (section 5)
      - 60% of the period less the uncertainty
      - scan ports on the west edge
 
@@ -513,24 +546,22 @@ Starting utilization            52.21%, spares included
 
 Every spare cell is named with the prefix ``spare_``. A grid cluster is ``spare_cCC_rRR`` after its grid column and row, an added one ``spare_aNN``. Its cells end in ``_01`` to ``_10`` in the order of the table above and its tie cell in ``_tie``, and its tie net is the cluster's name with ``_low``. The floorplan check requires every cluster to be whole, fixed and tied, and every row point to lie within 20 um of a whole cluster, and it counts the spares into the starting utilization.
 
-7.6 Revision 2
---------------
+7.6 Revisions
+-------------
 
-Release 1.4 is revision 2 of the block. It adds ``CTRL.WALK_IND`` (Interface Specification, section 7.6) as a metal-only change of the routed layout of release 1.3, made by rewiring spare cells in M1 to M7 and V1 to V6. Every cell, its place and the filler stay as they are. The RTL, testbench, model and constraints of release 1.3 stay frozen, so that make rebuilds the release 1.3 database from them, and the change to each stands as a patch in ``eco/`` that make applies to copies (``make eco-sources``). The patched RTL is synthesized with the same script and settings (``make eco-synth``), and that netlist is the reference for equivalence with the revised layout.
+The revisions of the block and the layouts that carry them are listed below. The registers that tell them apart are given in the Interface Specification, section 7.6.
 
-The change list (``eco/walk_ind.txt``) gives the new logic as cells, each with its spare type and the nets on its pins, and the existing pins that move to a new net or to the tie-low net of the nearest cluster. The ECO stage (``flow/revision.tcl``) reads the routed release 1.3 database and takes each cell's spare by query. The spare is the nearest free one of the type, by the sum of Manhattan distances to the cells that it joins: the drivers of the existing nets that it reads, the pins moved onto its new nets and the spares already taken on those nets. The clock pin and the pins marked ~ in the change list are left out of that choice. A clock leaf spreads over many registers, and a marked net has time to spare or changes only with a configuration word, so neither should draw the spare towards its driver. A cell whose nets are all new waits until a neighbour has been taken.
+=========== ========== ================================================================================
+Release     Revision   Layout
+=========== ========== ================================================================================
+1.3         1          full layers, without WALK_IND
+1.4, 1.4.1  2          metal-only change of the 1.3 layout, on spare cells in M1 to M7 and V1 to V6
+1.5         2          full layers from the design's own sources, on the floorplan of release 1.4.1
+=========== ========== ================================================================================
 
-Each new flip-flop joins a leaf net of its own clock that the clock port reaches through buffers and inverters alone and that drives only registers. A leaf behind a clock gate would miss the reset and the configuration load, and a leaf that also reaches macros runs ahead of the registers by design (section 8). The change list names the leaf, and the stage stops unless it is the nearest such leaf to the spare. The spare flip-flop has no reset or scan pin, so its reset is gated into D from its domain's synchronized reset, and it stays outside the scan chains. The three new clock sinks are the only exceptions to the frozen clock tree in the sign-off of revision 2.
+Releases 1.4 and 1.4.1 kept the RTL of release 1.3 frozen and applied the change as patches to copies of the sources. Their three new registers were spare flip-flops outside the scan chains, joined to ungated clock leaves, with the reset gated into D, and the walker's hit gating was built from spare gates.
 
-Only the nets whose pins change lose their wires. They are routed again incrementally on M1 to M7, and no placement step runs. Antennas are checked on the result, and a violation must be repaired by a layer change, because a diode is a cell. For the same reason hold and setup can only be fixed with spare buffers and inverter pairs, as on ``pwdata[5]``, which gets a spare buffer for its hold at FF. The clock insertion and skew check of section 8.1 runs on the revised layout at the same 25 ps, because rerouting can move neighbouring wires and clock trunks.
-
-The walker's hit path is the tightest path that the change touches. Each record's hit bit is gated where it enters the eligibility logic, ahead of every use, because the walker prepares its next candidate from the load as well as from its eligible register. By the figures of section 7.5, a spare AO22x1 at 19.3 um adds 38.6 + 1.70 x 19.3, about 71 ps, to that path. Only four clusters lie within 20 um of the walker's gates, so the four records are gated in three ways that keep the added stage and its wires short:
-
-* Records 0 and 3: an AO22x1 gives the gated hit inverted. Kind bit 1 comes from a spare inverter by the record's register, which also drives the wire to the AO22x1 in place of the register's weak QN.
-* Record 1: a NOR2x1 and an OR2x2 give the gated hit inverted.
-* Record 2: an OR2x2 and an AND2x2 gate the walker's own inverted hit at the AO32 that takes it, which lies 13 um from the inverter ahead of it.
-
-The core's copy of WALK_IND is placed by the hit gates, because its output is timed into the walker's candidate in one cycle, while its load path has most of a cycle to spare. Its load gates sit by the driver of the configuration load, and a spare buffer takes the copy's value back to them. The revision's path report (``build/cpf_eco/reports/revision_paths.rpt``) gives the worst setup and hold slack through every new cell and the clock arrivals of the new flip-flops at SS and FF.
+Release 1.5 merges revision 2 into the RTL, the testbench, the model and the constraints. The WALK_IND registers are synthesized as every other register (section 5), and the hit gating is synthesized logic (section 3). The layout is new at every layer and reuses the floorplan of release 1.4.1: its outline, macro places and orientations, pins, power grid and spare clusters (sections 7.1 to 7.5). All 850 spares are free for revisions of release 1.5. The sustained workload must give the figures of revision 2 in release 1.4: record rate 94.48%, 61.54% in the dense run, 7 cycles of latency, and 707 BTB and 352 indirect inserts (run r16).
 
 8. Clock Tree
 =============
@@ -632,7 +663,9 @@ In release 1.1, which stitched by place only, 2,577 of the 4,406 hold buffers sa
 
 The Interface Specification and a cycle-accurate reference model come before the RTL. The model is written for the single 256 x 256 call-graph table, with the same port grants and latency, so the rebanked RTL is checked against the table it replaces. The self-checking testbench is written from the Interface Specification by someone other than the RTL's author. It drives the design and the model with the same inputs and compares every output in every cycle of its clock.
 
-The state of the region buffer rows is not seen at the ports, so the row check (``make check-rows``, also run by ``make signoff``) builds the testbench again with a checker bound into the recorder. Once the port comparison has started, it compares the valid, dirty, set and LRU state of both rows with the model's in every cycle of every bench run and stops the run at the first difference. The checker is not part of the sign-off command's testbench, which may not reach into the design.
+The bench must hold at every core period from 10/9 ns to 1.25 ns, because its stimulus is the only part of it that depends on the ratio of the clocks. Its core clock averages the stated period, since a half period rounded to 1 ps would drift against ``pclk`` in every ``pclk`` cycle. Every phase that places an event against a transfer measures the transfer's latency in core cycles, or sweeps across it, instead of assuming one ratio. One run keeps a period that does not divide 10 ns, so that the phase between the clocks still moves. Each run prints its clock period, and CI runs the bench at 1.25 ns and at 10/9 ns.
+
+The state of the region buffer rows is not seen at the ports, so the row check (``make check-rows``, also run by ``make signoff``) builds the testbench again with a checker bound into the recorder. Once the port comparison has started, it compares the valid, dirty, set and LRU state of both rows with the model's in every cycle of every bench run and stops the run at the first difference. It must fail on a copy of the recorder that compares a bundle with the rows as they stood one cycle earlier (tests/cases), which the directed cases of the recorder expose. The checker is not part of the sign-off command's testbench, which may not reach into the design.
 
 10.2 Runs
 ---------
@@ -656,7 +689,9 @@ The bench runs are planned as follows.
    * - meeting points
      - every case of the Interface Specification, section 7.5, except the recorder's
    * - recorder
-     - each rule of the Interface Specification, section 6.1, and the recorder's cases of section 7.5, built from a known state after a core reset, with walker lookups in every cycle around the fills, resets and ``CTRL.RECORD`` cleared in mid-fill, and full buffers
+     - each rule of the Interface Specification, section 6.1, and the recorder's cases of section 7.5, built from a known state after a core reset, with walker lookups in every cycle around the fills, resets and ``CTRL.RECORD`` cleared in mid-fill, and full buffers, two bundles of one region that reach the head of the bundle buffer in consecutive cycles, and the same line offered twice
+   * - WALK_IND phases
+     - hosted by other runs: ``walk_ind_ctrl`` and ``id`` in the APB run (reset value, writes under byte strobes with read-back, core and APB resets, the ID read), ``walk_ind`` in the directed run (walks with the bit at 0 and at 1 over sets with an indirect record ahead of a direct one), ``walk_ind_change`` and ``walk_ind_transfer`` in the meet run (the bit changed in mid-walk, and written while a transfer is open), ``walk_ind_reset`` in the three reset runs (each reset in mid-transfer with the bit in the configuration word)
    * - drop points
      - each of the five drop points, with the counters read back
    * - APB traffic
@@ -690,7 +725,7 @@ The whole build and check are run by::
 
    make signoff
 
-This rebuilds the block from a clean checkout to GDS and the hand-off views, ECOs included, and runs the command and then the project's own checks. The block is signed off when one such run gives SIGNOFF PASS and the project's checks pass. Until then each miss is listed as pending with its figure and cause.
+This rebuilds the block from a clean checkout to GDS and the hand-off views, ECOs included, and runs the command and then the project's own checks. The block is signed off when one such run gives SIGNOFF PASS and the project's checks pass. Until then each miss is listed as pending with its figure and cause. An earlier release is rebuilt from its own commit, whose files hold its own limits. Without the locked folder beside that checkout, the command's lock check is not applicable, and the rest of the run stands.
 
 The locked limits hold the clock periods and uncertainties by mode, the port budgets by mode, the driver and load of every port, the 1.25 ns bound on crossings, the 3% IR limit, signals no higher than M7, the macro powers, and the goals of 100% line rate and 7 cycles of latency. The block's own configuration adds the goal of at least 85% on the record rate. Their cell setting of 100,000 is a ceiling against a runaway synthesis, at twice the estimate, because synthesis settings alone move the count by half. The targets that the command does not measure are held by the project's own checks below.
 
