@@ -296,15 +296,12 @@ endif
 # Recorder merge against the row a cycle late
 # ------------------------------------------------------------------------------
 
-# The record run must fail on a copy of the RTL whose merge compares each
-# bundle with the rows as they stood a cycle earlier, and first in its phase
-# region_pair or line_twice. RECORD_STALE_PERIOD sets the core period of the
-# run, for example 1.111111. The bench has no such phases yet, so the target
-# fails and stays out of test-checks until they are written. The record run
-# itself already fails on this copy, at its third offer of one line.
+# Each of the record run's phases region_pair and line_twice, run alone, must
+# fail on a copy of the RTL whose merge compares each bundle with the rows as
+# they stood a cycle earlier. The whole record run fails on it as well, at its
+# third offer of one line.
 RECORD_STALE_DIR    := $(CHECK_TEST_DIR)/record_stale_row
 RECORD_STALE_RTL    := $(patsubst rtl/%,$(RECORD_STALE_DIR)/rtl/%,$(BENCH_RTL))
-RECORD_STALE_PERIOD ?= $(BENCH_PERIOD)
 
 .PHONY: test-record-stale
 
@@ -319,16 +316,20 @@ $(RECORD_STALE_BIN): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) 
 	patch --quiet $(RECORD_STALE_DIR)/rtl/cpf_record.sv tests/cases/record_stale_row.patch
 	$(call bench_build,$(RECORD_STALE_DIR),$(RECORD_STALE_RTL) $(BENCH_FILES))
 
-test-record-stale: BENCH_PERIOD := $(RECORD_STALE_PERIOD)
 test-record-stale: $(RECORD_STALE_BIN)
 	@rm -f $(RECORD_STALE_DIR)/run.*.log
-	@printf '%s\n' '+test=record +pclk_phase_ns=0.23' > $(RECORD_STALE_DIR)/runs.txt
+	@printf '%s\n' '+test=record +pclk_phase_ns=0.23 +phase_only=region_pair' \
+	  '+test=record +pclk_phase_ns=0.23 +phase_only=line_twice' > $(RECORD_STALE_DIR)/runs.txt
 	@if $(call bench_runs,$(RECORD_STALE_BIN),$(RECORD_STALE_DIR)/runs.txt,$(RECORD_STALE_DIR)); then \
 	  echo "the bench passed a recorder that compares with the row a cycle late"; exit 1; \
 	fi
-	@awk '/^PHASE /{phase = $$2} /MISMATCH|CHECK FAILED/ && !found {found = 1; \
-	  wrong = phase != "region_pair" && phase != "line_twice"; print "first failure in phase " phase ": " $$0} \
-	  END {exit !found || wrong}' $(RECORD_STALE_DIR)/run.*.log
+	@for log in $(RECORD_STALE_DIR)/run.*.log; do \
+	  awk '/^PHASE /{phase = $$2} /MISMATCH|CHECK FAILED/ && !found {found = 1; first = phase; \
+	    print FILENAME ": first failure in phase " phase} /BENCH FAIL/ {failed = 1} \
+	    END {exit !(found && failed && (first == "region_pair" || first == "line_twice"))}' $$log \
+	    || { echo "$$log: no failure in its phase"; exit 1; }; \
+	done
+	@test "$$(grep -l 'BENCH FAIL' $(RECORD_STALE_DIR)/run.*.log | wc -l)" = 2
 	@echo "the bench fails on a recorder that compares with the row a cycle late, in its own phases, as it must"
 
 else
@@ -369,7 +370,7 @@ test-check-gds-xor: scripts/gds_xor.py tests/cases/moved_cell.py
 	@echo "gds_xor fails on a GDS with one cell moved, as it must"
 
 test-checks: test-check-scan test-check-reset-x test-check-scripts test-check-withdrawn test-check-rows \
-             test-walk-ind-transfer test-periods
+             test-walk-ind-transfer test-record-stale test-periods
 
 # ------------------------------------------------------------------------------
 # Bench at the 900 MHz grade's period
@@ -386,6 +387,7 @@ bench-fast:
 test-periods:
 	$(MAKE) test-walk-ind-transfer BENCH_PERIOD=$(FAST_PERIOD)
 	$(MAKE) test-check-rows BENCH_PERIOD=$(FAST_PERIOD)
+	$(MAKE) test-record-stale BENCH_PERIOD=$(FAST_PERIOD)
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean build
