@@ -23,7 +23,7 @@ EQCHECK = eqcheck
 SYNTH_DIR     ?= build/cpf/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/cpf.v
 
-# Only the RTL of design.json (rtl/, or its patched copy) is synthesized, never a
+# Only the RTL of design.json under rtl/ is synthesized, never a
 # simulation model of a cell
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("$(DESIGN_JSON)"))["files"] if f.startswith("rtl/") or "/rtl/" in f))' 2>/dev/null)
 
