@@ -157,37 +157,37 @@ The findings are listed below with the fix, or the reason for none, and the test
      - WALK_IND was planned as a term on the inputs of the walker's four eligible registers, but the walker prepares its next candidate one cycle early from the ungated hit bits. With the bit at 0 and a set holding an indirect record 0 ahead of a direct record 1, record 1 was cleared as offered while its candidate's valid was 0, so it never reached the BTB port.
      - high
      - Each record's hit bit is gated where it enters the eligibility logic, ahead of every use. In releases 1.4 and 1.4.1 the spares' delay on this path was checked against its slack. In release 1.5 the gating is synthesized in the walker and timed with the rest of the design.
-     - Bench run directed, phase ``walk_ind`` (WALK_IND at 0 and at 1 over sets with an indirect record ahead of a direct one), checked against the model on the RTL, and on the final netlist in the sign-off command's gate simulation, to be run in release 1.5's sign-off run.
+     - Bench run directed, phase ``walk_ind`` (WALK_IND at 0 and at 1 over sets with an indirect record ahead of a direct one), checked against the model on the RTL, and on the final netlist in the sign-off command's gate simulation, both passed in run r20.
    * - E2
      - A new flip-flop joined to a gated leaf near the walker, such as that of the result row gate, is clocked only in lookup cycles. It captures neither its reset nor the configuration load and keeps its power-up value.
      - medium
      - In releases 1.4 and 1.4.1 each new spare flip-flop joined an ungated register leaf of its own clock, named in the change list and checked by the revision's layout stage. In release 1.5 the three registers are synthesized flip-flops with synchronous resets, and no clock gate drives them.
-     - The four-state reset simulation and the equivalence check on the final netlist of release 1.5. Bench phases ``walk_ind_ctrl`` (APB run) and ``walk_ind_reset`` (the three reset runs), which check the reset values and the load of the core's copy, on the RTL and in the gate simulation. All to be run in release 1.5's sign-off run.
+     - The four-state reset simulation and the equivalence check on the final netlist of release 1.5. Bench phases ``walk_ind_ctrl`` (APB run) and ``walk_ind_reset`` (the three reset runs), which check the reset values and the load of the core's copy, on the RTL and in the gate simulation. All passed in run r20.
    * - E3
      - Routing the changed nets again can move neighbouring wires and clock trunks, and the frozen check of the clock tree compares its cells, places and sinks but not its wires. In run r13 route changes alone delayed the latest clock leaf by 6 ps and took the skew over the ``clk`` registers to 27.0 ps, over the 25 ps limit.
      - medium
      - The clock insertion and skew check also ran on the revised layout of releases 1.4 and 1.4.1, at the same 25 ps limit. Release 1.5 has a new clock tree, which the same check holds to 25 ps as on every routed run.
-     - Clock insertion check (``scripts/clock_insertion.tcl``) on the routed layout of release 1.5, to be run in its sign-off run.
+     - Clock insertion check (``scripts/clock_insertion.tcl``) on the routed layout of release 1.5, 20.8 ps at SS in run r20.
    * - E4
      - Read data bit 9 has no ID term in release 1.3, because bit 9 of ID and of STATUS is 0. Moving gate inputs to a constant can only take terms away, so rewiring alone could clear bit 8 but not set bit 9, and ID would read revision 8'h00.
      - low
      - In releases 1.4 and 1.4.1 bit 8 lost its ID term through two gate inputs moved to a tie-low net, and bit 9 gained it through one spare OR2. In release 1.5 the ID value is a constant of the RTL.
-     - Bench run apb, phase ``id``, on the RTL and on the final netlist of release 1.5 in the sign-off command's gate simulation, with the equivalence check of that netlist, to be run in its sign-off run.
+     - Bench run apb, phase ``id``, on the RTL and on the final netlist of release 1.5 in the sign-off command's gate simulation, with the equivalence check of that netlist, passed in run r20.
    * - E5
      - The WALK_IND transfer bit is a spare instance. Named in the crossing entry or the constraints of release 1.3, it matches nothing there and fails that level. Left out, its crossing is unlisted and its hold is timed in the capture mode.
      - low
      - In releases 1.4 and 1.4.1 the bit had a crossing entry of its own in the revision's sign-off configuration and exceptions of its own in patched constraints. In release 1.5 it is bit 8 of the transfer word ``u_cdc.transfer_q``, so the transfer word's crossing entry and exceptions cover it, and nothing names it alone.
-     - The crossing entry of ``u_cdc.transfer_q`` in ``signoff/cpf.toml`` and the transfer word's exceptions in ``constraints/cpf.sdc``, judged by the crossings check and the timing in every mode in release 1.5's sign-off run. Bench run meet, phase ``walk_ind_transfer``: WALK_IND is written while a transfer is open, with ``clk`` slowed below ``pclk``, and walks over sets with an indirect record ahead of a direct one load between the end of that transfer and the load of the next. ``make test-walk-ind-transfer`` runs the meet run on a copy whose transfer bit loads at every ``pclk`` edge, which must fail in that phase.
+     - The crossing entry of ``u_cdc.transfer_q`` in ``signoff/cpf.toml`` and the transfer word's exceptions in ``constraints/cpf.sdc``, judged by the crossings check and the timing in every mode, passed in run r20. Bench run meet, phase ``walk_ind_transfer``: WALK_IND is written while a transfer is open, with ``clk`` slowed below ``pclk``, and walks over sets with an indirect record ahead of a direct one load between the end of that transfer and the load of the next. ``make test-walk-ind-transfer`` runs the meet run on a copy whose transfer bit loads at every ``pclk`` edge, which must fail in that phase.
    * - S1
      - Comparing a bundle with the region buffer rows one cycle ahead, which was considered for the 900 MHz grade, breaks the merge. Two bundles of one region (a direct call X, then Y on the next line) reach the head of the bundle buffer in cycles n and n + 1. The present recorder writes X to record 0 and then Y to record 1. With the compare made in cycle n, Y misses with record 0 as its victim and overwrites X, so a later walk inserts only Y where the model inserts X and Y. The same line offered twice installs X again at conf 1 instead of raising it to 2. Forwarding the row does not help unless the compare returns to the loop.
      - high
      - The loop from the rows through the compare and the merge back to the rows stays in one cycle. Only the work on the bundle alone moves into the bundle write, the gated bundle entries are clocked at the row registers' arrival, and synthesis runs at the new period. Any change to the merge must give the same rows in every cycle as the present recorder.
-     - Directed bench cases added in release 1.5, before the bench is locked: two bundles of one region that reach the head of the bundle buffer in consecutive cycles (both sites recorded, the second in the next free record), and the same line offered twice (the sites' confidence rises, and no site is installed again), checked against the model. The row check (``make check-rows``) on every bench run. A faulty recorder copy in tests/cases, which compares the second bundle with the row as it stood a cycle earlier, must fail those cases. To be run in release 1.5's sign-off run.
+     - Directed bench cases added in release 1.5, before the bench is locked: the record run's phases ``region_pair`` (two bundles of one region that reach the head of the bundle buffer in consecutive cycles, both sites recorded, the second in the next free record) and ``line_twice`` (the same line offered twice, the sites' confidence rises to 2, and no site is installed again), checked against the model, each printing 8 of 8 at 1.25 and 10/9 ns. The row check (``make check-rows``) on every bench run. ``make test-record-stale`` runs both phases on tests/cases/record_stale_row.patch, whose merge compares with the rows as they stood a cycle earlier, and both fail at both periods.
    * - S2
      - In ``func`` the scan inputs into ``pclk`` registers and the lockup latch steps between the clocks were timed over the common period of the two clocks. At 1,111 ps the clocks have none, and the scan inputs read -923.5 ps. At 1,201 ps the lockup steps read -287.7 and -407.4 ps. The +186.5 ps at exactly 10/9 ns rests on a phase relation that asynchronous clocks never have (run r19).
      - medium
      - From release 1.5 each scan input is timed against the clock of the register that it feeds, and each chain step between the clocks is bounded through its lockup latch as a crossing of one core period with no hold check, with the reason written in the constraints (Design Specification, section 5). The core period of a faster grade is still stated exactly.
-     - The ``func`` constraints of release 1.5. ``make timing-study`` on the routed layout of release 1.5 at 1,201 and 1,111 ps, with no scan class failing, and the sign-off command's constrained and exceptions checks in every mode. To be run on release 1.5's layout.
+     - The ``func`` constraints of release 1.5. ``make timing-study`` on the routed layout of release 1.5 at 1,201 and 1,111 ps, with no scan class failing, and the sign-off command's constrained and exceptions checks in every mode. Run r20's record gives the scan inputs +472.7 ps at 1,201 ps and +418.7 ps at 1,111 ps, and its sign-off passed both checks.
    * - S3
      - With one level and the locked limits moved to 900 MHz for a faster grade, a later rebuild of release 1.5 at 800 MHz fails the locked period and crossing ceilings. It was also thought to fail the lock check when rebuilt without the locked folder.
      - low
@@ -197,4 +197,4 @@ The findings are listed below with the fix, or the reason for none, and the test
      - The bench clock's half period of 0.5556 ns rounds to 0.556 ns, so runs meant for 10/9 ns ran at 1.112 ns and drifted 8 ps against ``pclk`` in each ``pclk`` cycle. The plan also gave the configuration load of about 16 core cycles at 1.25 ns as eight ``pclk`` periods, where it is two.
      - low
      - The bench's core clock averages the stated period, one run keeps a period that does not divide 10 ns, and the plan's text is corrected (Design Specification, section 10.1).
-     - The bench at 10/9 ns and at 1.25 ns in CI, each run printing its clock period.
+     - The bench at 10/9 ns (``make bench-fast``) and at 1.25 ns in CI, each run printing its clock period. ``walk_ind_change`` measures the configuration load in core cycles (18 at 1.25 ns, 22 at 10/9 ns). The second random run keeps a half period rounded to 1 ps (``+clk_whole_ps=1``).
