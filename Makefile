@@ -351,9 +351,9 @@ test-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/chec
 # Timing study at another core period
 # ------------------------------------------------------------------------------
 
-# The constraints are copied with the func period, and the crossing bounds of
-# one core period, set to STUDY_PERIOD_PS. Every other constraint stays as
-# released.
+# The constraints are copied with the func period set to STUDY_PERIOD_PS.
+# Every crossing bound in func is one core period and follows it. Every other
+# constraint stays as released.
 STUDY           := build/study
 STUDY_PERIOD_PS ?= 1111
 STUDY_SDC       := $(STUDY)/sdc_$(STUDY_PERIOD_PS)
@@ -361,11 +361,10 @@ STUDY_SDC       := $(STUDY)/sdc_$(STUDY_PERIOD_PS)
 $(STUDY_SDC)/func.sdc $(STUDY_SDC)/shift.sdc $(STUDY_SDC)/capture.sdc $(STUDY_SDC)/cpf.sdc &: $(CONSTRAINTS)
 	mkdir -p $(STUDY_SDC)
 	cp $(CONSTRAINTS) $(STUDY_SDC)/
-	sed -i -e 's/^\( *set clk_period\) 1250$$/\1 $(STUDY_PERIOD_PS)/' \
-	       -e 's/^\( *set_max_delay\) 1250 /\1 $(STUDY_PERIOD_PS) /' $(STUDY_SDC)/cpf.sdc
+	sed -i -e 's|^\( *set clk_period\) \[expr {10000.0 / 9}\]$$|\1 $(STUDY_PERIOD_PS)|' $(STUDY_SDC)/cpf.sdc
 	test "$$(grep -c '^ *set clk_period $(STUDY_PERIOD_PS)$$' $(STUDY_SDC)/cpf.sdc)" = 1
-	test "$$(grep -c '^ *set_max_delay $(STUDY_PERIOD_PS) ' $(STUDY_SDC)/cpf.sdc)" = \
-	     "$$(grep -c '^ *set_max_delay 1250 ' constraints/cpf.sdc)"
+	test "$$(grep -c '^ *set_max_delay ' $(STUDY_SDC)/cpf.sdc)" = \
+	     "$$(grep -c '^ *set_max_delay $$clk_period ' $(STUDY_SDC)/cpf.sdc)"
 
 # A saved layout STUDY_LAYOUT/STUDY_STAGE.def is timed at SS in func and
 # capture with the constraints in STUDY_CONSTRAINTS, which for a trial layout
@@ -437,4 +436,4 @@ checks-synth: $(SYNTH_NETLIST) $(BUILD)/4_scan.v $(BUILD)/5_place.v check-macro-
 	$(PYTHON) scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(BUILD)/4_scan.v --netlist $(BUILD)/5_place.v
 	$(PYTHON) scripts/check_vt.py $(SYNTH_NETLIST)
 
-ci: ci-function bench-fast ci-flow equivalence ci-early checks-synth test-checks
+ci: ci-function bench-slow ci-flow equivalence ci-early checks-synth test-checks

@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.111111,
+      "target_ns": 1.111111
     },
     {
       "port": "pclk",

@@ -100,7 +100,7 @@ if {[info exists ::env(CHECK_VIEWS_CORNER)]} {
   # Clocks, OCV, drivers and loads as constraints/cpf.sdc gives them to the
   # layout. The derates apply to the abstract as to any cell: its checks hold
   # the block's OCV already, its clock-to-output arcs do not.
-  create_clock -name clk  -period 1250  [get_ports clk]
+  create_clock -name clk  -period [expr {10000.0 / 9}] [get_ports clk]
   create_clock -name pclk -period 10000 [get_ports pclk]
   set_clock_uncertainty -setup 40  [get_clocks clk]
   set_clock_uncertainty -hold  10  [get_clocks clk]

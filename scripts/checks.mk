@@ -373,21 +373,22 @@ test-checks: test-check-scan test-check-reset-x test-check-scripts test-check-wi
              test-walk-ind-transfer test-record-stale test-periods
 
 # ------------------------------------------------------------------------------
-# Bench at the 900 MHz grade's period
+# Bench at release 1.5's period
 # ------------------------------------------------------------------------------
 
-# Every bench run at 10/9 ns, and the faulty copies that the bench and the
-# row check must fail there as at 1.25 ns
-FAST_PERIOD := 1.111111
+# The bench runs at the design's core period of 10/9 ns. Every run is repeated
+# at 1.25 ns, where release 1.5 was signed off, and the faulty copies that the
+# bench and the row check must fail there fail as at 10/9 ns.
+SLOW_PERIOD := 1.25
 
-.PHONY: bench-fast test-periods
-bench-fast:
-	$(MAKE) bench BENCH_DIR=build/bench_fast BENCH_PERIOD=$(FAST_PERIOD)
+.PHONY: bench-slow test-periods
+bench-slow:
+	$(MAKE) bench BENCH_DIR=build/bench_slow BENCH_PERIOD=$(SLOW_PERIOD)
 
 test-periods:
-	$(MAKE) test-walk-ind-transfer BENCH_PERIOD=$(FAST_PERIOD)
-	$(MAKE) test-check-rows BENCH_PERIOD=$(FAST_PERIOD)
-	$(MAKE) test-record-stale BENCH_PERIOD=$(FAST_PERIOD)
+	$(MAKE) test-walk-ind-transfer BENCH_PERIOD=$(SLOW_PERIOD)
+	$(MAKE) test-check-rows BENCH_PERIOD=$(SLOW_PERIOD)
+	$(MAKE) test-record-stale BENCH_PERIOD=$(SLOW_PERIOD)
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean build
