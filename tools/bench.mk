@@ -6,7 +6,7 @@ THREADS      ?= 8
 DESIGN_JSON  ?= design.json
 PYTHON       ?= python3
 BENCH_DIR    ?= build/bench
-BENCH_PERIOD ?= 1.25
+BENCH_PERIOD ?= 1.111111
 BENCH_BIN     = $(call bench_binary,$(BENCH_DIR))
 
 # Sources, runs and macro models as design.json and sim/ give them
