@@ -76,7 +76,7 @@ $(CHECK_DIR)/scan_chains.args: $(CHECK_DIR)/8_eco.v $(CHECK_SCAN_REPORT) scripts
 	$(PYTHON) scripts/scan_trace.py $< --report $(CHECK_SCAN_REPORT) --plusargs $@
 
 .PHONY: check-scan check-reset-x test-check-scan test-check-reset-x test-check-scripts test-checks signoff signoff-checks \
-        check-macro-list test-check-withdrawn check-rows test-check-rows release
+        check-macro-list test-check-withdrawn check-rows test-check-rows test-check-match release
 check-scan: $(CHECK_DIR)/scan_chains.args $(CHECK_DIR)/cells.sv $(CHECK_DIR)/8_eco.v tests/scan_shift_tb.sv
 	$(call check_run,scan_shift_tb,$(CHECK_DIR)/8_eco.v,$(CHECK_DIR)/cells.sv,$<,$(CHECK_DIR)/scan_shift.log)
 	@$(call check_verdict,SCAN,chain,$(CHECK_DIR)/scan_shift.log) \
@@ -244,10 +244,33 @@ test-check-rows: $(ROWS_CASE_BIN)
 	@test "$$(grep -l '^ROWS MISMATCH' $(ROWS_CASE_DIR)/run.*.log | wc -l)" = 2
 	@echo "the row check fails on the recorder that skips an invalid row 0, as it must"
 
+# The registered set match must fail the check on a copy of the RTL whose
+# match leaves out the set that a row installs.
+MATCH_CASE_DIR := $(CHECK_TEST_DIR)/record_match_install
+MATCH_CASE_BIN := $(call bench_binary,$(MATCH_CASE_DIR))
+MATCH_CASE_RTL := $(patsubst rtl/%,$(MATCH_CASE_DIR)/rtl/%,$(BENCH_RTL))
+
+$(MATCH_CASE_BIN): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) $(ROWS_BENCH) \
+                   tests/cases/record_match_install.patch
+	rm -rf $(MATCH_CASE_DIR)
+	mkdir -p $(MATCH_CASE_DIR)/rtl
+	cp $(filter rtl/%,$(BENCH_RTL)) $(MATCH_CASE_DIR)/rtl/
+	patch --quiet $(MATCH_CASE_DIR)/rtl/cpf_record.sv tests/cases/record_match_install.patch
+	$(call bench_build,$(MATCH_CASE_DIR),$(MATCH_CASE_RTL) $(BENCH_FILES) $(ROWS_BENCH))
+
+test-check-match: $(MATCH_CASE_BIN)
+	@rm -f $(MATCH_CASE_DIR)/run.*.log
+	@printf '%s\n' '+test=workload' '+test=record +pclk_phase_ns=0.23' > $(MATCH_CASE_DIR)/runs.txt
+	@if $(call bench_runs,$(MATCH_CASE_BIN),$(MATCH_CASE_DIR)/runs.txt,$(MATCH_CASE_DIR)); then \
+	  echo "the row check passed a set match that misses the row install"; exit 1; \
+	fi
+	@test "$$(grep -l '^BENCH FAIL: registered set match differs' $(MATCH_CASE_DIR)/run.*.log | wc -l)" = 2
+	@echo "the row check fails on the set match that misses the row install, as it must"
+
 else
 
 # Without the bench rules the row check cannot run, so it fails.
-check-rows test-check-rows:
+check-rows test-check-rows test-check-match:
 	@echo "$@: FAIL, no testbench rules under tools/"; exit 1
 
 endif
@@ -370,7 +393,7 @@ test-check-gds-xor: scripts/gds_xor.py tests/cases/moved_cell.py
 	@echo "gds_xor fails on a GDS with one cell moved, as it must"
 
 test-checks: test-check-scan test-check-reset-x test-check-scripts test-check-withdrawn test-check-rows \
-             test-walk-ind-transfer test-record-stale test-periods
+             test-check-match test-walk-ind-transfer test-record-stale test-periods
 
 # ------------------------------------------------------------------------------
 # Bench at release 1.5's period
