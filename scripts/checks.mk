@@ -76,7 +76,7 @@ $(CHECK_DIR)/scan_chains.args: $(CHECK_DIR)/8_eco.v $(CHECK_SCAN_REPORT) scripts
 	$(PYTHON) scripts/scan_trace.py $< --report $(CHECK_SCAN_REPORT) --plusargs $@
 
 .PHONY: check-scan check-reset-x test-check-scan test-check-reset-x test-check-scripts test-checks signoff signoff-checks \
-        check-macro-list test-check-withdrawn check-rows test-check-rows test-check-match release
+        check-macro-list test-check-withdrawn check-rows test-check-rows test-check-match test-check-queue release
 check-scan: $(CHECK_DIR)/scan_chains.args $(CHECK_DIR)/cells.sv $(CHECK_DIR)/8_eco.v tests/scan_shift_tb.sv
 	$(call check_run,scan_shift_tb,$(CHECK_DIR)/8_eco.v,$(CHECK_DIR)/cells.sv,$<,$(CHECK_DIR)/scan_shift.log)
 	@$(call check_verdict,SCAN,chain,$(CHECK_DIR)/scan_shift.log) \
@@ -201,10 +201,11 @@ test-check-withdrawn: scripts/check_withdrawn.py scripts/check_macro_list.tcl te
 # ------------------------------------------------------------------------------
 
 # The bench is built again with tb/cpf_tb_rows.sv bound into the recorder,
-# which compares the region buffer rows with the model's in every cycle. The
-# file stays out of design.json, because there a bench may not reach into the
-# design.
-ROWS_BENCH := tb/cpf_tb_rows.sv
+# which compares the region buffer rows with the model's in every cycle, and
+# tb/cpf_tb_queue.sv bound into the queue, which compares its head pointers
+# with the oldest entries. The files stay out of design.json, because there a
+# bench may not reach into the design.
+ROWS_BENCH := tb/cpf_tb_rows.sv tb/cpf_tb_queue.sv
 ROWS_DIR   ?= build/bench_rows
 
 ifdef bench_build
@@ -267,10 +268,33 @@ test-check-match: $(MATCH_CASE_BIN)
 	@test "$$(grep -l '^BENCH FAIL: registered set match differs' $(MATCH_CASE_DIR)/run.*.log | wc -l)" = 2
 	@echo "the row check fails on the set match that misses the row install, as it must"
 
+# The queue check must fail on a copy of the RTL whose BTB head pointer skips
+# the next oldest entry when the head leaves.
+QUEUE_CASE_DIR := $(CHECK_TEST_DIR)/queue_head_leave
+QUEUE_CASE_BIN := $(call bench_binary,$(QUEUE_CASE_DIR))
+QUEUE_CASE_RTL := $(patsubst rtl/%,$(QUEUE_CASE_DIR)/rtl/%,$(BENCH_RTL))
+
+$(QUEUE_CASE_BIN): $(DESIGN_JSON) $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) $(ROWS_BENCH) \
+                   tests/cases/queue_head_leave.patch
+	rm -rf $(QUEUE_CASE_DIR)
+	mkdir -p $(QUEUE_CASE_DIR)/rtl
+	cp $(filter rtl/%,$(BENCH_RTL)) $(QUEUE_CASE_DIR)/rtl/
+	patch --quiet $(QUEUE_CASE_DIR)/rtl/cpf_queue.sv tests/cases/queue_head_leave.patch
+	$(call bench_build,$(QUEUE_CASE_DIR),$(QUEUE_CASE_RTL) $(BENCH_FILES) $(ROWS_BENCH))
+
+test-check-queue: $(QUEUE_CASE_BIN)
+	@rm -f $(QUEUE_CASE_DIR)/run.*.log
+	@printf '%s\n' '+test=workload' '+test=backpressure +pclk_phase_ns=1.07' > $(QUEUE_CASE_DIR)/runs.txt
+	@if $(call bench_runs,$(QUEUE_CASE_BIN),$(QUEUE_CASE_DIR)/runs.txt,$(QUEUE_CASE_DIR)); then \
+	  echo "the queue check passed a BTB head that skips the next oldest entry"; exit 1; \
+	fi
+	@test "$$(grep -l '^BENCH FAIL: queue head pointer differs' $(QUEUE_CASE_DIR)/run.*.log | wc -l)" = 2
+	@echo "the queue check fails on the BTB head that skips the next oldest entry, as it must"
+
 else
 
 # Without the bench rules the row check cannot run, so it fails.
-check-rows test-check-rows test-check-match:
+check-rows test-check-rows test-check-match test-check-queue:
 	@echo "$@: FAIL, no testbench rules under tools/"; exit 1
 
 endif
@@ -393,7 +417,7 @@ test-check-gds-xor: scripts/gds_xor.py tests/cases/moved_cell.py
 	@echo "gds_xor fails on a GDS with one cell moved, as it must"
 
 test-checks: test-check-scan test-check-reset-x test-check-scripts test-check-withdrawn test-check-rows \
-             test-check-match test-walk-ind-transfer test-record-stale test-periods
+             test-check-match test-check-queue test-walk-ind-transfer test-record-stale test-periods
 
 # ------------------------------------------------------------------------------
 # Bench at release 1.5's period
