@@ -197,6 +197,37 @@ repair_timing -setup
 repair_hold $flow(hold_margin,eco)
 close_round $resized
 
+# Worst setup or hold slack over every scene
+proc worst_scene_slack {} {
+  set worst {}
+  foreach scene [sta::scenes] {
+    foreach check {max min} {
+      lappend worst [sta::time_sta_ui [sta::worst_slack_scene $scene $check]]
+    }
+  }
+  return [tcl::mathfunc::min {*}$worst]
+}
+
+# ------------------------------------------------------------------------------
+# Closing rounds
+# ------------------------------------------------------------------------------
+
+# The second round's route can still leave a path a few ps short, most often
+# a scan step between two gated branches at FF. Rounds of repair alone follow
+# on the extracted wires while any scene fails, up to two.
+for {set round 3} {$round <= 4} {incr round} {
+  extract 8_eco_round
+  set worst [worst_scene_slack]
+  puts [format "ECO: worst slack %.1f ps before round %d" $worst $round]
+  if {$worst >= 0} {
+    break
+  }
+  open_round
+  repair_timing -setup
+  repair_hold $flow(hold_margin,eco)
+  close_round {}
+}
+
 # The database and DEF are written before the final extraction.
 save_stage 8_eco 1
 write_verilog $build_dir/8_eco.v
