@@ -42,6 +42,81 @@ puts "Macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
 clock_tree_synthesis -buf_list $flow(clock_buffers) -root_buf $flow(clock_root) -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# Nets that feed only buffers, inverters and clock gates
+proc is_trunk {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Nets below a clock gate, traced up through the tree's buffers
+proc behind_gate {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 1
+    }
+    set net ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq ""} {
+      return 0
+    }
+  }
+}
+
+# Long gated branches
+# The tree builder can hang a leaf far from its trunk driver when a gated
+# group's registers are spread, and the leaf then sees a slow edge. In a trial
+# at 10/9 ns one recorder leaf took 72 ps behind 86 um of trunk wire, which
+# spread the clk registers over 30.8 ps. Each buffer so far from its driver
+# below a clock gate is moved halfway towards it, so that its own strong
+# drive takes the longer wire, and the trims below balance it with the rest.
+# Repeaters on these branches instead spread the registers over 38.9 ps in
+# another trial, and on every trunk over 61.4 ps.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![is_trunk $net] || ![behind_gate $net]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found driver_x driver_y
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$load getAvgXY] found load_x load_y
+      set length [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($dbu)}]
+      if {$length > $flow(trunk_reach)} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + ($driver_x - $load_x) / 2}] [expr {$y + ($driver_y - $load_y) / 2}]
+        incr moved
+      }
+    }
+  }
+}
+puts "Long gated branches with the leaf moved halfway: $moved"
 estimate_parasitics -placement
 
 # Trunk nets, which reach no register, get double spacing on M5 to M7. The
@@ -55,16 +130,6 @@ foreach layer $flow(clock_ndr_layers) {
   lappend rule_layers $layer *2
 }
 create_ndr -name clock_trunk -spacing $rule_layers
-
-# Nets that feed only buffers, inverters and clock gates
-proc is_trunk {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
 
 set trunks 0
 foreach net [$block getNets] {
