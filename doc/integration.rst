@@ -79,7 +79,7 @@ The block expects the clocks below.
 =========== ============ ============================ =====================================================================
 Clock       ``func``     ``shift``, ``capture``       Relation
 =========== ============ ============================ =====================================================================
-``clk``     1.25 ns      10 ns                        core clock of the fetch unit and predictor
+``clk``     10/9 ns      10 ns                        core clock of the fetch unit and predictor
 ``pclk``    10 ns        10 ns                        asynchronous to ``clk`` in ``func``, in phase with it in the test modes
 =========== ============ ============================ =====================================================================
 
@@ -116,7 +116,7 @@ Reset       Minimum low time                             At the nominal clocks
 
 At power-up both resets are asserted with both clocks running and are released in any order after their minimum length. After a core reset the core clears its eight macros in 256 cycles and takes the configuration from the APB domain, and ``line_ready`` rises no earlier than 257 ``clk`` cycles after the synchronized core reset ends (edge R of the Interface Specification, section 3.5). The lookahead and redirect inputs have no ready signal, and the engine ignores them until ``line_ready`` is high. What a reset of one domain does alone is specified in sections 3.3, 3.4 and 7.4 of the Interface Specification.
 
-In ``func`` each reset pin is bounded to its synchronizer by a maximum delay of one core period (1.25 ns), and hold is not checked because the synchronizer resolves an arrival at any time. In run r14, on the release 1.3 layout, the flow's timing met that bound with 1,094.8 ps to spare at SS. In the test modes the tester drives both resets as timed inputs (section 5.1).
+In ``func`` each reset pin is bounded to its synchronizer by a maximum delay of one core period (10/9 ns), and hold is not checked because the synchronizer resolves an arrival at any time. In run r14, on the release 1.3 layout, the flow's timing met that bound with 1,094.8 ps to spare at SS. In the test modes the tester drives both resets as timed inputs (section 5.1).
 
 5. Port Timing
 ==============

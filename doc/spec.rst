@@ -16,7 +16,7 @@ The targets of the block are listed below.
 ================================ ==================================================================
 Target                           Value
 ================================ ==================================================================
-Core clock                       800 MHz (1.25 ns)
+Core clock                       900 MHz (10/9 ns), 800 MHz in release 1.5
 APB clock                        100 MHz, asynchronous to the core clock
 Scan shift                       100 MHz on eight chains
 Size                             about 50,000 placed standard cells and eight SRAM macros
@@ -30,7 +30,7 @@ Static IR drop                   within 3% on each rail
 Record rate                      at least 85% of the site bundles of the sustained workload
 ================================ ==================================================================
 
-The RTL was frozen at commit 2f06064, after the bench, coverage and mutants passed on it. A later RTL change needs a reason from a report, a review or a failing test, written in its commit. Release 1.1 changes the recorder, for the reason that section 3.1 gives. Release 1.2 keeps the function and the outline and recovers cell area and hold buffers through the synthesis settings, the clock tree's scan order and the hold repair (sections 7.1, 8 and 9). Release 1.5 is revision 2 of the block, with the control bit ``CTRL.WALK_IND``, built from its own sources as a new layout on the floorplan of release 1.4.1 (section 7.6). The figures in this document are planned or estimated, except the model's figures in section 3.1 and the measured bases of release 1.2, which name their runs. Other measured figures are kept with the runs.
+The RTL was frozen at commit 2f06064, after the bench, coverage and mutants passed on it. A later RTL change needs a reason from a report, a review or a failing test, written in its commit. Release 1.1 changes the recorder, for the reason that section 3.1 gives. Release 1.2 keeps the function and the outline and recovers cell area and hold buffers through the synthesis settings, the clock tree's scan order and the hold repair (sections 7.1, 8 and 9). Release 1.5 is revision 2 of the block, with the control bit ``CTRL.WALK_IND``, built from its own sources as a new layout on the floorplan of release 1.4.1 (section 7.6). Release 2.0 is its 900 MHz speed grade, with the same function, outline, floorplan and pins, and changes to the recorder and other units for speed (sections 3.2 and 6.3). The figures in this document are planned or estimated, except the model's figures in section 3.1 and the measured bases of release 1.2, which name their runs. Other measured figures are kept with the runs.
 
 2. Units
 ========
@@ -141,6 +141,17 @@ The table's port was not the limit. A recorder that took every bundle at the edg
 
 The region buffer keeps two rows, so the walker's lookup of a buffered set and the result register's input are unchanged. The rules at full buffers, resets and mode changes are given in the Interface Specification, section 6.1.
 
+3.2 Recorder at 900 MHz
+-----------------------
+
+The merge reads a row, compares the oldest bundle's sites with its four records, merges them in lane order and writes the row back, all in one cycle. This loop must stay in one cycle. When two bundles of one region reach the head in consecutive cycles, the second must see the records that the first merged, or a new site overwrites the record just written and a repeated site is installed again at conf 1 instead of being raised to conf 2. A compare against the rows of the cycle before would do exactly that, so nothing of the loop itself is moved to an earlier cycle.
+
+What is moved out is the choice of the row. In release 1.5 the head's set was compared with both row sets in the merge cycle, and the result selected the row that the merge reads, which put an 8-bit compare and the select's fanout to 256 multiplexers ahead of the record compare. Each cycle the recorder now registers the comparison of each row's next set with the next head set (``head_in_row``), and the row that the merge will read (``source_row``), from the values that the head entry and the rows load at that edge. The merge, the row flags and the bundle buffer use these registers, and give the same rows in every cycle as before.
+
+The register values are checked against the comparison that they replace in every cycle of every bench run by the row check (section 10.2). A copy whose registered match leaves out the set that a row installs fails that check (``make test-check-match``). The head entry is clocked no later than the rows, so the merge's bundle fields do not launch behind its records: in the development layout of release 2.0, at SS on the flow's extraction, the head entry's registers had a mean clock arrival of 209.5 ps and the rows 216.0 and 216.5 ps.
+
+At placement, before any timing repair, the recorder's worst slack went from -68.1 ps over 511 ends to +30.6 ps with this change, against the 5% of the period (-55.6 ps) that detailed routing waits for.
+
 4. Memories
 ===========
 
@@ -195,7 +206,7 @@ The block has the two clocks below. They are asynchronous in functional operatio
 ======= ============ ================ ======================= =================== ==================
 Clock   Port         ``func`` period  ``shift``, ``capture``  Setup uncertainty   Hold uncertainty
 ======= ============ ================ ======================= =================== ==================
-clk     ``clk``      1.25 ns          10 ns                   40 ps               10 ps
+clk     ``clk``      10/9 ns          10 ns                   40 ps               10 ps
 pclk    ``pclk``     10 ns            10 ns                   300 ps              10 ps
 ======= ============ ================ ======================= =================== ==================
 
@@ -204,7 +215,7 @@ The sign-off modes are set by ``scan_en`` as shown below. No other test port is 
 =========== ============= ===========================================================================
 Mode        ``scan_en``   Timing between ``clk`` and ``pclk``
 =========== ============= ===========================================================================
-func        0             crossings bounded by a maximum delay of 1.25 ns, with no hold check
+func        0             crossings bounded by a maximum delay of one core period, with no hold check
 shift       1             both clocks at 10 ns, timed together
 capture     0             both clocks at 10 ns, timed together
 =========== ============= ===========================================================================
@@ -251,25 +262,25 @@ Because the test modes time ``pclk`` registers against ``clk`` registers, the ``
 6. Timing Budget
 ================
 
-At SS the core cycle of 1,250 ps leaves 1,210 ps after the 40 ps setup uncertainty, before the 5% derate on cells and nets. The macros have typical-only views, so their clock-to-output of 218 ps is derated by 10% to 240 ps. Every budget that includes a macro is an estimate.
+The core clock runs at 900 MHz. At SS its cycle of 1,111.1 ps (10/9 ns) leaves 1,071.1 ps after the 40 ps setup uncertainty, before the 5% derate on cells and nets. Release 1.5 ran the same design at 1,250 ps, and every port budget below kept its absolute value, so each inside share is 138.9 ps shorter than in that release. The macros have typical-only views, so their clock-to-output of 218 ps is derated by 10% to 240 ps. Every budget that includes a macro is an estimate.
 
 6.1 Call-graph table read path
 ------------------------------
 
-The read path runs from the bank macros' clock through the 4:1 bank mux and the tag compare into the result register. The macros are clocked 50 ps ahead of the registers (section 8), which starts the path earlier and gives it 1,260 ps. Its budget is shown below.
+The read path runs from the bank macros' clock through the 4:1 bank mux and the tag compare into the result register. The macros are clocked 50 ps ahead of the registers (section 8), which starts the path earlier and gives it 1,121 ps. Its budget is shown below.
 
 =================================================================== =========
 Item                                                                ps
 =================================================================== =========
-Period less setup uncertainty                                       1,210
+Period less setup uncertainty                                       1,071
 Macro clock advance                                                 50
-**Available**                                                       **1,260**
+**Available**                                                       **1,121**
 Macro clock-to-output, derated by 10%                               240
 Wire from the banks' read pins to the channel's midline             120
 Bank mux, tag compare and hit logic                                 300
 Result register setup                                               30
 **Used**                                                            **690**
-**Margin before the 5% derate**                                     **570**
+**Margin before the 5% derate**                                     **431**
 =================================================================== =========
 
 The 5% derate on the wire, the logic and both clock paths takes about 50 ps of the margin at most. The rest is held for the risk that the rebanking brings, since spreading four macros lengthens exactly this path. The floorplan keeps its wire short (section 7.2). This budget is an estimate.
@@ -289,31 +300,31 @@ The other budgets follow from the port budgets and the macros' requirements. Por
      - Plan
    * - registers to macro inputs
      -
-     - 1,110 ps
-     - 1,210 ps less the 50 ps clock advance and the macros' 50 ps setup (estimate)
+     - 971 ps
+     - 1,071 ps less the 50 ps clock advance and the macros' 50 ps setup (estimate)
    * - line pins to line register
      - 560 ps
-     - 650 ps
+     - 511 ps
      - register within 20 um of its pins
    * - ``line_ready``
      - 560 ps
-     - 650 ps
+     - 511 ps
      - driven from a register under the north pins
    * - lookahead pins to pin register
      - 625 ps
-     - 585 ps
+     - 446 ps
      - registered beside the pins before any logic
    * - redirect pins to pin register
      - 675 ps
-     - 535 ps
+     - 396 ps
      - registered beside the pins before any logic
    * - insert payloads and valids
      - 500 ps
-     - 710 ps
+     - 571 ps
      - launched from the skid buffer beside the east edge
    * - ``btb_ready``, ``ind_ready``
      - 500 ps
-     - 710 ps
+     - 571 ps
      - end in the two-entry skid buffer of each port
    * - APB inputs and outputs
      - 4 ns
@@ -325,6 +336,27 @@ The other budgets follow from the port budgets and the macros' requirements. Por
      - scan ports on the west edge
 
 The hold requirement of 50 ps at every macro input is met by the macros' clock advance without delay cells (section 8). This too is an estimate.
+
+6.3 Paths changed for 900 MHz
+-----------------------------
+
+Synthesized at 10/9 ns and placed on the floorplan of release 1.5, before any timing repair, the RTL of release 1.5 failed at five points. Each was changed at its cause, with the latency, the one-cycle table read, bank select and tag compare, and the outputs of every cycle kept. The recorder's change is described in section 3.2, and the others below. The slacks are worst slacks at SS at placement. Each figure after a change was taken with the changes of its own unit alone on the release 1.5 sources, and placement moves the slack of untouched paths by up to about 40 ps from one netlist to the next.
+
+=================================== ==================== ============ ============
+Registers or pins                   Unit                 Before       After
+=================================== ==================== ============ ============
+region buffer rows                  recorder             -68.1 ps     +30.6 ps
+queue drop count (``pending_q``)    counters             -37.9 ps     +82.5 ps
+walker candidate (``walk_cand``)    walker               -31.4 ps     +6.1 ps
+S3 BTB address (``site_btb_pc``)    pick                 -27.8 ps     +205.6 ps
+S3 target (``site_target``)         pick                 -20.3 ps     +1.4 ps
+indirect filter read enable         queue                -26.5 ps     +112.8 ps
+=================================== ==================== ============ ============
+
+* **Walker.** The BTB address and the target of each of the row's four records are formed in parallel, and the head select picks from the finished sums. The target's low 32 bits are summed per record, and the carry out chooses the region's upper 15 bits, their successor or their predecessor. These neighbours, and the region's successor for the BTB address, are registered with the table lookup and held while the request is walked.
+* **Pick unit.** In S3 the BTB address adds into the 5-bit parcel index only, and its carry out selects the line address or the line address plus one, which is registered in S2. The target sums its low 32 bits, AUIPC and JALR borrow included, and the carry out chooses the address's upper 15 bits, their successor or their predecessor, since the low sum moves them by one at most.
+* **Event counters.** The queue-drop counter registers its operands, the candidates offered and the free queue entries (saturated at 7), and forms the drop count after that register, because the offered candidates arrive late in the cycle. Each count and read add takes the low eight bits and chooses the upper 24 by a carry select.
+* **Queue heads.** The oldest BTB entry and the oldest indirect entry are each held in a 16-bit one-hot register, so the head mux and the filters' macro read enables start at a register. At each edge a pointer keeps the head, takes the next oldest entry of its kind when the head leaves, or takes the first entry of its kind written at that edge when none is left. The row-check bench compares both pointers with the age compare that they replaced in every cycle (section 10.2).
 
 7. Physical Plan
 ================
@@ -665,7 +697,7 @@ The Interface Specification and a cycle-accurate reference model come before the
 
 The bench must hold at every core period from 10/9 ns to 1.25 ns, because its stimulus is the only part of it that depends on the ratio of the clocks. Its core clock averages the stated period, since a half period rounded to 1 ps would drift against ``pclk`` in every ``pclk`` cycle. Every phase that places an event against a transfer measures the transfer's latency in core cycles, or sweeps across it, instead of assuming one ratio. One run keeps a period that does not divide 10 ns, so that the phase between the clocks still moves. Each run prints its clock period, and CI runs the bench at 1.25 ns and at 10/9 ns.
 
-The state of the region buffer rows is not seen at the ports, so the row check (``make check-rows``, also run by ``make signoff``) builds the testbench again with a checker bound into the recorder. Once the port comparison has started, it compares the valid, dirty, set and LRU state of both rows with the model's in every cycle of every bench run and stops the run at the first difference. It must fail on a copy of the recorder that compares a bundle with the rows as they stood one cycle earlier (tests/cases), which the directed cases of the recorder expose. The checker is not part of the sign-off command's testbench, which may not reach into the design.
+The state of the region buffer rows is not seen at the ports, so the row check (``make check-rows``, also run by ``make signoff``) builds the testbench again with a checker bound into the recorder. Once the port comparison has started, it compares the valid, dirty, set and LRU state of both rows with the model's in every cycle of every bench run and stops the run at the first difference. It must fail on a copy of the recorder that compares a bundle with the rows as they stood one cycle earlier (tests/cases), which the directed cases of the recorder expose. In the same runs it compares the recorder's registered set match and merge source row with the comparison that they replace (section 3.2), and the queue's registered head pointers with the oldest entries of each kind (section 6.3). Each of these checks fails on a copy of the RTL with the matching fault (``make test-check-match``, ``make test-check-queue``). The checkers are not part of the sign-off command's testbench, which may not reach into the design.
 
 10.2 Runs
 ---------
@@ -727,7 +759,7 @@ The whole build and check are run by::
 
 This rebuilds the block from a clean checkout to GDS and the hand-off views, ECOs included, and runs the command and then the project's own checks. The block is signed off when one such run gives SIGNOFF PASS and the project's checks pass. Until then each miss is listed as pending with its figure and cause. An earlier release is rebuilt from its own commit, whose files hold its own limits. Without the locked folder beside that checkout, the command's lock check is not applicable, and the rest of the run stands.
 
-The locked limits hold the clock periods and uncertainties by mode, the port budgets by mode, the driver and load of every port, the 1.25 ns bound on crossings, the 3% IR limit, signals no higher than M7, the macro powers, and the goals of 100% line rate and 7 cycles of latency. The block's own configuration adds the goal of at least 85% on the record rate. Their cell setting of 100,000 is a ceiling against a runaway synthesis, at twice the estimate, because synthesis settings alone move the count by half. The targets that the command does not measure are held by the project's own checks below.
+The locked limits hold the clock periods and uncertainties by mode, the port budgets by mode, the driver and load of every port, the bound of one core period on crossings, the 3% IR limit, signals no higher than M7, the macro powers, and the goals of 100% line rate and 7 cycles of latency. The block's own configuration adds the goal of at least 85% on the record rate. Their cell setting of 100,000 is a ceiling against a runaway synthesis, at twice the estimate, because synthesis settings alone move the count by half. The targets that the command does not measure are held by the project's own checks below.
 
 .. list-table::
    :header-rows: 1
