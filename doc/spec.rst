@@ -148,7 +148,7 @@ The merge reads a row, compares the oldest bundle's sites with its four records,
 
 What is moved out is the choice of the row. In release 1.5 the head's set was compared with both row sets in the merge cycle, and the result selected the row that the merge reads, which put an 8-bit compare and the select's fanout to 256 multiplexers ahead of the record compare. Each cycle the recorder now registers the comparison of each row's next set with the next head set (``head_in_row``), and the row that the merge will read (``source_row``), from the values that the head entry and the rows load at that edge. The merge, the row flags and the bundle buffer use these registers, and give the same rows in every cycle as before.
 
-The register values are checked against the comparison that they replace in every cycle of every bench run by the row check (section 10.2). A copy whose registered match leaves out the set that a row installs fails that check (``make test-check-match``). The head entry is clocked no later than the rows, so the merge's bundle fields do not launch behind its records: in the development layout of release 2.0, at SS on the flow's extraction, the head entry's registers had a mean clock arrival of 209.5 ps and the rows 216.0 and 216.5 ps.
+The register values are checked against the comparison that they replace in every cycle of every bench run by the row check (section 10.2). A copy whose registered match leaves out the set that a row installs fails that check (``make test-check-match``). The head entry is clocked no later than the rows, so the merge's bundle fields do not launch behind its records. In run r22, at SS on the flow's extraction, the head entry's registers had a mean clock arrival of 216.1 ps and the rows 217.8 and 216.9 ps.
 
 At placement, before any timing repair, the recorder's worst slack went from -68.1 ps over 511 ends to +30.6 ps with this change, against the 5% of the period (-55.6 ps) that detailed routing waits for.
 
@@ -666,6 +666,8 @@ The ECO stage then finishes the work in two steps. A buffer adds 12 to 30 ps at 
 The kit's hold delay cells HB2xp67 to HB4xp67 are free for hold repair besides the buffers, and for nothing else. The shortest, HB1xp67, is barred, because with it the repair took two or three cells for a line input where one longer cell serves. In release 1.2 the delay cells were free in every repair, and the setup repair after the tree gave 944 port and repair buffers the HB2xp67 cell for its area (run r11). Those cells were not hold buffers, so the hold buffer report did not count them, and they gave away drive that a later fix would want. Release 1.3 bars the delay cells from the setup and design repairs and frees them only while hold repair runs. Hold repair also resizes cells on the paths that it pads, and it would turn the port buffers into delay cells, so the port buffers are held at their cells while it runs. Every delay cell in the layout is then a hold buffer, and the hold buffer report fails on any other.
 
 Release 1.1's 4,406 hold buffers (run r08) fell into three shares: 2,577 on scan chain steps, 1,071 behind the line inputs and 287 on core paths. The hold buffer report gives each buffer's class, the stage that inserted it and the cause of its worst path: the capture clock arriving later than the launch by more than the hold need (late capture), a data path shorter than the hold time and uncertainty with the clocks together (short path), or an input port's budget. In run r08 the three stages inserted 1,602, 1,282 and 1,522 buffers, and the causes were 1,496 late capture, 1,423 short path and 1,487 port budget. 97.5% of the scan-step buffers served steps between registers of different clock gates, which the chain order of section 9 removes.
+
+At 10/9 ns the layout of run r22 holds 1,374 hold buffers, 1,012 of them for port budgets. A line input's path from its pin is its input buffer and one gate, about 35 ps at FF, and its register is clocked about 17 ps after the mean arrival from which the input delay counts, so most line bits lack 0 to 3 ps and take one cell. A redirect register is clocked about 25 ps after that mean, which no clock move within the skew limit covers. The 298 core buffers serve short paths between gated branches, mostly the bundle buffer's shift from entry to entry. The causes and the fixes tried are given in run r22's record.
 
 9. Scan
 =======
