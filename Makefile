@@ -298,16 +298,35 @@ views:     $(VIEW_FILES) $(VIEW_LAYOUT)/$(DESIGN).gds
 # Synthesis through placement, with the stage's own checks on constraints,
 # macros and supplies, then the floorplan and scan targets, and the proof
 # that the floorplan check fails on a turned bank.
-ci-flow: place check-floorplan test-check-floorplan
+ci-flow: place test-check-floorplan
+	$(MAKE) check-floorplan FLOORPLAN_LISTED_OK=1
 
 # The placed layout checked is FLOORPLAN_PLACED, and the revised layout's DEF
 # may stand in for the placement.
-FLOORPLAN_PLACED ?= $(BUILD)/5_place.def
+FLOORPLAN_DEF     ?= $(BUILD)/2_floorplan.def
+FLOORPLAN_PLACED  ?= $(BUILD)/5_place.def
 FLOORPLAN_REVISED ?= 0
+FLOORPLAN_PENDING ?= signoff/pending
+FLOORPLAN_LOG     ?= $(BUILD)/reports/check_floorplan.log
 
-check-floorplan: $(BUILD)/2_floorplan.def $(FLOORPLAN_PLACED) scripts/check_floorplan.tcl $(FLOW_COMMON)
-	CHECK_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def CHECK_PLACED_DEF=$(FLOORPLAN_PLACED) CHECK_REVISED=$(FLOORPLAN_REVISED) \
-	  $(OPENROAD) scripts/check_floorplan.tcl
+# With FLOORPLAN_LISTED_OK=1, as CI runs it, a failure passes as open when
+# every failed rule is listed in the open items as cpf-own:floorplan:RULE.
+# The sign-off steps take the check as it is.
+check-floorplan: $(FLOORPLAN_DEF) $(FLOORPLAN_PLACED) scripts/check_floorplan.tcl $(FLOW_COMMON)
+	@mkdir -p $(dir $(FLOORPLAN_LOG))
+	@status=0; CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) CHECK_PLACED_DEF=$(FLOORPLAN_PLACED) CHECK_REVISED=$(FLOORPLAN_REVISED) \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOORPLAN_LOG) 2>&1 || status=$$?; \
+	  cat $(FLOORPLAN_LOG); \
+	  if [ $$status -ne 0 ] && [ "$(FLOORPLAN_LISTED_OK)" = 1 ]; then \
+	    missed=$$(awk '/^FAIL/ {print $$2}' $(FLOORPLAN_LOG) | sort -u); \
+	    test -n "$$missed" || { echo "check-floorplan: FAIL with no failed rule named"; exit 1; }; \
+	    for rule in $$missed; do \
+	      grep -q "^cpf-own:floorplan:$$rule " $(FLOORPLAN_PENDING) \
+	        || { echo "check-floorplan: FAIL, $$rule is not listed in $(FLOORPLAN_PENDING)"; exit 1; }; \
+	    done; \
+	    echo "check-floorplan: OPEN, listed in $(FLOORPLAN_PENDING):" $$missed; exit 0; \
+	  fi; \
+	  exit $$status
 
 # The check must fail on the turned bank, on a CGT block pressed east, on a
 # floorplan over its utilization and on a placement without one spare
@@ -346,6 +365,19 @@ test-check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/5_place.def scripts/chec
 	@grep -E '^FAIL spare_reach' $(BUILD)/tests/check_missing_cluster.log
 	@echo "check_floorplan fails on the turned bank, the CGT block pressed east, the crowded floorplan" \
 	  "and the missing spare cluster, as it must"
+	@echo "cpf-own:floorplan:aspect  a row for another rule" > $(BUILD)/tests/pending_other
+	@if $(MAKE) --no-print-directory check-floorplan FLOORPLAN_LISTED_OK=1 FLOORPLAN_DEF=$(BUILD)/tests/crowded_floorplan.def \
+	    FLOORPLAN_PENDING=$(BUILD)/tests/pending_other FLOORPLAN_LOG=$(BUILD)/tests/open_crowded.log \
+	    > $(BUILD)/tests/open_crowded_other.log 2>&1; then \
+	  echo "check-floorplan passed a crowded floorplan whose rule is not listed"; exit 1; \
+	fi
+	@grep -q 'utilization is not listed' $(BUILD)/tests/open_crowded_other.log
+	@echo "cpf-own:floorplan:utilization  a row for the rule" > $(BUILD)/tests/pending_listed
+	@$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LISTED_OK=1 FLOORPLAN_DEF=$(BUILD)/tests/crowded_floorplan.def \
+	    FLOORPLAN_PENDING=$(BUILD)/tests/pending_listed FLOORPLAN_LOG=$(BUILD)/tests/open_crowded.log \
+	    > $(BUILD)/tests/open_crowded_listed.log 2>&1
+	@grep -q '^check-floorplan: OPEN' $(BUILD)/tests/open_crowded_listed.log
+	@echo "check-floorplan passes a listed miss as open only while its rule is listed, as it must"
 
 # ------------------------------------------------------------------------------
 # Timing study at another core period

@@ -22,7 +22,7 @@ The ports are listed below by interface. Addresses on the redirect and insert po
 =================== ===== ===== ========= ====================================================
 Port                Dir   Width Clock     Meaning
 =================== ===== ===== ========= ====================================================
-clk                 in    1               core clock, 1.25 ns
+clk                 in    1               core clock, 10/9 ns
 rst_n               in    1               core reset, asynchronous, active low
 line_valid          in    1     clk       a line is offered
 line_ready          out   1     clk       the engine accepts lines
