@@ -61,7 +61,9 @@ if {[catch {
     read_sdc $sdc_file
 
     if {$::env(CPF_SPEF) eq "placement"} {
+        # Clock wires at M5, as the flow estimates them before routing
         source $platform/setRC.tcl
+        set_wire_rc -clock -layer M5
         estimate_parasitics -placement
         set wires "placement estimate"
     } else {
@@ -272,6 +274,7 @@ proc clock_group {pin} {
             set group_of_net([$net getName]) "ungated [[lindex $ports 0] getName]"
         } elseif {[string match ICG* [[$driver getMaster] getName]]} {
             set group_of_net([$net getName]) [string map {\\ ""} [$driver getName]]
+            set ::gate_of_group($group_of_net([$net getName])) $driver
         } else {
             set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
             if {[llength $inputs] != 1} {
@@ -308,6 +311,53 @@ puts "clk registers by clock gate, latest group mean first"
 puts [format "%-40s %6s %8s %8s %8s %8s %10s" group count min mean max spread "from mean"]
 foreach row [lsort -real -decreasing -index 6 $rows] {
     puts [format "%-40s %6d %8.1f %8.1f %8.1f %8.1f %+10.1f" {*}$row]
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates against their registers
+# ------------------------------------------------------------------------------
+
+# Box of each gate's registers, the gate's distance to their centre and to the
+# furthest of them, the delay from the gate's output to their mean arrival and
+# the slowest edge at their clock pins
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set gate_rows {}
+foreach pin [all_registers -rise_clock clk -clock_pins] {
+    set group [clock_group $pin]
+    if {![info exists gate_of_group($group)]} {
+        continue
+    }
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    dict lappend gate_points $group [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        [get_property $pin slew_max_rise]]
+}
+dict for {group points} $gate_points {
+    set gate $gate_of_group($group)
+    lassign [$gate getLocation] gate_x gate_y
+    set gate_x [expr {$gate_x / double($dbu)}]
+    set gate_y [expr {$gate_y / double($dbu)}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set reach [tcl::mathfunc::max {*}[lmap point $points {
+        expr {abs([lindex $point 0] - $gate_x) + abs([lindex $point 1] - $gate_y)}
+    }]]
+    set output [get_pins [$gate getName]/GCLK]
+    set values [dict get $gate_groups $group]
+    lappend gate_rows [list $group [[$gate getMaster] getName] \
+        [llength [[[$gate findITerm GCLK] getNet] getITerms]] \
+        [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] \
+        [expr {abs([mean $xs] - $gate_x) + abs([mean $ys] - $gate_y)}] $reach \
+        [expr {[mean $values] - [get_property $output arrival_max_rise]}] \
+        [tcl::mathfunc::max {*}[lmap point $points {lindex $point 2}]] \
+        [expr {[mean $values] - $clk_mean}]]
+}
+
+puts ""
+puts "clk clock gates against their registers, latest group mean first (um and ps)"
+puts [format "%-40s %-20s %5s %7s %7s %7s %7s %7s %6s %10s" gate cell loads width height centre reach delay edge "from mean"]
+foreach row [lsort -real -decreasing -index 9 $gate_rows] {
+    puts [format "%-40s %-20s %5d %7.1f %7.1f %7.1f %7.1f %7.1f %6.1f %+10.1f" {*}$row]
 }
 
 puts "clock_insertion: [expr {$failed ? "FAIL" : "PASS"}] at $corner, wires from $wires"
