@@ -16,6 +16,9 @@ PNR     = laypnr -threads $(THREADS) -no_init -no_splash -exit
 SIM     = poppy sim
 EQCHECK = eqcheck
 
+# Options of the tree builder beyond OpenROAD's, for the clock tree stage
+export CTS_HOOK := tools/cts_hook.tcl
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
