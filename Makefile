@@ -71,7 +71,7 @@ $(STAMPS)/4_scan: $(STAMPS)/3_pdn flow/scan.tcl flow/paths.tcl $(FLOW_COMMON) st
 	$(sum_inputs)
 $(STAMPS)/5_place: $(STAMPS)/4_scan flow/place.tcl flow/spares.tcl flow/checks.tcl flow/paths.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
 	$(sum_inputs)
-$(STAMPS)/6_cts: $(STAMPS)/5_place flow/cts.tcl flow/clocks.tcl flow/scan_order.tcl flow/paths.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
+$(STAMPS)/6_cts: $(STAMPS)/5_place flow/cts.tcl flow/clocks.tcl flow/scan_order.tcl flow/paths.tcl $(CTS_HOOK) $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
 	$(sum_inputs)
 $(STAMPS)/7_route: $(STAMPS)/6_cts flow/route.tcl flow/paths.tcl $(FLOW_COMMON) $(CONSTRAINTS) stamp-always
 	$(sum_inputs)

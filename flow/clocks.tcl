@@ -188,7 +188,8 @@ proc trim_clock_leaves {} {
 # ------------------------------------------------------------------------------
 
 # Each clock gate of a clock with the register clock pins behind it, through
-# its branch of buffers, and the buffers that its output drives.
+# its branch of buffers, and for each buffer that its output drives, the pins
+# behind that buffer.
 proc clock_gate_groups {clock} {
   set groups [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -200,12 +201,12 @@ proc clock_gate_groups {clock} {
       continue
     }
     set pins {}
-    set roots {}
-    set nets [list [[$inst findITerm GCLK] getNet]]
-    set first 1
+    set roots [dict create]
+    set nets [list [list [[$inst findITerm GCLK] getNet] ""]]
     while {[llength $nets]} {
       set next {}
-      foreach net $nets {
+      foreach entry $nets {
+        lassign $entry net root
         foreach iterm [$net getITerms] {
           if {![$iterm isInputSignal]} {
             continue
@@ -213,17 +214,18 @@ proc clock_gate_groups {clock} {
           set load [$iterm getInst]
           set master [[$load getMaster] getName]
           if {[regexp {^(SDFH|DLL)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-            lappend pins [get_pins [pin_name $iterm]]
-          } elseif {[regexp {^BUF} $master]} {
-            if {$first} {
-              lappend roots [$load getName]
+            set pin [get_pins [pin_name $iterm]]
+            lappend pins $pin
+            if {$root ne ""} {
+              dict lappend roots $root $pin
             }
-            lappend next [[$load findITerm Y] getNet]
+          } elseif {[regexp {^BUF} $master]} {
+            set branch [expr {$root eq "" ? [$load getName] : $root}]
+            lappend next [list [[$load findITerm Y] getNet] $branch]
           }
         }
       }
       set nets $next
-      set first 0
     }
     if {[llength $pins]} {
       dict set groups [$inst getName] [list $pins $roots]
@@ -232,25 +234,27 @@ proc clock_gate_groups {clock} {
   return $groups
 }
 
-# Gives each clock gate of clk, and then the buffer that its output drives
-# where there is one, the size and threshold that bring the mean arrival of
-# the gate's registers nearest the mean of all clk registers, where it lies
-# further off than the tolerance. The leaf trim cannot move a whole branch
-# behind a gate, since each leaf driver already takes the size that serves
-# its own registers. Returns the names of the changed cells.
+# Gives each clock gate of clk the size and threshold that bring the mean
+# arrival of its registers nearest the mean of all clk registers, and then
+# each buffer that the gate drives the same for the registers behind it,
+# where they lie further off than the tolerance. The leaf trim cannot move a
+# whole branch, since each leaf driver already takes the size that serves its
+# own registers. A gate with several branches was seen with one branch 5 ps
+# later than the other after routing, so each branch is trimmed on its own.
+# Returns the names of the changed cells.
 proc trim_clock_gates {} {
   global flow
   set target [register_latency clk]
   set changed {}
   dict for {gate group} [clock_gate_groups clk] {
     lassign $group pins roots
-    set trials [list [list $gate $flow(leaf_gate_cells)]]
-    if {[llength $roots] == 1} {
-      lappend trials [list [lindex $roots 0] $flow(leaf_buffer_cells)]
+    set trials [list [list $gate $flow(leaf_gate_cells) $pins]]
+    dict for {root root_pins} $roots {
+      lappend trials [list $root $flow(leaf_buffer_cells) $root_pins]
     }
     foreach trial $trials {
-      lassign $trial name cells
-      if {[size_for_mean $name $cells $pins $target]} {
+      lassign $trial name cells trial_pins
+      if {[size_for_mean $name $cells $trial_pins $target]} {
         lappend changed $name
       }
     }

@@ -92,6 +92,7 @@ set flow(spare_reach)      19.5
 set flow(clock_buffers)       {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set flow(clock_root)          BUFx16f_ASAP7_75t_SL
 set flow(trunk_reach)         50
+set flow(clock_max_skew)      15
 set flow(clock_ndr_layers)    {M5 M6 M7}
 set flow(macro_advance)       50
 set flow(macro_clock_buffer)  BUFx4_ASAP7_75t_SL
