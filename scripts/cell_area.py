@@ -38,6 +38,10 @@ def class_of(master):
     return "logic"
 
 
+# A flop as the floorplan check counts it, at its scan twin's size
+SCAN_TWIN = re.compile(r"^DFFHQNx([0-9]+)_ASAP7_75t_(L|R|SL)$")
+
+
 def read_sizes(lef_paths):
     """Width times height of every MACRO in the LEF files, in um2."""
     sizes = {}
@@ -57,6 +61,7 @@ def main():
     parser = argparse.ArgumentParser(description="Cell area by unit and class of a netlist or DEF.")
     parser.add_argument("design", help="flat Verilog netlist (.v) or DEF (.def)")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
+    parser.add_argument("--scan-twins", action="store_true", help="count each flop at its scan twin's area")
     args = parser.parse_args()
 
     lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
@@ -84,12 +89,17 @@ def main():
             continue
         unit = unit_of(name)
         key = (unit, "spare" if unit == "spare" else class_of(master))
-        area[key] += sizes[master]
+        twin = SCAN_TWIN.match(master)
+        if args.scan_twins and twin:
+            area[key] += sizes[f"SDFHx{twin.group(1)}_ASAP7_75t_{twin.group(2)}"]
+        else:
+            area[key] += sizes[master]
         count[key] += 1
 
     units = UNITS + ["rest", "spare"]
     classes = [name for name, _ in CLASSES] + ["spare"]
-    print(f"# {args.design}: standard cell area in um2 by unit and class")
+    twins = ", flops at their scan twins' area" if args.scan_twins else ""
+    print(f"# {args.design}: standard cell area in um2 by unit and class{twins}")
     print(f"{'unit':<14}" + "".join(f"{name:>14}" for name in ["cells", "area", "flops", "gates", "logic", "buf+inv"]))
     for unit in units:
         cells_in = sum(count[(unit, name)] for name in classes)

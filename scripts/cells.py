@@ -5,7 +5,7 @@
 import re
 
 UNITS = ["u_scan", "u_pick", "u_record", "u_cgt", "u_walk", "u_itt", "u_queue",
-         "u_filter_btb", "u_filter_ind", "u_regs", "u_cdc"]
+         "u_filter_btb", "u_filter_ind", "u_counters", "u_regs", "u_cdc"]
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SPARE = re.compile(r"^spare_")
