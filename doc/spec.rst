@@ -353,9 +353,9 @@ S3 target (``site_target``)         pick                 -20.3 ps     +1.4 ps
 indirect filter read enable         queue                -26.5 ps     +112.8 ps
 =================================== ==================== ============ ============
 
-* **Walker.** The BTB address and the target of each of the row's four records are formed in parallel, and the head select picks from the finished sums. The target's low 32 bits are summed per record, and the carry out chooses the region's upper 15 bits, their successor or their predecessor. These neighbours, and the region's successor for the BTB address, are registered with the table lookup and held while the request is walked.
-* **Pick unit.** In S3 the BTB address adds into the 5-bit parcel index only, and its carry out selects the line address or the line address plus one, which is registered in S2. The target sums its low 32 bits, AUIPC and JALR borrow included, and the carry out chooses the address's upper 15 bits, their successor or their predecessor, since the low sum moves them by one at most.
-* **Event counters.** The queue-drop counter registers its operands, the candidates offered and the free queue entries (saturated at 7), and forms the drop count after that register, because the offered candidates arrive late in the cycle. Each count and read add takes the low eight bits and chooses the upper 24 by a carry select.
+* **Walker.** The BTB address and the target of each of the row's four records are formed in parallel, and the head select picks from the finished sums. The target's low 32 bits are summed per record, and the carry out chooses the region's upper 15 bits, their successor or their predecessor. The neighbours are formed from the region in the head entry, which holds while the request is walked. The BTB address has more time, so the head select picks the record's 8-bit low sum first, and its carry then takes the region or its successor.
+* **Pick unit.** In S3 the BTB address adds into the 5-bit parcel index only, and its carry out selects the line address or the line address plus one, which is formed in S3 from the line register. The target sums its low 32 bits, AUIPC and JALR borrow included, and the carry out chooses the address's upper 15 bits, their successor or their predecessor, since the low sum moves them by one at most.
+* **Event counters.** The queue-drop counter registers its operands, the candidates offered and the free queue entries (saturated at 7), and forms the drop count after that register, because the offered candidates arrive late in the cycle. The queue-drop count and the read add take the low eight bits and choose the upper 24 by a carry select. The other counters add their held increments in plain sums.
 * **Queue heads.** The oldest BTB entry and the oldest indirect entry are each held in a 16-bit one-hot register, so the head mux and the filters' macro read enables start at a register. At each edge a pointer keeps the head, takes the next oldest entry of its kind when the head leaves, or takes the first entry of its kind written at that edge when none is left. The row-check bench compares both pointers with the age compare that they replaced in every cycle (section 10.2).
 
 7. Physical Plan
@@ -409,6 +409,18 @@ Macros                             8,190.7 um2    8,190.7 um2
 ================================== ============== ============== ==========
 
 Release 1.3 adds 102.9 um2 of spare and tie cells at placement (section 7.5). The floorplan check counts them into the starting utilization, which is 52.21% with them (run r14).
+
+Release 2.0's RTL exceeded the limit at 10/9 ns with 6,314.3 um2 of cells, 53.14% with the spares. The sums, registers and carry selects of section 6.3 were then kept only where their paths need them, and synthesis runs at high effort. The figures are given below (run r24).
+
+================================== ============== ============== ==========
+Figure at the floorplan            2.0 RTL        r24            Limit
+================================== ============== ============== ==========
+Cells, flip-flops as scan twins    6,314.3 um2    6,166.0 um2    6,274.8 um2
+Spare and tie cells                102.9 um2      102.9 um2
+Taps                               126.3 um2      126.3 um2
+Macros                             8,190.7 um2    8,190.7 um2
+**Utilization**                    **53.14%**     **52.61%**     **53.0%**
+================================== ============== ============== ==========
 
 7.1.1 Cell area
 ^^^^^^^^^^^^^^^
