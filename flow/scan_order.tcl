@@ -65,7 +65,7 @@ proc chain_elements {k} {
     } elseif {[regexp {^DLL} $master]} {
       lappend elements [list $inst lockup]
       set net [[$inst findITerm D] getNet]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       error "scan chain $k: [$inst getName] ($master) on the chain"
