@@ -436,7 +436,8 @@ foreach name {clk rst_n} {
 # Scan chains
 # ------------------------------------------------------------------------------
 
-# A chain is traced from its scan input through buffers, inverters and lockup
+# A chain is traced from its scan input through buffers, inverters (clock
+# inverters too, which placement repair may take as data buffers) and lockup
 # latches to the next SI pin, and ends at its scan output. A flop's output
 # also feeds its logic, so only SI pins and scan outputs are taken.
 proc next_pins {net} {
@@ -464,7 +465,7 @@ proc next_pins {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master] || ([regexp {^DLL} $master] && $pin eq "D")} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] || ([regexp {^DLL} $master] && $pin eq "D")} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
