@@ -464,7 +464,7 @@ proc next_pins {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master] || ([regexp {^DLL} $master] && $pin eq "D")} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master] || ([regexp {^DLL} $master] && $pin eq "D")} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
