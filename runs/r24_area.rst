@@ -2,7 +2,7 @@
 Run r24: area recovery of release 2.0 at 10/9 ns
 =====================================================
 
-Release 2.0 failed the floorplan check with a starting utilization of 53.14% against 53.0%, on the outline of release 1.5. This run traced the growth to its units, took back the area that the speed changes of the Design Specification, section 6.3, spent beyond what their paths needed, and moved synthesis to high effort. The function, latency, spare cells, taps and outline are unchanged. Every figure comes from a build on four threads (``THREADS=4``): cells from ``make synth``, area from ``python3 scripts/cell_area.py --scan-twins build/cpf/synth/cpf.v`` with every flop at its scan twin's area, utilization from ``make check-floorplan`` after ``make place``, and slacks from ``make timing-study STUDY_STAGE=5_place STUDY_PARASITICS=placement STUDY_CLOCK_TREE=0 STUDY_PERIOD_PS=1111``. The run went as far as placement.
+Release 2.0 failed the floorplan check with a starting utilization of 53.14% against 53.0%, on the outline of release 1.5. This run traced the growth to its units, took back the area that the speed changes of the Design Specification, section 6.3, spent beyond what their paths needed, and moved synthesis to high effort. The function, latency, spare cells, taps and outline are unchanged. Every figure comes from a build on four threads (``THREADS=4``): cells from ``make synth``, area from ``python3 scripts/cell_area.py --scan-twins build/cpf/synth/cpf.v`` with every flop at its scan twin's area, utilization from ``make check-floorplan`` after ``make place``, and slacks from ``make timing-study STUDY_STAGE=5_place STUDY_PARASITICS=placement STUDY_CLOCK_TREE=0 STUDY_PERIOD_PS=1111``. Each step was judged at placement, and the last one was then built through the ECO and judged by ``make signoff-checks`` (section 4).
 
 1. Growth from release 1.5
 ==========================
@@ -82,7 +82,38 @@ Check                                                                   Result
 ``make equivalence`` on build/cpf/5_place.v                             proved equivalent to the RTL, in 14 s
 ======================================================================= ==========================================================
 
-4. Not run
+4. Routed layout
+================
+
+The clock tree stage stopped on the netlist of commit 6271573 with ``scan chain 7: rebuffer420 (CKINVDCx20_ASAP7_75t_L) on the chain``. Placement repair had put a clock inverter on a net that also carries a scan step, and the scan reorder traced repeaters by the prefixes BUF, HB and INV only. The floorplan check's chain trace stopped at the same cell (``chain 7 forks or stops after 747 flops``), a failure that the utilization line of section 3 does not show. Both traces now step through CKINV cells as the scan shift check's trace already did (commits 03b8009 and 3be855b). The floorplan check then passes with chains of 1,069 and 1,068 flops, still fails on the same placement with one SI pin cut, and ``make test-check-floorplan`` fails on its four bad inputs.
+
+``make eco THREADS=4`` then built the layout in 12 minutes, with the flow's own timing at +36.6 ps of setup at SS and +5.7 ps of hold at FF, no routing violations, 1,342 hold buffers and 52,674 cells. ``make gds picture sources hold-report`` and ``make signoff-checks`` followed on that build. The table gives the figures against run r22.
+
+================================== ==================== ====================
+Figure                             r24 (03b8009)        Release 2.0 (r22)
+================================== ==================== ====================
+Setup WNS, SS, func                +52.2 ps             +38.0 ps
+Hold WNS, FF                       +5.7 ps              +5.4 ps
+Skew over the clk registers, SS    32.3 ps (fails 25)   27.5 ps (fails 25)
+Cells at synthesis                 43,958               45,430
+Placed cells                       52,674               53,757
+Hold buffers                       1,342                1,374
+Starting utilization               52.61%               53.14%
+Wire length                        544,720 um           562,550 um
+Power on the workload              57.66 mW             57.24 mW
+Scan chains                        1,068 to 1,069       1,082 to 1,083
+================================== ==================== ====================
+
+The sign-off command passed every check that it judged but ``record``, which holds the figures to those that run r22 recorded in runs/signoff.csv::
+
+  fail excepted_endpoints: 228, recorded as 202 (within 0.02)
+  fail synth_cells: 43958, recorded as 45430 (within 909)
+  fail wire_length_um: 5.4472e+05, recorded as 5.6255e+05 (within 1.13e+04)
+  SIGNOFF FAIL cpf (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+These figures moved with the netlist, so a sign-off run with ``--record`` must take them anew. Of the own steps, scan, four-state reset, row check, withdrawn macro, macro list, SLVT share, clock insertion at FF and cell count passed. The floorplan step failed on the chain trace before commit 3be855b, and ``make check-floorplan`` passes since. The skew over the ``clk`` registers failed at 32.3 ps, between ``u_queue.g_entry[5].data_q[11]`` and ``u_record.g_row[1].records[111]``. The timing study of the routed layout (``make timing-study STUDY_PERIOD_PS=1111``) read +50.4 ps worst on ``walk_cand`` and +52.0 ps on the recorder.
+
+5. Not run
 ==========
 
-The layout was not built beyond placement, so clock tree, routing, the ECO, the sign-off command and CI were not run on these commits. The recorder's slack at placement moved by up to 120 ps between the builds of this run, so the routed figure must come from a sign-off run. The skew over the ``clk`` registers stays open as run r22 left it, and signoff/pending still lists the utilization until a sign-off run passes the floorplan step. High effort adds about two minutes to every synthesis, CI's included.
+The sign-off run was not repeated after commit 3be855b, and it ran without ``--record``. The skew over the ``clk`` registers stays open, now at 32.3 ps, and signoff/pending still lists it at run r22's 27.5 ps and the utilization as open, until a recorded sign-off run updates them. The sign-off command ran its own tools beside each other on up to eight processes. The recorder's slack at placement moved by up to 120 ps between the builds of this run, so the routed figure rests on this one netlist. High effort adds about two minutes to every synthesis, CI's included.
