@@ -239,8 +239,8 @@ proc clock_gate_groups {clock} {
 # each buffer that the gate drives the same for the registers behind it,
 # where they lie further off than the tolerance. The leaf trim cannot move a
 # whole branch, since each leaf driver already takes the size that serves its
-# own registers. A gate with several branches was seen with one branch 5 ps
-# later than the other after routing, so each branch is trimmed on its own.
+# own registers. The registers of a gate with two branches were seen spread
+# over 15.9 ps after routing, so each branch is trimmed on its own.
 # Returns the names of the changed cells.
 proc trim_clock_gates {} {
   global flow

@@ -1,8 +1,8 @@
 =====================================================
-Run r24: area recovery of release 2.0 at 10/9 ns
+Development runs d24: area recovery of release 2.0
 =====================================================
 
-Release 2.0 failed the floorplan check with a starting utilization of 53.14% against 53.0%, on the outline of release 1.5. This run traced the growth to its units, took back the area that the speed changes of the Design Specification, section 6.3, spent beyond what their paths needed, and moved synthesis to high effort. The function, latency, spare cells, taps and outline are unchanged. Every figure comes from a build on four threads (``THREADS=4``): cells from ``make synth``, area from ``python3 scripts/cell_area.py --scan-twins build/cpf/synth/cpf.v`` with every flop at its scan twin's area, utilization from ``make check-floorplan`` after ``make place``, and slacks from ``make timing-study STUDY_STAGE=5_place STUDY_PARASITICS=placement STUDY_CLOCK_TREE=0 STUDY_PERIOD_PS=1111``. Each step was judged at placement, and the last one was then built through the ECO and judged by ``make signoff-checks`` (section 4).
+Release 2.0 failed the floorplan check with a starting utilization of 53.14% against 53.0%, on the outline of release 1.5. These development runs, made ahead of run r24, traced the growth to its units, took back the area that the speed changes of the Design Specification, section 6.3, spent beyond what their paths needed, and moved synthesis to high effort. The function, latency, spare cells, taps and outline are unchanged. Every figure comes from a build on four threads (``THREADS=4``): cells from ``make synth``, area from ``python3 scripts/cell_area.py --scan-twins build/cpf/synth/cpf.v`` with every flop at its scan twin's area, utilization from ``make check-floorplan`` after ``make place``, and slacks from ``make timing-study STUDY_STAGE=5_place STUDY_PARASITICS=placement STUDY_CLOCK_TREE=0 STUDY_PERIOD_PS=1111``. Each step was judged at placement, and the last one was then built through the ECO and judged by ``make signoff-checks`` (section 4).
 
 1. Growth from release 1.5
 ==========================
@@ -90,7 +90,7 @@ The clock tree stage stopped on the netlist of commit 6271573 with ``scan chain 
 ``make eco THREADS=4`` then built the layout in 12 minutes, with the flow's own timing at +36.6 ps of setup at SS and +5.7 ps of hold at FF, no routing violations, 1,342 hold buffers and 52,674 cells. ``make gds picture sources hold-report`` and ``make signoff-checks`` followed on that build. The table gives the figures against run r22.
 
 ================================== ==================== ====================
-Figure                             r24 (03b8009)        Release 2.0 (r22)
+Figure                             d24 (03b8009)        Release 2.0 (r22)
 ================================== ==================== ====================
 Setup WNS, SS, func                +52.2 ps             +38.0 ps
 Hold WNS, FF                       +5.7 ps              +5.4 ps
@@ -116,4 +116,4 @@ These figures moved with the netlist, so a sign-off run with ``--record`` must t
 5. Not run
 ==========
 
-The sign-off run was not repeated after commit 3be855b, and it ran without ``--record``. The skew over the ``clk`` registers stays open, now at 32.3 ps, and signoff/pending still lists it at run r22's 27.5 ps and the utilization as open, until a recorded sign-off run updates them. The sign-off command ran its own tools beside each other on up to eight processes. The recorder's slack at placement moved by up to 120 ps between the builds of this run, so the routed figure rests on this one netlist. High effort adds about two minutes to every synthesis, CI's included.
+The sign-off run was not repeated after commit 3be855b, and it ran without ``--record``. The layout of this section was built with release 2.0's clock tree stage, and its skew of 32.3 ps is that tree's on the new netlist. The clock tree of release 2.1 and run r24's figures are given in the record of the clock trials (runs/d24_clock.rst) and in run r24's record. The sign-off command ran its own tools beside each other on up to eight processes. The recorder's slack at placement moved by up to 120 ps between the builds of these runs, so the routed figure rests on this one netlist. High effort adds about two minutes to every synthesis, CI's included.
