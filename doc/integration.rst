@@ -5,7 +5,7 @@ Call-Target Prefill Engine: Integration Notes
 1. Block
 ========
 
-``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. These notes cover release 2.0, the 900 MHz grade of revision 2 of the block with the control bit ``CTRL.WALK_IND`` (section 10). It keeps the function, outline, floorplan, pins and power grid of release 1.5, which builds revision 2 from the design's own sources as a new layout at full layers, and runs the core clock at 10/9 ns. Its sign-off run is r22 and its release run r23. Release 1.5 (runs r20 and r21) is the same block at 1.25 ns.
+``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. These notes cover release 2.1, the 900 MHz grade of revision 2 of the block with the control bit ``CTRL.WALK_IND`` (section 10). It keeps the function, outline, floorplan, pins and power grid of release 1.5, which builds revision 2 from the design's own sources as a new layout at full layers, and runs the core clock at 10/9 ns. Its sign-off run is r24 and its release run r25. Release 2.0 (runs r22 and r23) has the same function, pins and timing budgets with another clock tree and netlist. Release 1.5 (runs r20 and r21) is the same block at 1.25 ns.
 
 The RTL was frozen at commit 2f06064, and release 1.1 changed its recorder (Design Specification, section 3.1). Release 1.2 kept that function, testbench and outline and recovered cell area, hold buffers and clock skew (Design Specification, sections 7.1, 8.1, 8.2 and 9.1). Release 1.3 kept them too, added spare cells for metal-only fixes (section 9), kept the hold delay cells to hold repair and buffered every input port at its pin. It was signed off in run r14 and released in run r15. Releases 1.4 and 1.4.1 made revision 2 as a metal-only change of the release 1.3 layout (runs r16 to r18). Every measured figure in these notes names the run that gave it. Until runs r20 and r21 are recorded, the figures of the layout are those of release 1.3, whose cells, placement and clock tree releases 1.4 and 1.4.1 kept.
 
@@ -83,23 +83,23 @@ Clock       ``func``     ``shift``, ``capture``       Relation
 ``pclk``    10 ns        10 ns                        asynchronous to ``clk`` in ``func``, in phase with it in the test modes
 =========== ============ ============================ =====================================================================
 
-The ``clk`` insertion delay inside the block must stay within 350 ps at SS, so that the clock tree of the chip can balance the block against the fetch unit and the predictor. The ``pclk`` tree is built to the ``clk`` insertion delay within 30 ps, because the test modes time the two clocks against each other. The insertion delays of the release 2.0 layout (run r22) are given below, as late arrivals with the 5% derate, from the clock pin of the block to the clock pins of its registers and macros, at SS and at FF, on the flow's extraction.
+The ``clk`` insertion delay inside the block must stay within 350 ps at SS, so that the clock tree of the chip can balance the block against the fetch unit and the predictor. The ``pclk`` tree is built to the ``clk`` insertion delay within 30 ps, because the test modes time the two clocks against each other. The insertion delays of the release 2.1 layout (run r24) are given below, as late arrivals with the 5% derate, from the clock pin of the block to the clock pins of its registers and macros, at SS and at FF, on the flow's extraction.
 
 ================================== ================= ================= ============
-Quantity                           SS (r22)          FF (r22)          Limit
+Quantity                           SS (r24)          FF (r24)          Limit
 ================================== ================= ================= ============
-``clk``, latest sink               232.1 ps          158.0 ps          350 ps at SS
-``clk``, mean over 8,599 registers 215.5 ps          137.8 ps
-``clk``, registers                 204.7 to 232.1 ps 128.9 to 158.0 ps
-``clk``, 1,298 port registers      208.8 to 217.8 ps 129.7 to 140.4 ps
-``clk``, the ten macro clock pins  163.7 to 173.0 ps
-``pclk``, mean over 64 registers   212.5 ps          134.6 ps
-``pclk`` mean less ``clk`` mean    -3.0 ps           -3.1 ps           within 30 ps
+``clk``, latest sink               247.2 ps          166.3 ps          350 ps at SS
+``clk``, mean over 8,487 registers 237.1 ps          152.2 ps
+``clk``, registers                 227.2 to 247.2 ps 141.6 to 166.3 ps
+``clk``, 1,298 port registers      232.0 to 245.9 ps 145.7 to 159.7 ps
+``clk``, the ten macro clock pins  184.4 to 205.9 ps 110.4 to 132.0 ps
+``pclk``, mean over 64 registers   219.8 ps          141.4 ps
+``pclk`` mean less ``clk`` mean    -17.2 ps          -10.8 ps          within 30 ps
 ================================== ================= ================= ============
 
-The registers spread over 27.5 ps at SS, which is over the block's own limit of 25 ps, and one walker leaf sets the latest arrival. The port registers spread over 9.0 ps. To balance the block, the tree above should deliver ``clk`` to the pin 215.5 ps earlier than to the registers of the fetch unit and the predictor at SS, and 137.8 ps earlier at FF. The macro clock pins are clocked 42.4 to 51.8 ps ahead of the register mean at SS, which meets the macros' hold requirement (Design Specification, section 8).
+The registers spread over 20.0 ps at SS, within the block's own limit of 25 ps, and the port registers over 13.9 ps. To balance the block, the tree above should deliver ``clk`` to the pin 237.1 ps earlier than to the registers of the fetch unit and the predictor at SS, and 152.2 ps earlier at FF. The macro clock pins are clocked 31.2 to 52.7 ps ahead of the register mean at SS, and the sign-off timing meets the macros' setup and hold at every corner (Design Specification, section 8).
 
-The port budgets of section 5 count from the mean clock arrival at the registers inside the block, taken by the sign-off timing as the midpoint of the early and late arrivals. The sign-off command found the port registers within 5.4 ps of that mean at SS and 7.1 ps at FF in run r22.
+The port budgets of section 5 count from the mean clock arrival at the registers inside the block, taken by the sign-off timing as the midpoint of the early and late arrivals. The sign-off command found the port registers within 7.9 ps of that mean at SS and 6.6 ps at FF in run r24 (5.4 and 7.1 ps in run r22).
 
 4. Resets
 =========
@@ -178,7 +178,7 @@ Apart from the ready inputs and ``scan_en``, every input that the logic reads pa
 6.1 Power
 ---------
 
-The sign-off power of the release 2.0 layout at 10/9 ns is 57.24 mW on the sustained workload (run r22), against 52.84 mW for release 1.5 at 1.25 ns (run r20). The breakdown of the release 1.3 layout (run r14) below comes from the sustained workload on the routed netlist at TT and 0.7 V, with ``clk`` at 1.25 ns and ``pclk`` at 10 ns over 15,045 core cycles. It is broken down below.
+The sign-off power of the release 2.1 layout at 10/9 ns is 57.65 mW on the sustained workload (run r24), against 57.24 mW for release 2.0 (run r22) and 52.84 mW for release 1.5 at 1.25 ns (run r20). The breakdown of the release 1.3 layout (run r14) below comes from the sustained workload on the routed netlist at TT and 0.7 V, with ``clk`` at 1.25 ns and ``pclk`` at 10 ns over 15,045 core cycles. It is broken down below.
 
 =================== ===========
 Part                Power (r14)
@@ -221,7 +221,7 @@ VDD  7.77 mV          indirect filter macro (160.0, 70.9 um)              1.11%
 VSS  9.46 mV          BTB filter macro (160.0, 108.2 um)                  1.35%
 ==== ================ =================================================== ==============
 
-In run r22, on the release 2.0 layout at 10/9 ns, the drops are 1.22% on VDD and 1.50% on VSS at the same two macros. In run r14 the worse rail used 1.35% of the 3%, within the 2% planned for the block, and leaves 1.65% to the levels above. The levels above should still plan with their 1%, because the figure of the block rests on estimated macro powers.
+In run r24, on the release 2.1 layout at 10/9 ns, the drops are 1.24% on VDD and 1.50% on VSS, against 1.22% and 1.50% for release 2.0 in run r22. In run r14 the worse rail used 1.35% of the 3%, within the 2% planned for the block, and leaves 1.65% to the levels above. The levels above should still plan with their 1%, because the figure of the block rests on estimated macro powers.
 
 7. Test
 =======
@@ -263,7 +263,7 @@ In run r14 ``scan_en`` reached its 8,539 pins through a buffer tree of four leve
 8. Views
 ========
 
-Release 2.0 is handed over as the views below, built from its own layout with the core clock at 10/9 ns. ``make views`` builds them from the final database into ``build/cpf/views``, and the GDS into ``build/cpf``. ``make release`` builds them in the release run, with the view check of section 8.2, which is run r23 for release 2.0 and run r21 for release 1.5. The SDC views carry the scan constraints of section 5.1, and the transfer word's exceptions cover WALK_IND, so they name no register of its own.
+Release 2.1 is handed over as the views below, built from its own layout with the core clock at 10/9 ns. ``make views`` builds them from the final database into ``build/cpf/views``, and the GDS into ``build/cpf``. ``make release`` builds them in the release run, with the view check of section 8.2, which is run r25 for release 2.1, run r23 for release 2.0 and run r21 for release 1.5. The SDC views carry the scan constraints of section 5.1, and the transfer word's exceptions cover WALK_IND, so they name no register of its own.
 
 ================ ================================================ ====================== ==============================================
 View             File                                             Corner or mode         Content

@@ -636,6 +636,8 @@ The insertion limit of 350 ps matches the fetch unit and the predictor. A clock 
 
 The macros' clock pins are clocked 50 ps ahead of the registers that drive their inputs. This meets the macros' 50 ps hold requirement without delay cells and gives the read path 50 ps more (section 6.1). The tree builder would otherwise put the macros on a tree of their own, so their clock pins are joined to the register tree after it is built and then advanced. Each macro clock pin gets a buffer of its own, whose tap on the tree and whose size and Vt flavour are chosen to bring the pin within 10 ps of the planned advance. The choice is made on estimated wires when the tree is built, and the buffer is sized again on the extracted wires of the routed layout.
 
+In release 2.1 (run r24) six of the ten macro clock pins came within 10 ps of the planned advance. CGT bank 1, both pins of the BTB filter's SRAM and ITT slot 1 stood 31.2 to 36.5 ps ahead of the register mean. With the clock gates at the centre of their registers, the trunk nets within reach of these macros end a level later, and the tap search tried the near nets first. Trying near and far nets in turn brought eight of the ten pins within 10 ps in a development run, but the skew over the ``clk`` registers rose to 27.4 ps, so it was not kept (development runs d24). The sign-off timing holds the macros' pins to their setup and hold at every corner as it does every other pin.
+
 Clock gates are wrapped integrated clock gates whose test enable is ``scan_en``. They gate the region buffer rows, the queue entries, the walker's row and other registers that load in a minority of cycles. Port registers are never gated, so they share one clock arrival, and the line register loads through a data enable.
 
 The threshold voltages are used as below.
@@ -668,6 +670,14 @@ The tree builder balances the branches behind the clock gates coarsely, and the 
 
 Three other attempts were made on the tree of release 1.1 and not taken. A skew limit of 15 ps on the tree builder gave 20.2 ps at the tree, but added 25 ps of insertion delay and 371 hold buffers after the tree. The leaf trim alone, with the macro buffers still beside the macros, gave 29.0 ps routed, and the gate and leaf trims together gave 25.4 ps but moved a recorder row's gate 11.5 ps late and cost 28 ps of setup slack. With the buffers at their taps the trims work on a tree whose branches are already within about 15 ps. The figures of release 1.2 are given in the records of runs r11 and r12.
 
+Release 2.0 read 27.5 ps (run r22). Its walker row and candidate gates drove their leaves directly, but the tree builder had fed them from a deep point of the trunk, and their groups ended 11.8 and 10.7 ps after the mean. Release 2.1 builds the tree in three further steps, which the development runs d24 chose among nine trials on release 2.0's placement.
+
+* Before the tree, each clock gate is moved to the centre of its registers. Placement had left the walker's candidate gate 29.4 um from that centre.
+* The tree builder works to a skew bound of 15 ps. Without it the builder spends skew on setup. On release 1.1's tree the same bound had cost 25 ps of insertion delay and 371 hold buffers. On release 2.0's placement it cost 12 ps of insertion delay and saved 242 hold buffers.
+* The gate trim sizes each buffer that a gate drives for the registers behind it, after the gate itself, because a gate's branches can end several picoseconds apart.
+
+The leaf move of release 2.0 stays. Each leaf buffer more than 50 um from its driver below a gate is moved halfway towards it, and without the move the trials read 19.6 ps where they read 15.3 ps with it.
+
 8.2 Hold repair
 ---------------
 
@@ -680,6 +690,8 @@ The kit's hold delay cells HB2xp67 to HB4xp67 are free for hold repair besides t
 Release 1.1's 4,406 hold buffers (run r08) fell into three shares: 2,577 on scan chain steps, 1,071 behind the line inputs and 287 on core paths. The hold buffer report gives each buffer's class, the stage that inserted it and the cause of its worst path: the capture clock arriving later than the launch by more than the hold need (late capture), a data path shorter than the hold time and uncertainty with the clocks together (short path), or an input port's budget. In run r08 the three stages inserted 1,602, 1,282 and 1,522 buffers, and the causes were 1,496 late capture, 1,423 short path and 1,487 port budget. 97.5% of the scan-step buffers served steps between registers of different clock gates, which the chain order of section 9 removes.
 
 At 10/9 ns the layout of run r22 holds 1,374 hold buffers, 1,012 of them for port budgets. A line input's path from its pin is its input buffer and one gate, about 35 ps at FF, and its register is clocked about 17 ps after the mean arrival from which the input delay counts, so most line bits lack 0 to 3 ps and take one cell. A redirect register is clocked about 25 ps after that mean, which no clock move within the skew limit covers. The 298 core buffers serve short paths between gated branches, mostly the bundle buffer's shift from entry to entry. The causes and the fixes tried are given in run r22's record.
+
+The layout of release 2.1 (run r24) holds 1,498 hold buffers: 734 behind the line inputs, 144 behind the redirect inputs, 84 behind the lookahead inputs, 113 on scan steps, 390 on core paths and 33 others. With the gated branches balanced, the core class fell to 56 on release 2.0's netlist, but on the area-recovered netlist of release 2.1 it holds 212 buffers on the short paths from the recorder's rows into the CGT copy buffer and 178 on the bundle buffer's shift. The trims leave each group up to their 3 ps tolerance from the mean on either side, and there the copy buffer's group stood 3.5 ps after the mean and the row groups 2.3 and 2.6 ps before it. A tolerance of 1.5 ps took the core class to 288 but the total to 1,615 and was not kept (development runs d24).
 
 9. Scan
 =======

@@ -72,3 +72,8 @@ On release 2.0's netlist the core class fell from 298 to 56 once the gated branc
 A tolerance of 1.5 ps was tried on the build of commit c8effc6. It took the core class to 288, but the line inputs rose to 904 and the total to 1,615, and the skew to 23.8 ps. It was not kept.
 
 The line inputs move with the port registers' place against the register mean, from which the port budgets count. In trial G their latest register stood 3.4 ps after the mean and in trial A 2.8 ps. Their buffers kept a median hold slack of 26.0 ps in trial G against 18.1 ps in trial A, since most of them were inserted after global routing, where the estimate was more pessimistic than the extracted wires. The ECO takes out a buffer only when its path keeps 10 ps beyond the buffer's delay (Design Specification, section 8.2), so those stayed.
+
+4. Macro clock advance
+======================
+
+With the gates at the centre of their registers, the macro clock taps moved. In the development build of commit c8effc6 six of the ten macro clock pins came within 10 ps of the planned 50 ps advance, and four stood 31.2 to 36.5 ps ahead of the register mean (the ECO's report, worst distance 18.8 ps), where trial A had kept every pin within 3.0 ps. The tap search ranks the trunk nets within 30 um of a macro ahead of the rest and tries the first six. Near those four macros every near net ended a level later than the target. A trial took the near and far nets in turn, so that the six trials saw the best of both. It brought eight pins within 10 ps (worst distance 18.3 ps), but the skew over the ``clk`` registers rose to 27.4 ps, because the taps load the trunks that the registers share. It was not kept, and the advance stays open.
