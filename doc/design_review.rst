@@ -182,7 +182,7 @@ The findings are listed below with the fix, or the reason for none, and the test
      - Comparing a bundle with the region buffer rows one cycle ahead, which was considered for the 900 MHz grade, breaks the merge. Two bundles of one region (a direct call X, then Y on the next line) reach the head of the bundle buffer in cycles n and n + 1. The present recorder writes X to record 0 and then Y to record 1. With the compare made in cycle n, Y misses with record 0 as its victim and overwrites X, so a later walk inserts only Y where the model inserts X and Y. The same line offered twice installs X again at conf 1 instead of raising it to 2. Forwarding the row does not help unless the compare returns to the loop.
      - high
      - The loop from the rows through the compare and the merge back to the rows stays in one cycle. Only the work on the bundle alone moves into the bundle write, the gated bundle entries are clocked at the row registers' arrival, and synthesis runs at the new period. Any change to the merge must give the same rows in every cycle as the present recorder.
-     - Directed bench cases added in release 1.5, before the bench is locked: the record run's phases ``region_pair`` (two bundles of one region that reach the head of the bundle buffer in consecutive cycles, both sites recorded, the second in the next free record) and ``line_twice`` (the same line offered twice, the sites' confidence rises to 2, and no site is installed again), checked against the model, each printing 8 of 8 at 1.25 and 10/9 ns. The row check (``make check-rows``) on every bench run. ``make test-record-stale`` runs both phases on tests/cases/record_stale_row.patch, whose merge compares with the rows as they stood a cycle earlier, and both fail at both periods. In release 2.0 the recorder keeps the compare and merge on the rows of the same cycle and registers only the head set match and the merge's source row (Design Specification, section 3.2). Its bench passes at 10/9 ns and 1.25 ns with the same phase results and workload, the row check passes with those registers compared in every cycle, the stale-row copy (brought up to the new recorder) fails both phases at both periods, and a copy whose set match misses the row install fails the row check (``make test-check-match``). Run r22 gives the same results in the sign-off run, with the gate simulations of the final netlist.
+     - Directed bench cases added in release 1.5, before the bench is locked: the record run's phases ``region_pair`` (two bundles of one region that reach the head of the bundle buffer in consecutive cycles, both sites recorded, the second in the next free record) and ``line_twice`` (the same line offered twice, the sites' confidence rises to 2, and no site is installed again), checked against the model, each printing 8 of 8 at 1.25 and 10/9 ns. The row check (``make check-rows``) on every bench run. ``make test-record-stale`` runs both phases on tests/cases/record_stale_row.patch, whose merge compares with the rows as they stood a cycle earlier, and both fail at both periods. In release 2.0 the recorder keeps the compare and merge on the rows of the same cycle and registers only the head set match and the merge's source row (Design Specification, section 3.2). Its bench passes at 10/9 ns and 1.25 ns with the same phase results and workload, the row check passes with those registers compared in every cycle, the stale-row copy (brought up to the new recorder) fails both phases at both periods, and a copy whose set match misses the row install fails the row check (``make test-check-match``). Run r22 gives the same results in the sign-off run, with the gate simulations of the final netlist. Release 2.1 keeps the recorder's RTL. Run r24 passed the bench, the row check and the gate simulations on its new netlist, and the faulty copies failed as they must on release 2.1's RTL in the development runs d24.
    * - S2
      - In ``func`` the scan inputs into ``pclk`` registers and the lockup latch steps between the clocks were timed over the common period of the two clocks. At 1,111 ps the clocks have none, and the scan inputs read -923.5 ps. At 1,201 ps the lockup steps read -287.7 and -407.4 ps. The +186.5 ps at exactly 10/9 ns rests on a phase relation that asynchronous clocks never have (run r19).
      - medium
