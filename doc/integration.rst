@@ -287,7 +287,7 @@ A chip-level team times the block with its Liberty abstracts and its LEF, one ab
 8.2 View check
 --------------
 
-``make check-views`` reads the LEF and the Liberty abstract of each corner into the timer, with the block as one cell in a small wrapper, the same input drivers, output loads and port budgets, and the same 5% derate, since the abstract's clock-to-output arcs do not hold it. The wrapper's clock runs from its port through the same driver to the block's ``clk`` pin, and each budget is moved by the clock arrival of the register that the flat timing refers it to. The check then compares each port group's worst setup and hold slack with that of the flat routed layout. A group must agree within 2 ps, which covers the table interpolation of the abstract (1.1 ps at most on the layout of release 1.1 in run r09). ``btb_ready`` and ``ind_ready`` may read up to 20 ps worse in the abstract, never better, because the abstract carries the layout tool's own delays on their wide fanouts, which differ from the open timer's by up to 18 ps on one gate. On the layout of release 1.1, in run r09, every group agreed within 1.1 ps, the ready inputs included (0.6 ps at most). On the layout of release 1.0, in run r07, the hold of ``btb_ready`` had read 17.6 ps worse at SS and the setup of ``ind_ready`` 11.2 ps worse. On the layout of release 1.2, in run r12, the abstract read the setup of the lookahead inputs 2.20 ps worse than the layout at FF, and the check failed. The placer's timing repair had buffered ``look_valid`` about 60 um from its pin, and a Liberty pin cannot model the resistive port net that was left (1.18 kOhm and 9.41 fF): the abstract lumps the net's capacitance at the driver and adds the wire's delay inside its arc, which made the slew at the first load 47.3 ps against 40.3 ps in the layout. The table points of the arc were ruled out, since they interpolated within 0.08 ps of a timing of the layout at the same slews. Release 1.3 holds the input port nets during timing-driven placement, so every input port is buffered at its pin, and on its layout, in run r15, every group agreed within 0.65 ps, the lookahead inputs within 0.16 ps. The check fails on an abstract from which the arc from ``clk`` to ``line_ready`` has been removed (``make test-check-views``). On the layout of release 2.1, in run r25, every group agreed within 1.09 ps but the line inputs' hold at SS, which the SS abstract read 12.7 ps worse than the layout, and the check failed. The router's timer, which writes the abstract, gives an AO32x1 on the path of ``line_addr[38]`` 53.0 ps where the sign-off timer gives 69.9 ps on the same wires. The SS abstract therefore asks up to 12.7 ps more hold of the line inputs than the block needs, and a chip team can take that figure as margin. The check also holds the netlist, the GDS, the LEF and both Liberty abstracts to the withdrawn macro.
+``make check-views`` reads the LEF and the Liberty abstract of each corner into the timer, with the block as one cell in a small wrapper, the same input drivers, output loads and port budgets, and the same 5% derate, since the abstract's clock-to-output arcs do not hold it. The wrapper's clock runs from its port through the same driver to the block's ``clk`` pin, and each budget is moved by the clock arrival of the register that the flat timing refers it to. The check then compares each port group's worst setup and hold slack with that of the flat routed layout. A group must agree within 2 ps, which covers the table interpolation of the abstract (1.1 ps at most on the layout of release 1.1 in run r09). ``btb_ready`` and ``ind_ready`` may read up to 20 ps worse in the abstract, never better, because the abstract carries the layout tool's own delays on their wide fanouts, which differ from the open timer's by up to 18 ps on one gate. On the layout of release 1.1, in run r09, every group agreed within 1.1 ps, the ready inputs included (0.6 ps at most). On the layout of release 1.0, in run r07, the hold of ``btb_ready`` had read 17.6 ps worse at SS and the setup of ``ind_ready`` 11.2 ps worse. On the layout of release 1.2, in run r12, the abstract read the setup of the lookahead inputs 2.20 ps worse than the layout at FF, and the check failed. The placer's timing repair had buffered ``look_valid`` about 60 um from its pin, and a Liberty pin cannot model the resistive port net that was left (1.18 kOhm and 9.41 fF): the abstract lumps the net's capacitance at the driver and adds the wire's delay inside its arc, which made the slew at the first load 47.3 ps against 40.3 ps in the layout. The table points of the arc were ruled out, since they interpolated within 0.08 ps of a timing of the layout at the same slews. Release 1.3 holds the input port nets during timing-driven placement, so every input port is buffered at its pin, and on its layout, in run r15, every group agreed within 0.65 ps, the lookahead inputs within 0.16 ps. The check fails on an abstract from which the arc from ``clk`` to ``line_ready`` has been removed (``make test-check-views``). On the layout of release 2.1, in run r25, every group agreed within 1.09 ps but the line inputs' hold at SS, which the SS abstract read 12.7 ps worse than the layout, and the check failed. The router's timer, which writes the abstract, gives the stage from the input buffer of ``line_addr[38]`` through its AO32x1 53.0 ps where the sign-off timer gives 69.9 ps on the same SPEF, and the difference lies in the wire. The SS abstract therefore asks up to 12.7 ps more hold of the line inputs than the block needs, and a chip team can take that figure as margin. The check also holds the netlist, the GDS, the LEF and both Liberty abstracts to the withdrawn macro.
 
 9. Spare Cells
 ==============
