@@ -19,6 +19,9 @@ EQCHECK = eqcheck
 # Options of the tree builder beyond OpenROAD's, for the clock tree stage
 export CTS_HOOK := tools/cts_hook.tcl
 
+# Timer settings of the router for the timing abstracts
+export VIEWS_HOOK := tools/views_hook.tcl
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
