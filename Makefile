@@ -199,7 +199,7 @@ $(VIEW_LAYOUT)/stamps/views: $(VIEW_STAMP) flow/views.tcl $(FLOW_COMMON) $(VIEW_
 $(VIEW_CORNERS:%=$(VIEW_LAYOUT)/stamps/extract_%): $(VIEW_LAYOUT)/stamps/extract_%: $(VIEW_STAMP) flow/extract.tcl $(FLOW_COMMON) stamp-always
 	$(sum_inputs)
 $(VIEW_CORNERS:%=$(VIEW_LAYOUT)/stamps/timing_model_%): $(VIEW_LAYOUT)/stamps/timing_model_%: $(VIEW_LAYOUT)/stamps/extract_% flow/timing_model.tcl \
-                                            $(FLOW_COMMON) $(VIEW_SDC) stamp-always
+                                            $(VIEWS_HOOK) $(FLOW_COMMON) $(VIEW_SDC) stamp-always
 	$(sum_inputs)
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc) &: $(VIEW_LAYOUT)/stamps/views | $(VIEW_LAYOUT)/$(VIEW_STAGE).odb
@@ -243,20 +243,30 @@ check-views: $(VIEW_FILES) $(VIEW_LAYOUT)/$(DESIGN).gds $(VIEW_CORNERS:%=$(VIEW_
 	$(call CHECK_VIEWS,$(VIEW_CHECKS))
 
 # The check must fail on the SS abstract without the arc from clk to line_ready,
-# on that group alone, and on a LEF abstract with its supply pins and
-# blockages wrong.
+# and on the SS abstract with btb_ready's hold 3 ps worse, each on that group
+# alone, and on a LEF abstract with its supply pins and blockages wrong.
 test-check-views: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.txt) scripts/check_views.tcl \
-                  tests/cases/drop_arc.tcl tests/cases/open_lef.tcl
-	@mkdir -p $(VIEW_CHECKS)/tests
+                  tests/cases/drop_arc.tcl tests/cases/ready_hold.tcl tests/cases/open_lef.tcl
+	@mkdir -p $(VIEW_CHECKS)/tests $(VIEW_CHECKS)/tests/ready $(VIEW_CHECKS)/tests/open
 	CASE_INPUT_LIB=$(VIEWS)/$(DESIGN)_ss.lib CASE_OUTPUT_LIB=$(VIEW_CHECKS)/tests/$(DESIGN)_ss_no_arc.lib \
 	  $(OPENROAD) tests/cases/drop_arc.tcl > $(VIEW_CHECKS)/tests/drop_arc.log 2>&1
 	@if $(call CHECK_VIEWS,$(VIEW_CHECKS)/tests,ss,$(VIEW_CHECKS)/tests/$(DESIGN)_ss_no_arc.lib) \
 	    > $(VIEW_CHECKS)/tests/check_no_arc.log 2>&1; then \
 	  echo "check_views passed an abstract without the arc to line_ready"; exit 1; \
 	fi
-	@grep -E '^ss +line_ready +[0-9.]+ +missing +- +[0-9.]+ +missing +- +FAIL$$' $(VIEW_CHECKS)/tests/check_no_arc.log
+	@grep -E '^ss +line_ready +[0-9.]+ +untimed +- +[0-9.]+ +untimed +- +FAIL$$' $(VIEW_CHECKS)/tests/check_no_arc.log
 	@test "$$(grep -c ' FAIL$$' $(VIEW_CHECKS)/tests/check_no_arc.log)" = 1
 	@grep -q '^check_views: FAIL (line_ready at ss)$$' $(VIEW_CHECKS)/tests/check_no_arc.log
+	CASE_INPUT_LIB=$(VIEWS)/$(DESIGN)_ss.lib CASE_OUTPUT_LIB=$(VIEW_CHECKS)/tests/$(DESIGN)_ss_ready_hold.lib \
+	  $(OPENROAD) tests/cases/ready_hold.tcl > $(VIEW_CHECKS)/tests/ready_hold.log 2>&1
+	@if $(call CHECK_VIEWS,$(VIEW_CHECKS)/tests/ready,ss,$(VIEW_CHECKS)/tests/$(DESIGN)_ss_ready_hold.lib) \
+	    > $(VIEW_CHECKS)/tests/check_ready_hold.log 2>&1; then \
+	  echo "check_views passed an abstract with btb_ready's hold 3 ps worse"; exit 1; \
+	fi
+	@grep -E '^ss +btb_ready +[0-9.]+ +[0-9.]+ +[-+][0-9.]+ +[0-9.]+ +[0-9.]+ +-[0-9.]+ +FAIL$$' \
+	  $(VIEW_CHECKS)/tests/check_ready_hold.log
+	@test "$$(grep -c ' FAIL$$' $(VIEW_CHECKS)/tests/check_ready_hold.log)" = 1
+	@grep -q '^check_views: FAIL (btb_ready at ss)$$' $(VIEW_CHECKS)/tests/check_ready_hold.log
 	CASE_INPUT_LEF=$(VIEWS)/$(DESIGN).lef CASE_OUTPUT_LEF=$(VIEW_CHECKS)/tests/$(DESIGN)_open.lef \
 	  $(OPENROAD) tests/cases/open_lef.tcl > $(VIEW_CHECKS)/tests/open_lef.log 2>&1
 	@if $(call CHECK_VIEWS,$(VIEW_CHECKS)/tests/open,,,$(VIEW_CHECKS)/tests/$(DESIGN)_open.lef) \
@@ -265,7 +275,7 @@ test-check-views: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.txt) scri
 	fi
 	@grep -E '^FAIL supply_pins ' $(VIEW_CHECKS)/tests/check_open_lef.log
 	@grep -E '^FAIL blockages ' $(VIEW_CHECKS)/tests/check_open_lef.log
-	@echo "check_views fails on the abstract without the arc to line_ready and on the open LEF, as it must"
+	@echo "check_views fails on the abstract without the arc to line_ready, on btb_ready's raised hold and on the open LEF, as it must"
 
 # ------------------------------------------------------------------------------
 # Power sources for the IR check

@@ -181,14 +181,14 @@ foreach name [dict keys $buffers] {
 # Path classes
 # ------------------------------------------------------------------------------
 
-# Input port groups, with the scan and reset inputs that the view check leaves out
+# Input port groups, with scan_en, which the view check leaves out
 set input_groups {}
 foreach {group direction patterns} $port_groups {
   if {$direction eq "input"} {
     lappend input_groups $group $patterns
   }
 }
-lappend input_groups scan_in {scan_en scan_in*} resets {rst_n presetn}
+lappend input_groups scan_en {scan_en}
 
 # A path from an input port belongs to the port's group wherever it ends.
 # Among register paths, a scan step wins over a crossing, because the

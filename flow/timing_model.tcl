@@ -14,4 +14,12 @@ load_modes {func}
 
 set corner [lindex $corners 0]
 read_spef $build_dir/views/${design}_$corner.spef
+
+# Timer settings of the router beyond OpenROAD's come from the tool folder's
+# hook, named in VIEWS_HOOK, so that the abstract's delays are those of the
+# sign-off timer
+if {[info exists ::env(VIEWS_HOOK)] && $::env(VIEWS_HOOK) ne ""} {
+  source $::env(VIEWS_HOOK)
+}
+
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib

@@ -4,15 +4,9 @@
 
 # Every group's worst setup and hold slack around the abstract must lie within
 # 2 ps of the layout's. The abstract's tables are interpolated at the
-# wrapper's slews and loads, which moves no group by more than 0.7 ps.
+# wrapper's slews and loads, which moves no group by more than 0.7 ps. A
+# check that neither side times (the resets' hold) is shown as untimed.
 set tolerance 2.0
-
-# The ready inputs of the insert ports may read up to 20 ps worse. The
-# abstract holds the router's own delays, and on the wide fan-out of these
-# inputs the router times some cells apart from the sign-off timer (an
-# AO332x1 input at 18 ps against 35 ps on the hold path of btb_ready), which
-# leaves the abstract up to 17 ps pessimistic there at SS.
-set pessimism {btb_ready 20.0 ind_ready 20.0}
 
 set abstract_lef  $::env(CHECK_VIEWS_LEF)
 set abstract_libs $::env(CHECK_VIEWS_LIBS)
@@ -214,6 +208,9 @@ proc shown {value} {
   if {[string is double -strict $value]} {
     return [format %.2f $value]
   }
+  if {$value eq "-"} {
+    return untimed
+  }
   return missing
 }
 
@@ -243,13 +240,14 @@ foreach {corner lib} $abstract_libs {
     set ok 1
     set columns {}
     foreach position {0 1} {
-      set layout [expr {[dict exists $flat $name] ? [lindex [dict get $flat $name] $position] : "-"}]
-      set model [expr {[dict exists $abstract $name] ? [lindex [dict get $abstract $name] $position] : "-"}]
-      set allowed [expr {[dict exists $pessimism $name] ? [dict get $pessimism $name] : $tolerance}]
+      set layout [expr {[dict exists $flat $name] ? [lindex [dict get $flat $name] $position] : ""}]
+      set model [expr {[dict exists $abstract $name] ? [lindex [dict get $abstract $name] $position] : ""}]
       if {[string is double -strict $layout] && [string is double -strict $model]} {
         set diff [expr {$model - $layout}]
-        set ok [expr {$ok && $diff <= $tolerance && $diff >= -$allowed}]
+        set ok [expr {$ok && abs($diff) <= $tolerance}]
         set diff [format %+.2f $diff]
+      } elseif {$layout eq "-" && $model eq "-"} {
+        set diff -
       } else {
         set ok 0
         set diff -
@@ -279,4 +277,4 @@ if {[llength $failures]} {
   puts "check_views: FAIL ([join $failures {, }])"
   exit 1
 }
-puts "check_views: PASS, every group within $tolerance ps, the ready inputs within [dict get $pessimism btb_ready] ps on the safe side"
+puts "check_views: PASS, every group within $tolerance ps"

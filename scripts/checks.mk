@@ -480,7 +480,8 @@ release:
 	status=0; \
 	  $(MAKE) signoff-checks SIGNOFF_RUN="signoff run signoff/$(DESIGN).toml --release" || status=1; \
 	  $(MAKE) views || status=1; \
-	  $(MAKE) check-views test-check-views || status=1; \
+	  $(MAKE) check-views || status=1; \
+	  $(MAKE) test-check-views || status=1; \
 	  if [ $$status -ne 0 ]; then echo "release: a step failed"; exit 1; fi
 	@echo "release: every step passed"
 

@@ -43,6 +43,12 @@ foreach command {set_input_delay set_output_delay} {
 # Group slack
 # ------------------------------------------------------------------------------
 
+# The abstract times each reset as a clocked input into its synchronizer, with
+# a setup arc to the synchronizer's clock and no hold arc. The crossing bound
+# of one core period is lifted for setup here so that the layout is timed the
+# same way, and the hold false path stays.
+unset_path_exceptions -setup -from [get_ports {rst_n presetn}]
+
 set out [open $::env(CHECK_FLAT_SLACK) w]
 puts $out [format "%-12s %10s %10s" group setup hold]
 foreach {name direction patterns} $port_groups {

@@ -14,6 +14,10 @@ set port_groups {
   ind_ready   input   {ind_ready}
   apb_in      input   {paddr* psel penable pwrite pwdata* pstrb*}
   apb_out     output  {prdata* pready pslverr}
+  rst_n       input   {rst_n}
+  presetn     input   {presetn}
+  scan_in     input   {scan_in*}
+  scan_out    output  {scan_out*}
 }
 
 # Worst setup (max) or hold (min) slack in ps of the paths that start at the
