@@ -5,7 +5,7 @@ Call-Target Prefill Engine: Design Review
 1. Findings
 ===========
 
-The plan of the block was reviewed before design work in independent passes that had only the statement of work and the plan. Each pass worked concrete cases through it, recomputed its budgets and reported only faults that it could show with a failing case. Findings R1 to R12 come from the first review and R13 to R15 from a second review of the plan. Findings R16 to R21 come from a review of the release 1.1 recorder (Design Specification, section 3.1, and Interface Specification, sections 6.1, 6.3 and 7.5), made against the rest of both specifications at resets, mode changes and full buffers. Findings R22 to R24 are faults of the release 1.1 recorder that every bench run passed, because the state of the region buffer rows is not seen at the ports. R22 survived the sign-off command's mutant draw of seed 3, and R23 and R24 were applied to the RTL by hand against the other row rules of the Interface Specification, section 6.1. The plan and the specifications were corrected for every finding except R12 and R20, and R22 to R24 are covered by a check of the rows. Findings R25 to R27 are points of the release 1.2 hand-off that a chip team would return, and release 1.3 closes them. Findings E1 to E5 come from a review of the plan for release 1.4, the metal-only revision that adds CTRL.WALK_IND (Design Specification, section 7.6, and Interface Specification, section 7.6). It was made in one pass that had the statement of work, the plan and the documents and RTL of release 1.3, and the plan was corrected for every one of them. Release 1.5 merges revision 2 into the design's sources, so rows E1 to E5 name the tests that cover them on the merged design. Findings S1 to S4 come from a review of the plan for release 1.5, which builds revision 2 at full layers, and for a later 900 MHz grade of it. That pass had the statement of work, the plan, the timing study of revision 2 (run r19) and the released documents, RTL and patches. The plan was corrected for S1, S2 and S4, and S3 is answered without a change.
+The plan of the block was reviewed before design work in independent passes that had only the statement of work and the plan. Each pass worked concrete cases through it, recomputed its budgets and reported only faults that it could show with a failing case. Findings R1 to R12 come from the first review and R13 to R15 from a second review of the plan. Findings R16 to R21 come from a review of the release 1.1 recorder (Design Specification, section 3.1, and Interface Specification, sections 6.1, 6.3 and 7.5), made against the rest of both specifications at resets, mode changes and full buffers. Findings R22 to R24 are faults of the release 1.1 recorder that every bench run passed, because the state of the region buffer rows is not seen at the ports. R22 survived the sign-off command's mutant draw of seed 3, and R23 and R24 were applied to the RTL by hand against the other row rules of the Interface Specification, section 6.1. The plan and the specifications were corrected for every finding except R12 and R20, and R22 to R24 are covered by a check of the rows. Findings R25 to R27 are points of the release 1.2 hand-off that a chip team would return, and release 1.3 closes them. Finding R28 is such a point of the release 2.1 hand-off, and release 2.1.1 closes it. Findings E1 to E5 come from a review of the plan for release 1.4, the metal-only revision that adds CTRL.WALK_IND (Design Specification, section 7.6, and Interface Specification, section 7.6). It was made in one pass that had the statement of work, the plan and the documents and RTL of release 1.3, and the plan was corrected for every one of them. Release 1.5 merges revision 2 into the design's sources, so rows E1 to E5 name the tests that cover them on the merged design. Findings S1 to S4 come from a review of the plan for release 1.5, which builds revision 2 at full layers, and for a later 900 MHz grade of it. That pass had the statement of work, the plan, the timing study of revision 2 (run r19) and the released documents, RTL and patches. The plan was corrected for S1, S2 and S4, and S3 is answered without a change.
 
 The findings are listed below with the fix, or the reason for none, and the test or run that covers each.
 
@@ -153,6 +153,11 @@ The findings are listed below with the fix, or the reason for none, and the test
      - medium
      - The input port nets are held during timing-driven placement, so every input port gets its buffer at the pin (Integration Notes, section 8.2).
      - View check and ``make test-check-views``; run r15.
+   * - R28
+     - The Liberty abstracts were written with the router's own delays, which part from the sign-off timer's where two inputs of one gate carry one signal. In release 2.1 the SS abstract read the line inputs' hold 12.7 ps worse than the layout (run r25), and the view check let the ready inputs read up to 20 ps worse for a cause of the same kind. An abstract whose delays part from sign-off can hide a violation at chip level as easily as it adds margin.
+     - medium
+     - The router's timer times each gate input alone when it writes the abstracts, as the sign-off timer does (tools/README.rst, section 7). The ready allowance is taken out, so every group must agree within 2 ps, and the check covers the resets and the scan ports as well (Integration Notes, section 8.2).
+     - View check over 14 port groups at SS and FF, and ``make test-check-views``, whose bad inputs include an SS abstract with the hold of ``btb_ready`` raised by 3 ps; development runs d26 and run r26.
    * - E1
      - WALK_IND was planned as a term on the inputs of the walker's four eligible registers, but the walker prepares its next candidate one cycle early from the ungated hit bits. With the bit at 0 and a set holding an indirect record 0 ahead of a direct record 1, record 1 was cleared as offered while its candidate's valid was 0, so it never reached the BTB port.
      - high

@@ -263,7 +263,7 @@ In run r14 ``scan_en`` reached its 8,539 pins through a buffer tree of four leve
 8. Views
 ========
 
-Release 2.1 is handed over as the views below, built from its own layout with the core clock at 10/9 ns. ``make views`` builds them from the final database into ``build/cpf/views``, and the GDS into ``build/cpf``. ``make release`` builds them in the release run, with the view check of section 8.2, which is run r25 for release 2.1, run r23 for release 2.0 and run r21 for release 1.5. The SDC views carry the scan constraints of section 5.1, and the transfer word's exceptions cover WALK_IND, so they name no register of its own.
+Release 2.1.1 is handed over as the views below, built from the layout of release 2.1 with the core clock at 10/9 ns. ``make views`` builds them from the final database into ``build/cpf/views``, and the GDS into ``build/cpf``. ``make release`` builds them in the release run, with the view check of section 8.2, which is run r26 for release 2.1.1, run r23 for release 2.0 and run r21 for release 1.5. The SDC views carry the scan constraints of section 5.1, and the transfer word's exceptions cover WALK_IND, so they name no register of its own.
 
 ================ ================================================ ====================== ==============================================
 View             File                                             Corner or mode         Content
@@ -277,7 +277,27 @@ Constraints      ``cpf_func.sdc``, ``cpf_shift.sdc``,             ``func``, ``sh
                  ``cpf_capture.sdc``                              ``capture``
 ================ ================================================ ====================== ==============================================
 
-The LEF abstract has the signal pins of section 2 on M5 (north and south) and M4 (east and west), and the VDD and VSS straps of section 6.2 as pins on M9. It blocks M1 to M8 over the whole outline, so the level above routes nothing over the block, reaches its signal pins from the edge and joins its supplies on M9. Each Liberty abstract is written in a session of its own, with only its corner loaded, and without the input driver of section 5.1, which the level above supplies with its own cells. It is written in ``func`` mode, so it holds no arcs for ``scan_*``, ``rst_n`` and ``presetn``. The arcs through the SRAM macros rest on their typical-only views and are estimates. Both SPEF files hold the same figures, because the kit has one set of extraction rules. The SRAM macros are empty cells in the GDS, as black boxes whose pins the LEF gives, because the kit ships no layout for them. The chip's GDS merge must supply their layouts.
+The LEF abstract has the signal pins of section 2 on M5 (north and south) and M4 (east and west), and the VDD and VSS straps of section 6.2 as pins on M9. It blocks M1 to M8 over the whole outline, so the level above routes nothing over the block, reaches its signal pins from the edge and joins its supplies on M9. Each Liberty abstract is written by the router's timer in a session of its own, with only its corner loaded, from the routed database, that corner's SPEF and the ``func`` constraints without the input driver of section 5.1, which the level above supplies with its own cells. The timer is set to time each input of a gate alone, as the sign-off timer does (tools/README.rst, section 7). By default it times two inputs of one gate that carry one signal as switching together, and in release 2.1 that made the SS abstract ask 12.7 ps more hold of the line inputs than the layout needs. The arcs through the SRAM macros rest on their typical-only views and are estimates. Both SPEF files hold the same figures, because the kit has one set of extraction rules. The SRAM macros are empty cells in the GDS, as black boxes whose pins the LEF gives, because the kit ships no layout for them. The chip's GDS merge must supply their layouts.
+
+The abstracts are written in ``func`` mode. The table below gives what they time at each port.
+
+==================================== ================================================== ====================================
+Ports                                Arcs in the abstract                               Timed at chip level by
+==================================== ================================================== ====================================
+line, lookahead, redirect, ready     setup and hold to ``clk``                          the abstract
+and APB inputs                       (APB inputs to ``pclk``)
+``line_ready``, BTB, indirect and    clock-to-output from ``clk``                       the abstract
+APB outputs                          (APB outputs from ``pclk``)
+``scan_in``                          setup and hold to the clock of the register that   the abstract in ``func``
+                                     each feeds
+``scan_out``                         clock-to-output from ``clk``                       the abstract in ``func``
+``rst_n``, ``presetn``               setup to ``clk`` and ``pclk`` at the               the abstract, or the block's bound
+                                     synchronizer's first stage, no hold                of one core period (section 4)
+``scan_en``                          none, held at 0 by case analysis                   the netlist and SPEF views with
+                                                                                        ``cpf_shift.sdc`` and ``cpf_capture.sdc``
+==================================== ================================================== ====================================
+
+The abstracts leave ``scan_en`` untimed, and they hold no shift or capture timing, since the clocks run at the scan rate in those modes and each mode fixes ``scan_en``. A chip team times the scan ports in ``shift`` and ``capture`` flat, with the block's netlist and SPEF and the SDC view of each mode, as the block itself is timed (section 7). The abstract's setup arc of each reset counts from the block's clock pin, so it asks the reset to meet the synchronizer like any clocked input. The block's own constraint bounds each reset from its pin to one core period with no hold check, which a chip team can apply instead on the netlist.
 
 8.1 Timing at chip level
 ------------------------
@@ -287,7 +307,11 @@ A chip-level team times the block with its Liberty abstracts and its LEF, one ab
 8.2 View check
 --------------
 
-``make check-views`` reads the LEF and the Liberty abstract of each corner into the timer, with the block as one cell in a small wrapper, the same input drivers, output loads and port budgets, and the same 5% derate, since the abstract's clock-to-output arcs do not hold it. The wrapper's clock runs from its port through the same driver to the block's ``clk`` pin, and each budget is moved by the clock arrival of the register that the flat timing refers it to. The check then compares each port group's worst setup and hold slack with that of the flat routed layout. A group must agree within 2 ps, which covers the table interpolation of the abstract (1.1 ps at most on the layout of release 1.1 in run r09). ``btb_ready`` and ``ind_ready`` may read up to 20 ps worse in the abstract, never better, because the abstract carries the layout tool's own delays on their wide fanouts, which differ from the open timer's by up to 18 ps on one gate. On the layout of release 1.1, in run r09, every group agreed within 1.1 ps, the ready inputs included (0.6 ps at most). On the layout of release 1.0, in run r07, the hold of ``btb_ready`` had read 17.6 ps worse at SS and the setup of ``ind_ready`` 11.2 ps worse. On the layout of release 1.2, in run r12, the abstract read the setup of the lookahead inputs 2.20 ps worse than the layout at FF, and the check failed. The placer's timing repair had buffered ``look_valid`` about 60 um from its pin, and a Liberty pin cannot model the resistive port net that was left (1.18 kOhm and 9.41 fF): the abstract lumps the net's capacitance at the driver and adds the wire's delay inside its arc, which made the slew at the first load 47.3 ps against 40.3 ps in the layout. The table points of the arc were ruled out, since they interpolated within 0.08 ps of a timing of the layout at the same slews. Release 1.3 holds the input port nets during timing-driven placement, so every input port is buffered at its pin, and on its layout, in run r15, every group agreed within 0.65 ps, the lookahead inputs within 0.16 ps. The check fails on an abstract from which the arc from ``clk`` to ``line_ready`` has been removed (``make test-check-views``). On the layout of release 2.1, in run r25, every group agreed within 1.09 ps but the line inputs' hold at SS, which the SS abstract read 12.7 ps worse than the layout, and the check failed. The router's timer, which writes the abstract, gives the stage from the input buffer of ``line_addr[38]`` through its AO32x1 53.0 ps where the sign-off timer gives 69.9 ps on the same SPEF, and the difference lies in the wire. The SS abstract therefore asks up to 12.7 ps more hold of the line inputs than the block needs, and a chip team can take that figure as margin. The check also holds the netlist, the GDS, the LEF and both Liberty abstracts to the withdrawn macro.
+``make check-views`` reads the LEF and the Liberty abstract of each corner into the timer, with the block as one cell in a small wrapper, the same input drivers, output loads and port budgets, and the same 5% derate, since the abstract's clock-to-output arcs do not hold it. The wrapper's clock runs from its port through the same driver to the block's ``clk`` pin, and each budget is moved by the clock arrival of the register that the flat timing refers it to. The check then compares each port group's worst setup and hold slack with that of the flat routed layout, which the sign-off timer times on the same SPEF. The groups are the line inputs, ``line_ready``, the lookahead and redirect inputs, the BTB and indirect outputs, each ready input, the APB inputs and outputs, each reset, the scan inputs and the scan outputs. Every group must agree within 2 ps at each corner, which covers the table interpolation of the abstract. A check that neither side times, such as a reset's hold, is shown as untimed, and a check that one side alone times fails. The flat timing lifts the resets' crossing bound for setup, because the abstract times them as clocked inputs. The check also holds the netlist, the GDS, the LEF and both Liberty abstracts to the withdrawn macro.
+
+``make test-check-views`` shows the check failing on three bad inputs: the SS abstract without the arc from ``clk`` to ``line_ready``, the SS abstract with the hold of ``btb_ready`` raised by 3 ps, each on that group alone, and a LEF with VSS on M8 and M3 open.
+
+Up to release 2.1 the ready inputs could read up to 20 ps worse in the abstract, because the router's timer had timed some gates on their wide fanouts apart from the sign-off timer (the hold of ``btb_ready`` 17.6 ps worse at SS in run r07). In run r25 the line inputs' hold at SS read 12.7 ps worse, where the input buffer of ``line_addr[38]`` drives two pins of one AO32x1 and the router's timer took them as switching together. With each gate input timed alone every group agreed within 0.7 ps on the same layout, and the allowance was taken out. In run r12 the abstract read the setup of the lookahead inputs 2.20 ps worse than the layout at FF. Timing repair had buffered ``look_valid`` about 60 um from its pin, and a Liberty pin cannot model the resistive port net that was left (1.18 kOhm and 9.41 fF). Since release 1.3 every input port is buffered at its pin.
 
 9. Spare Cells
 ==============
