@@ -1,10 +1,49 @@
-=====================================================
+=======================================================
 Development runs d26: timing abstracts of release 2.1.1
-=====================================================
+=======================================================
 
 Run r25 failed the view check on the line inputs' hold at SS, which the SS abstract read 12.7 ps worse than the layout. These development runs, made ahead of run r26, wrote the Liberty abstracts of the release 2.1 layout in three ways and timed each with the view check. The layout, its SPEF files and the flat timing are those of run r25 (routed DEF MD5 dff85e75ff7fb034988e5cc9a4508a9c). Each abstract was written with four threads, one corner a session, and the check ran as ``make check-views`` does, from scripts/check_views.tcl with the abstracts in question.
 
-1. Abstracts tried
+1. Cause
+========
+
+The worst path of each port group was timed stage by stage in the router's timer and in OpenROAD's, in one session each with the same DEF, SPEF and functional constraints, at SS and FF. The table gives the groups whose slack differed by more than 1 ps on the same start and end pins.
+
+====== ========== ====== ============ ============ ==============================================================
+Corner Group      Check  Router, ps   OpenROAD, ps Largest stage difference (OpenROAD less router)
+====== ========== ====== ============ ============ ==============================================================
+SS     line_in    hold   41.43        58.72        ``u_scan._5387_`` AO32x1 A2 to Y, 32.17 against 49.04 ps: +16.86
+SS     apb_in     hold   44.99        48.92        start arrival 3.7 ps, no stage over 0.29 ps
+SS     apb_out    setup  5430.73      5437.27      required time only, no stage over 0.02 ps
+SS     outputs    both   x            x + 23.1     required time only, no stage over 0.07 ps
+FF     outputs    both   x            x + 13.9     required time only, no stage over 0.04 ps
+====== ========== ====== ============ ============ ==============================================================
+
+Every other input group agreed within 0.14 ps at SS and 0.5 ps at FF. The outputs' offset comes from the port budgets, whose reference register differs between the two sessions (``u_pick.site_btb_pc[210]`` at 237.0 ps with 11.5 ps of reconvergence credit in the router's, ``u_cgt.result_row[136]`` at 202.5 ps in OpenROAD's). It does not reach the view check, which takes the layout's slack and budgets from OpenROAD alone, and it was not traced further.
+
+The line inputs' outlier is not the wire, as run r25's record had it. The net from ``input5306`` (BUFx10) runs 145.5 um, mostly on M6 and M7, through 29 vias to pins A2 and A3 of one AO32x1. It has 2,065 ohm and 23.2 fF (13.7 fF of it coupling) in 50 SPEF nodes. Both timers reduce it alike:
+
+================================ ============ ============
+Quantity at SS, early, falling   Router       OpenROAD
+================================ ============ ============
+Effective load at the driver     10.846 fF    10.802 fF
+Driver delay                     39.015 ps    38.974 ps
+Wire delay to A2                 20.820 ps    20.824 ps
+Slew at A2                       78.112 ps    78.066 ps
+AO32x1 A2 to Y, from the table   51.630 ps    51.619 ps
+Credit for inputs that switch    -17.761 ps   none
+together
+================================ ============ ============
+
+By default the router times two inputs of one gate that carry one signal as switching together (``set_joint_inputs 1``) and takes 17.8 ps off the early arc. Its ``report_dcalc`` prints the credit on a line below the table, which run r25's reading missed. With the setting at 0 the router's hold slack on that path came to 58.84 ps against OpenROAD's 58.72 ps. Neither pin resistance (``set_signoff_aim -pins 1``, which moved the path to -9.66 ps) nor the effective load, network reduction, load pin capacitance or slew over the wire explained it, since all of those agreed within 0.06 ps. The wire is an ordinary buffered port net, with the input buffer at its pin and 78 ps of slew at its load, so the layout keeps it.
+
+The ``btb_ready`` outlier of release 1.0 has no counterpart in this layout. Its worst hold path runs through AOI21, AND3, INV and AOI21 gates into ``u_filter_btb.forward_valid_q`` without an AO332x1, and no stage on it differs by more than 0.02 ps. The same cone holds an AOI322xp5 (``u_queue._16260_``) with B1 and A1 on one net, which takes a credit of 24.7 ps, so the ready inputs' earlier misses are of the same kind.
+
+Over the whole layout, both timers wrote SDF files from the same session. Outside the ``scan_en`` tree, which the functional constraints hold at 0, no load pin's wire delay differed by more than 0.45 ps. On that tree 156 nets at SS (1,297 load pins) and 129 at FF differed by more than 2 ps, at most 9.84 ps, on buffers with fan-outs of 6 to 17 and 96 to 177 um of wire, and no timed path crosses them. Cell arcs differed by more than 2 ps on 85,506 arcs of 8,056 cells at SS with the router's default, and on 5,589 arcs with the setting at 0, of which 586 lie on the ``scan_en`` tree, about 2,720 are arcs from constants that the router writes as 0 and about 2,280 are early arcs from A or B to SN of full adders, which were not explained. The credit goes to 2,165 cells with two inputs on one net (788 AO32x1 and 498 AOI322xp5 among them) and to gates whose two inputs carry a signal and its inverse.
+
+The layout stages keep the router's default, so its repairs on estimated wires and the ECO's repairs on the extracted wires see the credit. On the final SPEF, 395 register and macro ends at SS and 367 at FF read more than 2 ps less hold slack in the router than in OpenROAD, and 145 and 116 less setup slack. The router was never the more optimistic of the two, so hold repair is never short and can only pad too much. With the setting at 0, 24 hold ends at SS (within 3.7 ps, all on ``pclk``) and none at FF differed by more than 2 ps. Of the 1,494 hold buffers that the final layout times, 36 would pass the ECO's 10 ps surplus test in OpenROAD but not in the router. That count takes the final layout as it stands and does not replay the repair rounds.
+
+2. Abstracts tried
 ==================
 
 The table gives the worst difference, abstract less layout, over the ten port groups of release 2.1 at each corner, and the groups that failed.
@@ -27,7 +66,7 @@ Trial D kept the router's own delay calculation with its setting for two inputs 
 
 Release 2.1.1 takes trial D (tools/views_hook.tcl, commit a7ce891).
 
-2. Check
+3. Check
 ========
 
 The check now covers the resets and the scan ports as well. The abstract times ``rst_n`` and ``presetn`` with a setup arc to their synchronizers' clocks and no hold arc, as clocked inputs, so the flat timing lifts the resets' crossing bound for setup to time them the same way. The table gives the check on trial D's abstracts with the 14 groups of commit fa16ee6.
@@ -52,7 +91,7 @@ FF     scan_in     525.39    525.38    -0.01   9.39      9.43      +0.04
 
 The other groups moved by less than 0.01 ps from trial A, since no other group's worst path passes a gate with two inputs on one net. ``make test-check-views`` failed the check on its three bad inputs: the abstract without the arc to ``line_ready`` (untimed in the abstract), the abstract with ``btb_ready``'s hold raised by 3 ps (-2.85 ps at SS) and the open LEF. Figures are in ps.
 
-3. Not run
+4. Not run
 ==========
 
-The layout stages keep the router's default for gates with two inputs on one net. How far that moves their repairs was not measured in these runs.
+The layout was not rebuilt with the router's setting at 0 in its stages, so the hold buffers that it would save are the estimate of section 1. The full adders' early arcs, the scan lockup latches' setup (up to 9.6 ps apart) and the output budgets' reference registers were not traced. The comparison was made by scripts of these development runs that are not kept in the repository: one Tcl script, run unchanged in both timers, wrote the worst path of each group stage by stage and each timer's SDF file, and small Python scripts compared them.

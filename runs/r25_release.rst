@@ -24,6 +24,8 @@ Every other group agreed within 1.09 ps at both corners, the line inputs' hold a
 
 The abstract is written by the router's own timer, and the layout is timed by the sign-off timer. The line input whose hold table in the SS abstract holds the largest value is ``line_addr[38]``, whose path runs through its input buffer and an AO32x1 into ``u_scan.held_addr[38]``. On the same layout and SPEF the router's timer gives the stage from the input buffer through the AO32x1 53.0 ps and the sign-off timer 69.9 ps, and the path's hold slack at SS 41.4 ps against 58.7 ps. The two timers agree on the AO32x1's own arcs within 0.1 ps (``report_dcalc``), so the difference lies in the delay of the wire from the input buffer to the AO32x1. Selecting either delay calculator in the router's session left its figure at 53.0 ps. The abstract thus asks the line inputs for 12.7 ps more hold at SS than the layout does. It errs on the safe side, and the layout's own hold slack on the line inputs is 54.3 ps at SS and 13.7 ps at FF. The view check allows such a difference only on the ready inputs, whose cause it names, and the allowance was not widened.
 
+Development runs d26 later showed that the difference does not lie in the wire, on which both timers agree within 0.06 ps, but in the AO32x1's own early arc. Its pins A2 and A3 share the input buffer's net, and the router's timer takes 17.8 ps off the arc for inputs that switch together, which it prints below the table of ``report_dcalc`` (runs/d26_views.rst).
+
 One fix was tried on this build: the abstracts written by OpenROAD's timer from the DEF and SPEF with the functional constraints. They disagreed with the layout by 5 to 48 ps in every group and named two more pins than the LEF, so they were not kept.
 
 3. Not run
