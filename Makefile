@@ -246,7 +246,7 @@ check-views: $(VIEW_FILES) $(VIEW_LAYOUT)/$(DESIGN).gds $(VIEW_CORNERS:%=$(VIEW_
 # and on the SS abstract with btb_ready's hold 3 ps worse, each on that group
 # alone, and on a LEF abstract with its supply pins and blockages wrong.
 test-check-views: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEW_CHECKS)/flat_%.txt) scripts/check_views.tcl \
-                  tests/cases/drop_arc.tcl tests/cases/ready_hold.tcl tests/cases/open_lef.tcl
+                  tests/cases/liberty_groups.tcl tests/cases/drop_arc.tcl tests/cases/ready_hold.tcl tests/cases/open_lef.tcl
 	@mkdir -p $(VIEW_CHECKS)/tests $(VIEW_CHECKS)/tests/ready $(VIEW_CHECKS)/tests/open
 	CASE_INPUT_LIB=$(VIEWS)/$(DESIGN)_ss.lib CASE_OUTPUT_LIB=$(VIEW_CHECKS)/tests/$(DESIGN)_ss_no_arc.lib \
 	  $(OPENROAD) tests/cases/drop_arc.tcl > $(VIEW_CHECKS)/tests/drop_arc.log 2>&1
