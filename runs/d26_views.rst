@@ -58,7 +58,7 @@ C     router's timer on delays annotated from an SDF     -16.31 ps       -6.93 p
 D     router's timer, each gate input timed alone        -0.68 ps        -0.55 ps        none
 ===== ================================================== =============== =============== =====================
 
-Trial B, the model of the timer that the check itself uses, read every input group better than the layout, at SS by 25.5 ps in setup and 18.3 ps in hold on the line inputs, and the output holds up to 34.0 ps better. It also named two pins more than the LEF, VDD and VSS, which it takes from the DEF's supply pins as signal ports. The model writer's source sets the design's derating factors aside while the model is computed, so its input checks carry no OCV, and it makes each clock-to-output arc from the late arrival alone, so the wrapper's early derate of that arc stands in for the layout's early path. These causes were read from the writer's source and from the written model, and were not tested one by one.
+Trial B, the model of the timer that the check itself uses, read every input group better than the layout, at SS by 25.5 ps in setup and 18.3 ps in hold on the line inputs, the output setups about 13 ps worse and the output holds up to 34.0 ps better, and named two pins more than the LEF. Section 3 takes it apart.
 
 Trial C annotated the router's session with the delays and timing checks of an SDF file that OpenROAD wrote from the same DEF, SPEF and constraints. The input groups came within 2.5 ps, but every output group read 5% of its delay worse in setup (13.1 ps on the BTB outputs at SS) and in hold. The router's writer carried the late derate into the clock-to-output arcs from the annotated delays, where it leaves it out of its own, and the wrapper derated them a second time. The router also reported 542 arcs at SS whose annotated early delay lay above the late one.
 
@@ -66,7 +66,34 @@ Trial D kept the router's own delay calculation with its setting for two inputs 
 
 Release 2.1.1 takes trial D (tools/views_hook.tcl, commit a7ce891).
 
-3. Check
+3. OpenROAD's model
+===================
+
+Trial B's differences were taken apart at SS, and at FF where the table says so, each by a change to one side. The table gives what each cause accounts for.
+
+====================================== ================================================ ==========================================
+Cause                                  Experiment                                       Effect
+====================================== ================================================ ==========================================
+The writer sets the derates aside      a model written from constraints without         input groups within 2.5 ps at SS and 2.4 ps
+while it computes, so its scalar       derates was byte for byte the same; layout and   at FF (``ind_ready`` +5.6 ps at SS);
+setup and hold carry no OCV            wrapper both timed without derates               output groups unchanged
+The 5 fF output load counts twice      the session without ``set_load``                 every clock-to-output table 18.0 ps lower;
+(the port arrival already holds it,                                                     ``btb_pc[3]`` late 433.2 to 414.3 ps,
+and the load axis adds it again)                                                        layout 420.4 ps
+Inputs and clocks at an ideal slew,    ``set_input_transition`` with the layout's       the first clock buffer 21.25 ps in place of
+since the views session has no         slews of each port (``ind_ready`` 32.9 ps,       15.76 ps; output setups within 0.31 ps
+driving cell                           ``pclk`` 11.7 ps)
+Each clock-to-output arc is the late   the early arrival at ``btb_pc[3]`` against the   output holds 6 to 26 ps better than the
+arrival, used for the early side too   layout's                                         layout with everything above fixed
+One capacitance on ``clk``, with no    the early clock at the block's pin               9.71 ps against 7.54 ps with the router's
+early value                                                                             model: input setup +2.2 ps at SS
+VDD and VSS from the DEF's supply      the netlist view read in place of the DEF        1,022 pins, the timing unchanged
+pins become signal pins
+====================================== ================================================ ==========================================
+
+With all three session fixes (the netlist in place of the DEF, no ``set_load``, the layout's input slews) the model had 1,022 pins and output setups within 0.31 ps, but the input groups still read 11 to 48 ps better in setup and 9 to 18 ps better in hold, and the output holds 6 to 26 ps better, at SS and about half that at FF. Those three causes lie in the model writer itself, which offers no option for them, so trial B was set aside. Restoring ``set_driving_cell`` in the writer's session was not tried, since the driver would then be counted into every arc.
+
+4. Check
 ========
 
 The check now covers the resets and the scan ports as well. The abstract times ``rst_n`` and ``presetn`` with a setup arc to their synchronizers' clocks and no hold arc, as clocked inputs, so the flat timing lifts the resets' crossing bound for setup to time them the same way. The table gives the check on trial D's abstracts with the 14 groups of commit fa16ee6.
@@ -91,7 +118,7 @@ FF     scan_in     525.39    525.38    -0.01   9.39      9.43      +0.04
 
 The other groups moved by less than 0.01 ps from trial A, since no other group's worst path passes a gate with two inputs on one net. ``make test-check-views`` failed the check on its three bad inputs: the abstract without the arc to ``line_ready`` (untimed in the abstract), the abstract with ``btb_ready``'s hold raised by 3 ps (-2.85 ps at SS) and the open LEF. Figures are in ps.
 
-4. Not run
+5. Not run
 ==========
 
 The layout was not rebuilt with the router's setting at 0 in its stages, so the hold buffers that it would save are the estimate of section 1. The full adders' early arcs, the scan lockup latches' setup (up to 9.6 ps apart) and the output budgets' reference registers were not traced. The comparison was made by scripts of these development runs that are not kept in the repository: one Tcl script, run unchanged in both timers, wrote the worst path of each group stage by stage and each timer's SDF file, and small Python scripts compared them.
