@@ -5,7 +5,8 @@
 # Every group's worst setup and hold slack around the abstract must lie within
 # 2 ps of the layout's. The abstract's tables are interpolated at the
 # wrapper's slews and loads, which moves no group by more than 0.7 ps. A
-# check that neither side times (the resets' hold) is shown as untimed.
+# check that neither side times (the resets' hold) is shown as untimed, but a
+# group with no timed check at all fails.
 set tolerance 2.0
 
 set abstract_lef  $::env(CHECK_VIEWS_LEF)
@@ -238,6 +239,7 @@ foreach {corner lib} $abstract_libs {
   }
   foreach {name direction patterns} $port_groups {
     set ok 1
+    set timed 0
     set columns {}
     foreach position {0 1} {
       set layout [expr {[dict exists $flat $name] ? [lindex [dict get $flat $name] $position] : ""}]
@@ -246,6 +248,7 @@ foreach {corner lib} $abstract_libs {
         set diff [expr {$model - $layout}]
         set ok [expr {$ok && abs($diff) <= $tolerance}]
         set diff [format %+.2f $diff]
+        incr timed
       } elseif {$layout eq "-" && $model eq "-"} {
         set diff -
       } else {
@@ -253,6 +256,9 @@ foreach {corner lib} $abstract_libs {
         set diff -
       }
       lappend columns [shown $layout] [shown $model] $diff
+    }
+    if {!$timed} {
+      set ok 0
     }
     lappend rows [format "%-6s %-11s %9s %9s %7s   %9s %9s %7s   %s" \
       $corner $name {*}$columns [expr {$ok ? "pass" : "FAIL"}]]
