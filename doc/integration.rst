@@ -309,9 +309,30 @@ A chip-level team times the block with its Liberty abstracts and its LEF, one ab
 
 ``make check-views`` reads the LEF and the Liberty abstract of each corner into the timer, with the block as one cell in a small wrapper, the same input drivers, output loads and port budgets, and the same 5% derate, since the abstract's clock-to-output arcs do not hold it. The wrapper's clock runs from its port through the same driver to the block's ``clk`` pin, and each budget is moved by the clock arrival of the register that the flat timing refers it to. The check then compares each port group's worst setup and hold slack with that of the flat routed layout, which the sign-off timer times on the same SPEF. The groups are the line inputs, ``line_ready``, the lookahead and redirect inputs, the BTB and indirect outputs, each ready input, the APB inputs and outputs, each reset, the scan inputs and the scan outputs. Every group must agree within 2 ps at each corner, which covers the table interpolation of the abstract. A check that neither side times, such as a reset's hold, is shown as untimed, and a check that one side alone times fails. The flat timing lifts the resets' crossing bound for setup, because the abstract times them as clocked inputs. The check also holds the netlist, the GDS, the LEF and both Liberty abstracts to the withdrawn macro.
 
+The table below gives run r26's check of the release 2.1.1 views, as the abstract's slack less the layout's for each group.
+
+=========== ================ ================ ================ ================
+Group       Setup diff, SS   Hold diff, SS    Setup diff, FF   Hold diff, FF
+=========== ================ ================ ================ ================
+line_in     -0.11 ps         +0.22 ps         +0.04 ps         -0.09 ps
+line_ready  -0.14 ps         -0.07 ps         -0.25 ps         -0.19 ps
+look        -0.20 ps         +0.24 ps         +0.04 ps         -0.14 ps
+redir       -0.11 ps         +0.10 ps         +0.02 ps         -0.04 ps
+btb_out     +0.04 ps         -0.08 ps         -0.20 ps         -0.03 ps
+btb_ready   -0.06 ps         +0.15 ps         +0.08 ps         -0.06 ps
+ind_out     -0.45 ps         -0.09 ps         -0.36 ps         -0.03 ps
+ind_ready   -0.62 ps         +0.53 ps         -0.46 ps         +0.39 ps
+apb_in      -0.68 ps         +0.00 ps         -0.55 ps         +0.02 ps
+apb_out     -0.40 ps         +0.05 ps         -0.14 ps         -0.03 ps
+rst_n       -0.18 ps         untimed          +0.07 ps         untimed
+presetn     -0.06 ps         untimed          -0.05 ps         untimed
+scan_in     -0.19 ps         -0.02 ps         -0.01 ps         +0.04 ps
+scan_out    -0.49 ps         -0.09 ps         -0.31 ps         -0.03 ps
+=========== ================ ================ ================ ================
+
 ``make test-check-views`` shows the check failing on three bad inputs: the SS abstract without the arc from ``clk`` to ``line_ready``, the SS abstract with the hold of ``btb_ready`` raised by 3 ps, each on that group alone, and a LEF with VSS on M8 and M3 open.
 
-Up to release 2.1 the ready inputs could read up to 20 ps worse in the abstract, because the router's timer had timed some gates on their wide fanouts apart from the sign-off timer (the hold of ``btb_ready`` 17.6 ps worse at SS in run r07). In run r25 the line inputs' hold at SS read 12.7 ps worse, where the input buffer of ``line_addr[38]`` drives two pins of one AO32x1 and the router's timer took them as switching together. With each gate input timed alone every group agreed within 0.7 ps on the same layout, and the allowance was taken out. In run r12 the abstract read the setup of the lookahead inputs 2.20 ps worse than the layout at FF. Timing repair had buffered ``look_valid`` about 60 um from its pin, and a Liberty pin cannot model the resistive port net that was left (1.18 kOhm and 9.41 fF). Since release 1.3 every input port is buffered at its pin.
+Up to release 2.1 the ready inputs could read up to 20 ps worse in the abstract, because the router's timer had timed some gates on their wide fanouts apart from the sign-off timer (the hold of ``btb_ready`` 17.6 ps worse at SS in run r07). In run r25 the line inputs' hold at SS read 12.7 ps worse, where the input buffer of ``line_addr[38]`` drives two pins of one AO32x1 and the router's timer took them as switching together. With each gate input timed alone every group agreed within 0.68 ps on the same layout (run r26), and the allowance was taken out. In run r12 the abstract read the setup of the lookahead inputs 2.20 ps worse than the layout at FF. Timing repair had buffered ``look_valid`` about 60 um from its pin, and a Liberty pin cannot model the resistive port net that was left (1.18 kOhm and 9.41 fF). Since release 1.3 every input port is buffered at its pin.
 
 9. Spare Cells
 ==============

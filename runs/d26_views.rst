@@ -116,7 +116,7 @@ FF     apb_in      5297.81   5297.26   -0.55   10.99     11.01     +0.02
 FF     scan_in     525.39    525.38    -0.01   9.39      9.43      +0.04
 ====== =========== ========= ========= ======= ========= ========= =======
 
-The other groups moved by less than 0.01 ps from trial A, since no other group's worst path passes a gate with two inputs on one net. ``make test-check-views`` failed the check on its three bad inputs: the abstract without the arc to ``line_ready`` (untimed in the abstract), the abstract with ``btb_ready``'s hold raised by 3 ps (-2.85 ps at SS) and the open LEF. Figures are in ps.
+Against trial A, the setup of ``btb_ready`` moved 1.02 ps at SS and 1.17 ps at FF towards the layout, the line inputs' setup 0.40 ps, the APB inputs up to 0.29 ps, ``ind_ready`` at FF 0.21 ps, and the other groups less than 0.01 ps. ``make test-check-views`` failed the check on its three bad inputs: the abstract without the arc to ``line_ready`` (untimed in the abstract), the abstract with ``btb_ready``'s hold raised by 3 ps (-2.85 ps at SS) and the open LEF. Figures are in ps.
 
 5. Not run
 ==========
