@@ -32,7 +32,7 @@ The findings are listed below with the fix, or the reason for none, and the test
      - A core reset alone cleared the core's copy of the configuration while the APB registers kept the written value. A core reset one or two cycles after an acknowledge could be caught or missed by the ``pclk`` synchronizer, with two different outcomes. A counter read pending across a core reset never completed.
      - high
      - The APB domain holds the only authoritative configuration, and a core reset ends only after the core has reloaded it, with ``line_ready`` low. An APB reset sends the reset values. The core's reset is synchronized into ``pclk``, a pending transfer is abandoned and a counter read ends with ``pslverr``.
-     - Bench run resets (each reset alone and both together, in each cycle of a configuration write and of a counter read, then a read-back and an access in the first cycle after the reset).
+     - Bench run resets (each reset alone and both together, in each cycle of a configuration write and of a counter read, then a read-back and an access in the first cycle after the reset). Bench phase ``apb_first_access`` (a setup phase in the first ``pclk`` cycle after ``presetn`` rises), in the ``reset_apb`` run and alone. The reset, meet, record, apb, directed and random runs compare ``line_ready`` and ``pready`` in the first cycle of a reset.
    * - R4
      - In the test modes ``pclk`` registers on a tree of about 100 ps launch into ``clk`` registers on a tree of about 300 ps. Shift steps from the west edge and capture paths between the domains missed hold by 170 to 200 ps, the lockup latch was planned for the other direction only, and the functional crossing exceptions hid these paths from hold repair.
      - medium
@@ -86,8 +86,8 @@ The findings are listed below with the fix, or the reason for none, and the test
    * - R14
      - A reset of one domain could change the transfer data or the counter snapshot while the other domain was sampling it.
      - high
-     - The transfer data register and the snapshot register have no reset and load only while their own side is idle. The minimum reset lengths cover the other side's synchronizer. (Interface Specification, sections 3.2 and 7.3.)
-     - Bench run resets (each reset at its minimum length in each cycle of a configuration transfer and of a counter read). Sign-off crossings check.
+     - The transfer data register and the snapshot register have no reset and load only while their own side is idle. No transfer starts while the APB reset is 1, so the word of a request that the reset cleared stays in place while a core slower than ``pclk`` can still take it. The minimum reset lengths cover the other side's synchronizer. (Interface Specification, sections 3.2, 3.4 and 7.3.)
+     - Bench run resets (each reset at its minimum length in each cycle of a configuration transfer and of a counter read). Bench phase ``apb_reset_abandon`` (``clk`` at 10.4 ns, ``presetn`` falling in the setup phase of a CTRL write), in the ``reset_apb`` run and alone. Sign-off crossings check.
    * - R15
      - ``btb_pc`` of a far call was not defined. The natural reading, the AUIPC's address, lies four bytes below the JALR's address, which is the one that the predictor looks up, so a far-call insert would never be hit.
      - medium

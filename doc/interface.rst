@@ -145,12 +145,12 @@ A core reset clears every register of the core domain except the counter snapsho
 3.4 APB reset alone
 -------------------
 
-An APB reset sets the APB registers to their reset values and abandons a transfer in progress. A counter read in progress ends with the reset, without a response. The core keeps running on its configuration until the reset values arrive through the handshake after the APB reset ends.
+An APB reset sets the APB registers to their reset values and abandons a transfer in progress. No transfer starts while ``apb_reset`` is 1, and the transfer data register keeps its word. A configuration transfer whose request the reset cleared can still be loaded by the core with its word. A counter read in progress ends with the reset, without a response. The core keeps running on its configuration until the reset values arrive through the handshake after the APB reset ends.
 
 3.5 Start-up of the core
 ------------------------
 
-In the 256 cycles after R the core writes every row of its eight macros with zeros (``init``), which leaves every call-graph record, indirect-target entry and filter entry empty. ``init_done`` is 1 from edge R + 256. ``cfg_loaded`` is 0 from the core reset until the edge at which the core accepts a configuration transfer (section 7.3). ``line_ready`` is a register that loads ``init_done & cfg_loaded`` at every edge, so it rises at the first edge at which both already stood at 1 during the cycle before. The engine is said to be "active" while ``line_ready`` is 1. Until then every unit of the engine is held in its reset state, no input is taken, and no insert is offered. ``line_ready`` stays 1 until the next core reset.
+In the 256 cycles after R the core writes every row of its eight macros with zeros (``init``), which leaves every call-graph record, indirect-target entry and filter entry empty. ``init_done`` is 1 from edge R + 256. ``cfg_loaded`` is 0 from the core reset until the edge at which the core accepts a configuration transfer (section 7.3). ``line_ready`` is a register that loads ``init_done & cfg_loaded`` at every edge, gated with ``core_reset``, so it rises at the first edge at which both already stood at 1 during the cycle before. ``line_ready`` is 0 in every cycle in which ``core_reset`` is 1. The engine is said to be "active" while ``line_ready`` is 1. Until then every unit of the engine is held in its reset state, no input is taken, and no insert is offered. ``line_ready`` stays 1 until the next core reset.
 
 3.6 Clocks in the test modes
 ----------------------------
@@ -389,7 +389,7 @@ The parity bit of each payload is the XOR of its other 99 bits.
 7.1 APB transfers
 -----------------
 
-The register file follows the APB protocol with a setup phase (``psel`` 1, ``penable`` 0) and an access phase (``psel`` and ``penable`` 1) that ends at the edge of ``pclk`` at which ``pready`` is 1. Every access is decoded at the edge that ends its setup phase. An access to a register of the APB domain, or one that fails at once, sets ``pready`` at that edge, so it ends after one access cycle. ``pready``, ``prdata`` and ``pslverr`` are registers and fall to 0 at the edge that ends the access. A write takes effect at the edge that ends its setup phase. An access with ``paddr[1:0]`` not 0, to an address not in the map, or a write to a read-only register ends with ``pslverr`` and changes nothing.
+The register file follows the APB protocol with a setup phase (``psel`` 1, ``penable`` 0) and an access phase (``psel`` and ``penable`` 1) that ends at the edge of ``pclk`` at which ``pready`` is 1. Every access is decoded at the edge that ends its setup phase. An access to a register of the APB domain, or one that fails at once, sets ``pready`` at that edge, so it ends after one access cycle. ``pready``, ``prdata`` and ``pslverr`` are registers, gated with ``apb_reset``, and fall to 0 at the edge that ends the access. They are 0 in every cycle in which ``apb_reset`` is 1. An access whose setup phase ends at an edge at which ``apb_reset`` is 1 is decoded at the first edge at which ``apb_reset`` is 0 if ``psel`` is still 1. A write takes effect at the edge that ends its setup phase. An access with ``paddr[1:0]`` not 0, to an address not in the map, or a write to a read-only register ends with ``pslverr`` and changes nothing.
 
 7.2 Register map
 ----------------
@@ -422,7 +422,7 @@ CTRL bytes 0 and 1 are written where ``pstrb`` bits 0 and 1 are set. WALK_IND is
 
 The two domains share one four-phase handshake. The ``pclk`` side owns a request flop and a transfer data register. The core owns an acknowledge flop and a snapshot register. Each side reads the other's flop through a two-flop synchronizer. The transfer data register and the snapshot register have no reset, and each is loaded only while its handshake side is idle, so that the other side samples a stable value.
 
-A transfer starts at an edge of ``pclk`` at which the request and the synchronized acknowledge are both 0, the synchronized core reset is 0 and a transfer is wanted. The data register then loads either the configuration word (CTRL) or a counter read with its index, and the request rises. A configuration transfer has priority over a counter read. The core acts at the first edge of ``clk`` at which the synchronized request is 1 and its acknowledge is 0. A configuration word is loaded into the core's copy of CTRL and ``cfg_loaded`` is set. For a counter read the snapshot register loads the counter's value as it stands before that edge. The acknowledge rises at the same edge. At the first edge of ``pclk`` at which the synchronized acknowledge is 1 and the request is 1, the request falls, and a counter read ends with ``prdata`` taken from the snapshot register. The core's acknowledge falls at the first edge at which the synchronized request is 0.
+A transfer starts at an edge of ``pclk`` at which ``apb_reset`` is 0, the request and the synchronized acknowledge are both 0, the synchronized core reset is 0 and a transfer is wanted. The data register then loads either the configuration word (CTRL) or a counter read with its index, and the request rises. A configuration transfer has priority over a counter read. The core acts at the first edge of ``clk`` at which the synchronized request is 1 and its acknowledge is 0. A configuration word is loaded into the core's copy of CTRL and ``cfg_loaded`` is set. For a counter read the snapshot register loads the counter's value as it stands before that edge. The acknowledge rises at the same edge. At the first edge of ``pclk`` at which the synchronized acknowledge is 1 and the request is 1, the request falls, and a counter read ends with ``prdata`` taken from the snapshot register. The core's acknowledge falls at the first edge at which the synchronized request is 0.
 
 The configuration is wanted after an APB reset, after a write to CTRL, and while the synchronized core reset is 1, and is no longer wanted from the edge at which its transfer starts. A write to CTRL at the same edge keeps it wanted. A counter read is wanted from the edge that ends its setup phase. A new configuration applies in the core from the cycle after the edge at which it is loaded. The configuration word carries every CTRL field, WALK_IND included, and the core loads them together. The handshake assumes no ratio between the two clocks, and it holds when ``clk`` runs slower than ``pclk``.
 

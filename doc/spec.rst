@@ -253,7 +253,7 @@ The domains exchange the configuration and counter values over one four-phase re
      - 0 at the core reset
      - the core's copy of CTRL, loaded from a configuration word: [7] WALK_IND, [6:5] PREFILL_CONF, [4:0] FILTER to RECORD
 
-WALK_IND is carried in bit 8 of every transfer word, and the core takes it only with a configuration word. Its APB copy, ``u_regs.walk_ind_q``, is reset to 1 by the synchronized APB reset like the other CTRL fields. The transfer word and the snapshot have no reset and load only while their side is idle, so the other side always samples a held value. Every crossing path is bounded by a maximum delay of one core period, counted without clock latency, with no hold check. The crossings are listed in the sign-off configuration by their synchronizers and by the two held registers, so WALK_IND is covered by the transfer word's entry and exceptions.
+WALK_IND is carried in bit 8 of every transfer word, and the core takes it only with a configuration word. Its APB copy, ``u_regs.walk_ind_q``, is reset to 1 by the synchronized APB reset like the other CTRL fields. The transfer word and the snapshot have no reset and load only while their side is idle, and the transfer word never during an APB reset, so the other side always samples a held value. The core can still take the word of a request that an APB reset cleared. Every crossing path is bounded by a maximum delay of one core period, counted without clock latency, with no hold check. The crossings are listed in the sign-off configuration by their synchronizers and by the two held registers, so WALK_IND is covered by the transfer word's entry and exceptions.
 
 In ``func`` the scan paths carry no function, because ``scan_en`` is 0, but they are still timed. The two clocks share no period, so each scan input is timed against the clock of the register that it feeds, at 40% of that clock's period (500 ps for ``clk`` and 4 ns for ``pclk``). Before scan insertion the scan inputs feed no register and take ``clk``. ``scan_en`` and ``scan_out`` are timed against ``clk``, since every chain ends on a ``clk`` register. A chain step between the clocks passes through a lockup latch on the launching clock (section 9), and the path from the latch into the register of the other clock is bounded as a crossing to one core period, with no hold check. The test modes time these paths over the common 10 ns period of both clocks. Up to release 1.4.1 they were timed in ``func`` over the common period of the two clocks, which depends on their ratio and which asynchronous clocks never have (Design Review, finding S2).
 
@@ -309,7 +309,7 @@ The other budgets follow from the port budgets and the macros' requirements. Por
    * - ``line_ready``
      - 560 ps
      - 511 ps
-     - driven from a register under the north pins
+     - driven from a register and a gate under the north pins
    * - lookahead pins to pin register
      - 625 ps
      - 446 ps
@@ -741,7 +741,7 @@ The bench runs are planned as follows.
    * - dense
      - the workload's traffic with about 3.4 times the sites (one site in about 7 instructions), giving the dense-call record rate
    * - resets
-     - each reset alone and both together at their minimum length, in mid-traffic, from a random start state and in each cycle of a configuration transfer and of a counter read, with an access in the first cycle after each reset ends
+     - each reset alone and both together at their minimum length, in mid-traffic, from a random start state and in each cycle of a configuration transfer and of a counter read, with an access in the first cycle after each reset ends. The ``reset_apb`` run hosts ``apb_first_access`` (a setup phase in the first ``pclk`` cycle after ``presetn`` rises) and ``apb_reset_abandon`` (``clk`` at 10.4 ns, ``presetn`` falling in the setup phase of a CTRL write), each also run alone. ``line_ready`` and ``pready`` are compared in the first cycle of every reset
    * - back-pressure
      - ready patterns on each insert port
    * - meeting points
