@@ -478,4 +478,4 @@ checks-synth: $(SYNTH_NETLIST) $(BUILD)/4_scan.v $(BUILD)/5_place.v check-macro-
 	$(PYTHON) scripts/check_withdrawn.py --netlist $(SYNTH_NETLIST) --netlist $(BUILD)/4_scan.v --netlist $(BUILD)/5_place.v
 	$(PYTHON) scripts/check_vt.py $(SYNTH_NETLIST)
 
-ci: ci-function bench-slow ci-flow equivalence ci-early checks-synth test-checks
+ci: ci-function bench-alone bench-slow ci-flow equivalence ci-early checks-synth test-checks

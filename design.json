@@ -63,8 +63,6 @@
       "+test=dense +pclk_phase_ns=0.64",
       "+test=reset_core +pclk_phase_ns=0.52",
       "+test=reset_apb +pclk_phase_ns=0.91",
-      "+test=reset_apb +pclk_phase_ns=0.91 +phase_only=apb_first_access",
-      "+test=reset_apb +pclk_phase_ns=0.91 +phase_only=apb_reset_abandon",
       "+test=reset_both +pclk_phase_ns=0.33",
       "+test=backpressure +pclk_phase_ns=1.07",
       "+test=meet +pclk_phase_ns=0.41",

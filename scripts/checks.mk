@@ -420,6 +420,20 @@ test-checks: test-check-scan test-check-reset-x test-check-scripts test-check-wi
              test-check-match test-check-queue test-walk-ind-transfer test-record-stale test-periods
 
 # ------------------------------------------------------------------------------
+# Phases run alone
+# ------------------------------------------------------------------------------
+
+# The reset_apb run hosts the phases at the edges of an APB reset. Each is
+# also run alone from the first reset, outside the bench list, which the
+# sign-off command holds to twelve runs.
+ALONE_PHASES := apb_first_access apb_reset_abandon
+
+.PHONY: bench-alone
+bench-alone: $(BENCH_BIN)
+	@for phase in $(ALONE_PHASES); do echo "+test=reset_apb +pclk_phase_ns=0.91 +phase_only=$$phase"; done > $(BENCH_DIR)/alone.txt
+	@$(call bench_runs,$(BENCH_BIN),$(BENCH_DIR)/alone.txt,$(BENCH_DIR))
+
+# ------------------------------------------------------------------------------
 # Bench at release 1.5's period
 # ------------------------------------------------------------------------------
 
@@ -430,7 +444,7 @@ SLOW_PERIOD := 1.25
 
 .PHONY: bench-slow test-periods
 bench-slow:
-	$(MAKE) bench BENCH_DIR=build/bench_slow BENCH_PERIOD=$(SLOW_PERIOD)
+	$(MAKE) bench bench-alone BENCH_DIR=build/bench_slow BENCH_PERIOD=$(SLOW_PERIOD)
 
 test-periods:
 	$(MAKE) test-walk-ind-transfer BENCH_PERIOD=$(SLOW_PERIOD)
