@@ -38,7 +38,7 @@ redir_target        in    47    clk       its target, VA[47:1]
 redir_kind          in    3     clk       kind of transfer (table in 2.3)
 redir_rvc           in    1     clk       the instruction is 16 bits long
 redir_mispredict    in    1     clk       the predictor's prediction was wrong
-redir_parity        in    1     clk       even parity over the 100 redirect bits
+redir_parity        in    1     clk       even parity over the 100 redirect bits, ``redir_valid`` not included
 btb_valid           out   1     clk       a BTB insert is offered
 btb_ready           in    1     clk       the BTB takes the insert
 btb_pc              out   47    clk       address of the call instruction, VA[47:1]
@@ -155,7 +155,7 @@ In the 256 cycles after R the core writes every row of its eight macros with zer
 3.6 Clocks in the test modes
 ----------------------------
 
-In the ``shift`` and ``capture`` modes the tester drives both clocks at 10 ns in phase. Nothing in this specification depends on the mode.
+In the ``shift`` and ``capture`` modes the tester drives both clocks at 10 ns in phase. Nothing in this specification depends on the mode. With ``scan_en`` at 1 (``shift``) the function is not specified, and both resets must follow before functional operation.
 
 4. Line Input and Scanner
 =========================
@@ -238,7 +238,7 @@ btb_pc       pc, plus 2 for a far call, so that it is the address of the JALR
 btb_target   target
 btb_far      kind is far call
 btb_link     aux
-btb_conf     ``CTRL.PREFILL_CONF``
+btb_conf     ``CTRL.PREFILL_CONF`` in the cycle before edge t + 4
 btb_walk     0
 ============ =====================================================================
 
@@ -317,7 +317,7 @@ The merge of each site sees the records as left by the sites before it.
 6.2 Walker
 ----------
 
-A lookahead request is taken into a pin register at edge k when ``look_valid`` is 1 and the engine is active, and enters the walker's two-entry request buffer at edge k + 1 if ``CTRL.WALK`` is 1 in cycle k + 1. A request that finds two requests held there, counted before edge k + 1, is dropped and counted in DROP_LOOK. The request being walked stays in the buffer until its walk ends. The request's set is ``look_target[15:8]``, its tag ``look_target[35:16]`` XOR {8'b0, ``look_target[47:36]``}, its region ``look_target[47:8]`` and its entry offset ``look_target[7:1]``.
+A lookahead request is taken into a pin register at edge k when ``look_valid`` is 1 and the engine is active, and enters the walker's two-entry request buffer at edge k + 1 if ``CTRL.WALK`` is 1 in cycle k + 1. A request that finds two requests held there, counted before edge k + 1, is dropped and counted in DROP_LOOK. A request taken while ``CTRL.WALK`` is 0 is ignored and not counted. The request being walked stays in the buffer until its walk ends. The request's set is ``look_target[15:8]``, its tag ``look_target[35:16]`` XOR {8'b0, ``look_target[47:36]``}, its region ``look_target[47:8]`` and its entry offset ``look_target[7:1]``.
 
 The walker steps through the states below, one per cycle.
 
@@ -356,7 +356,7 @@ When the walker looks up a set that a valid row of the region buffer has as its 
 6.4 Trainer
 -----------
 
-A redirect is taken into a pin register at edge k when ``redir_valid`` is 1 and the engine is active. In cycle k + 1 its parity is checked over all 100 redirect bits. A redirect with odd parity is dropped and counted in DROP_PARITY at edge k + 1. A redirect of kind 3 or 4 with good parity enters the trainer's two-entry buffer at edge k + 1 if ``CTRL.TRAIN`` is 1 in cycle k + 1, and is dropped and counted in DROP_REDIR if two redirects are held there, counted before that edge. Other redirects are ignored.
+A redirect is taken into a pin register at edge k when ``redir_valid`` is 1 and the engine is active. In cycle k + 1 its parity is checked over the 100 redirect bits. A redirect with odd parity is dropped and counted in DROP_PARITY at edge k + 1. A redirect of kind 3 or 4 with good parity enters the trainer's two-entry buffer at edge k + 1 if ``CTRL.TRAIN`` is 1 in cycle k + 1, and is dropped and counted in DROP_REDIR if two redirects are held there, counted before that edge. A redirect of kind 3 or 4 taken while ``CTRL.TRAIN`` is 0 is ignored and not counted. Other redirects are ignored.
 
 The trainer takes the oldest held redirect. It requests a read of the site's index, repeated each cycle until granted. In the cycle after the grant it computes the update from both slots, writes one slot at the end of that cycle (the write is always granted) and releases the redirect. The update is the first that applies of:
 

@@ -255,7 +255,7 @@ The domains exchange the configuration and counter values over one four-phase re
 
 WALK_IND is carried in bit 8 of every transfer word, and the core takes it only with a configuration word. Its APB copy, ``u_regs.walk_ind_q``, is reset to 1 by the synchronized APB reset like the other CTRL fields. The transfer word and the snapshot have no reset and load only while their side is idle, and the transfer word never during an APB reset, so the other side always samples a held value. The core can still take the word of a request that an APB reset cleared. Every crossing path is bounded by a maximum delay of one core period, counted without clock latency, with no hold check. The crossings are listed in the sign-off configuration by their synchronizers and by the two held registers, so WALK_IND is covered by the transfer word's entry and exceptions.
 
-In ``func`` the scan paths carry no function, because ``scan_en`` is 0, but they are still timed. The two clocks share no period, so each scan input is timed against the clock of the register that it feeds, at 40% of that clock's period (500 ps for ``clk`` and 4 ns for ``pclk``). Before scan insertion the scan inputs feed no register and take ``clk``. ``scan_en`` and ``scan_out`` are timed against ``clk``, since every chain ends on a ``clk`` register. A chain step between the clocks passes through a lockup latch on the launching clock (section 9), and the path from the latch into the register of the other clock is bounded as a crossing to one core period, with no hold check. The test modes time these paths over the common 10 ns period of both clocks. Up to release 1.4.1 they were timed in ``func`` over the common period of the two clocks, which depends on their ratio and which asynchronous clocks never have (Design Review, finding S2).
+In ``func`` the scan paths carry no function, because ``scan_en`` is 0, but they are still timed. The two clocks share no period, so each scan input is timed against the clock of the register that it feeds, at 40% of that clock's period (444 ps for ``clk`` and 4 ns for ``pclk``). Before scan insertion the scan inputs feed no register and take ``clk``. ``scan_en`` and ``scan_out`` are timed against ``clk``, since every chain ends on a ``clk`` register. A chain step between the clocks passes through a lockup latch on the launching clock (section 9), and the path from the latch into the register of the other clock is bounded as a crossing to one core period, with no hold check. The test modes time these paths over the common 10 ns period of both clocks. Up to release 1.4.1 they were timed in ``func`` over the common period of the two clocks, which depends on their ratio and which asynchronous clocks never have (Design Review, finding S2).
 
 Because the test modes time ``pclk`` registers against ``clk`` registers, the ``pclk`` tree is built to the ``clk`` tree's insertion delay within 30 ps, and hold is repaired in every mode.
 
