@@ -5,7 +5,7 @@ Call-Target Prefill Engine: Integration Notes
 1. Block
 ========
 
-``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. These notes cover release 2.1, the 900 MHz grade of revision 2 of the block with the control bit ``CTRL.WALK_IND`` (section 10). It keeps the function, outline, floorplan, pins and power grid of release 1.5, which builds revision 2 from the design's own sources as a new layout at full layers, and runs the core clock at 10/9 ns. Its sign-off run is r24 and its release run r25. Release 2.0 (runs r22 and r23) has the same function, pins and timing budgets with another clock tree and netlist. Release 1.5 (runs r20 and r21) is the same block at 1.25 ns.
+``cpf`` is one flat hardened block with eight SRAM macros, placed in each core between the fetch unit and the branch predictor. Its ports and registers are specified in the Interface Specification, and its implementation in the Design Specification. These notes cover release 2.2, the 900 MHz grade of revision 2 of the block with the control bit ``CTRL.WALK_IND`` (section 10). It keeps the outline, floorplan, pins and power grid of release 1.5, which builds revision 2 from the design's own sources as a new layout at full layers, and runs the core clock at 10/9 ns. Release 2.2 holds ``line_ready`` and the APB response at 0 in their domain's reset, starts no transfer in an APB reset and answers an access whose setup phase ends in that reset (Interface Specification, sections 3.4, 3.5, 7.1 and 7.3), on a new layout. Its sign-off run is r27 and its release run r28. Releases 2.1 and 2.1.1 (runs r24 to r26) and 2.0 (runs r22 and r23) have the same pins and timing budgets with another netlist. Release 1.5 (runs r20 and r21) is the same block at 1.25 ns.
 
 The RTL was frozen at commit 2f06064, and release 1.1 changed its recorder (Design Specification, section 3.1). Release 1.2 kept that function, testbench and outline and recovered cell area, hold buffers and clock skew (Design Specification, sections 7.1, 8.1, 8.2 and 9.1). Release 1.3 kept them too, added spare cells for metal-only fixes (section 9), kept the hold delay cells to hold repair and buffered every input port at its pin. It was signed off in run r14 and released in run r15. Releases 1.4 and 1.4.1 made revision 2 as a metal-only change of the release 1.3 layout (runs r16 to r18). Every measured figure in these notes names the run that gave it. Until runs r20 and r21 are recorded, the figures of the layout are those of release 1.3, whose cells, placement and clock tree releases 1.4 and 1.4.1 kept.
 
@@ -83,23 +83,23 @@ Clock       ``func``     ``shift``, ``capture``       Relation
 ``pclk``    10 ns        10 ns                        asynchronous to ``clk`` in ``func``, in phase with it in the test modes
 =========== ============ ============================ =====================================================================
 
-The ``clk`` insertion delay inside the block must stay within 350 ps at SS, so that the clock tree of the chip can balance the block against the fetch unit and the predictor. The ``pclk`` tree is built to the ``clk`` insertion delay within 30 ps, because the test modes time the two clocks against each other. The insertion delays of the release 2.1 layout (run r24) are given below, as late arrivals with the 5% derate, from the clock pin of the block to the clock pins of its registers and macros, at SS and at FF, on the flow's extraction.
+The ``clk`` insertion delay inside the block must stay within 350 ps at SS, so that the clock tree of the chip can balance the block against the fetch unit and the predictor. The ``pclk`` tree is built to the ``clk`` insertion delay within 30 ps, because the test modes time the two clocks against each other. The insertion delays of the release 2.2 layout (run r27) are given below, as late arrivals with the 5% derate, from the clock pin of the block to the clock pins of its registers and macros, at SS and at FF, on the flow's extraction.
 
 ================================== ================= ================= ============
-Quantity                           SS (r24)          FF (r24)          Limit
+Quantity                           SS (r27)          FF (r27)          Limit
 ================================== ================= ================= ============
-``clk``, latest sink               247.2 ps          166.3 ps          350 ps at SS
-``clk``, mean over 8,487 registers 237.1 ps          152.2 ps
-``clk``, registers                 227.2 to 247.2 ps 141.6 to 166.3 ps
-``clk``, 1,298 port registers      232.0 to 245.9 ps 145.7 to 159.7 ps
-``clk``, the ten macro clock pins  184.4 to 205.9 ps 110.4 to 132.0 ps
-``pclk``, mean over 64 registers   219.8 ps          141.4 ps
-``pclk`` mean less ``clk`` mean    -17.2 ps          -10.8 ps          within 30 ps
+``clk``, latest sink               244.6 ps          163.7 ps          350 ps at SS
+``clk``, mean over 8,487 registers 233.9 ps          151.2 ps
+``clk``, registers                 226.0 to 244.6 ps 144.8 to 163.7 ps
+``clk``, 1,299 port registers      229.4 to 243.4 ps 145.4 to 157.2 ps
+``clk``, the ten macro clock pins  182.6 to 209.2 ps 112.5 to 138.5 ps
+``pclk``, mean over 65 registers   230.3 ps          148.9 ps
+``pclk`` mean less ``clk`` mean    -3.7 ps           -2.2 ps           within 30 ps
 ================================== ================= ================= ============
 
-The registers spread over 20.0 ps at SS, within the block's own limit of 25 ps, and the port registers over 13.9 ps. To balance the block, the tree above should deliver ``clk`` to the pin 237.1 ps earlier than to the registers of the fetch unit and the predictor at SS, and 152.2 ps earlier at FF. The macro clock pins are clocked 31.2 to 52.7 ps ahead of the register mean at SS, and the sign-off timing meets the macros' setup and hold at every corner (Design Specification, section 8).
+The registers spread over 18.7 ps at SS, within the block's own limit of 25 ps, and the port registers over 14.0 ps. To balance the block, the tree above should deliver ``clk`` to the pin 233.9 ps earlier than to the registers of the fetch unit and the predictor at SS, and 151.2 ps earlier at FF. The macro clock pins are clocked 24.7 to 51.3 ps ahead of the register mean at SS, and the sign-off timing meets the macros' setup and hold at every corner (Design Specification, section 8).
 
-The port budgets of section 5 count from the mean clock arrival at the registers inside the block, taken by the sign-off timing as the midpoint of the early and late arrivals. The sign-off command found the port registers within 7.9 ps of that mean at SS and 6.6 ps at FF in run r24 (5.4 and 7.1 ps in run r22).
+The port budgets of section 5 count from the mean clock arrival at the registers inside the block, taken by the sign-off timing as the midpoint of the early and late arrivals. The sign-off command found the port registers within 8.2 ps of that mean at SS and 5.4 ps at FF in run r27 (7.9 and 6.6 ps in run r24).
 
 4. Resets
 =========
@@ -137,7 +137,7 @@ indirect insert     ``ind_*``                                               east
 APB                 ``paddr``, ``psel``, ``penable``, ``pwrite``,           west    ``pclk`` 4 ns       4 ns
                     ``pwdata``, ``pstrb``, ``prdata``, ``pready``,
                     ``pslverr``
-scan                ``scan_en``, ``scan_out``, ``scan_in`` into ``clk``     west    ``clk``  500 ps     500 ps
+scan                ``scan_en``, ``scan_out``, ``scan_in`` into ``clk``     west    ``clk``  444 ps     444 ps
                     registers
 scan                ``scan_in`` into ``pclk`` registers                     west    ``pclk`` 4 ns
 =================== ======================================================= ======= ======== ========== ==========
@@ -149,28 +149,28 @@ Every input, the clocks included, is assumed to be driven by ``BUFx2_ASAP7_75t_R
 5.2 What the block guarantees
 -----------------------------
 
-The side of each budget inside the block is given below for the layout of release 1.3 at a core period of 1.25 ns, as ``make check-views`` timed it in run r15 on the extracted routed layout in ``func`` mode (the scan ports from the flow's ECO-stage report). Setup is at SS and hold at FF, the worst corners for each. The latest input is the budget plus the setup slack, the latest time after the mean clock arrival at which an input can still change. The latest output is the time after the mean clock arrival by which an output is valid at its pin, which is the period less the setup uncertainty, the budget and the slack.
+The side of each budget inside the block is given below for the layout of release 2.2 at a core period of 10/9 ns, as ``make check-views`` timed it in run r28 on the extracted routed layout in ``func`` mode. Setup is at SS and hold at FF, the worst corners for each. The latest input is the budget plus the setup slack, the latest time after the mean clock arrival at which an input can still change. The latest output is the time after the mean clock arrival by which an output is valid at its pin, which is the period less the setup uncertainty, the budget and the slack.
 
 =================== ========== ================ =============== ================ ===============
 Interface           Budget     Setup slack, SS  Latest input    Latest output    Hold slack, FF
 =================== ========== ================ =============== ================ ===============
-line inputs         560 ps     190.4 ps         750.4 ps                         11.3 ps
-``line_ready``      560 ps     386.3 ps                         263.7 ps         92.3 ps
-lookahead           625 ps     305.4 ps         930.4 ps                         10.3 ps
-redirect            675 ps     320.3 ps         995.3 ps                         7.5 ps
-``btb_ready``       500 ps     190.5 ps         690.5 ps                         17.1 ps
-``ind_ready``       500 ps     251.0 ps         751.0 ps                         10.6 ps
-BTB outputs         500 ps     467.0 ps                         243.0 ps         56.2 ps
-indirect outputs    500 ps     434.5 ps                         275.5 ps         55.9 ps
-APB inputs          4 ns       5,032.4 ps       9,032.4 ps                       12.0 ps
-APB outputs         4 ns       5,429.0 ps                       271.0 ps         64.3 ps
-scan inputs         500 ps     265.4 ps         765.4 ps                         18.6 ps
-scan outputs        500 ps     252.4 ps                         457.6 ps         51.5 ps
+line inputs         560 ps     96.8 ps          656.8 ps                         18.4 ps
+``line_ready``      560 ps     100.7 ps                         410.4 ps         146.1 ps
+lookahead           625 ps     162.8 ps         787.8 ps                         20.0 ps
+redirect            675 ps     167.6 ps         842.6 ps                         20.5 ps
+``btb_ready``       500 ps     116.9 ps         616.9 ps                         24.6 ps
+``ind_ready``       500 ps     103.7 ps         603.7 ps                         24.6 ps
+BTB outputs         500 ps     317.6 ps                         253.5 ps         58.5 ps
+indirect outputs    500 ps     294.3 ps                         276.8 ps         58.6 ps
+APB inputs          4 ns       4,893.9 ps       8,893.9 ps                       3.2 ps
+APB outputs         4 ns       5,262.5 ps                       437.5 ps         66.9 ps
+scan inputs         444 ps     402.5 ps         847.0 ps                         19.7 ps
+scan outputs        444 ps     239.3 ps                         387.4 ps         78.0 ps
 =================== ========== ================ =============== ================ ===============
 
-An input may change as early as its hold slack before the mean clock arrival, and an output keeps its value for at least its hold slack after it. The redirect inputs have the least hold margin, 7.5 ps at FF, and the lookahead and line inputs follow with 10.3 and 11.3 ps, so a neighbour whose launching registers are clocked more than its interface's margin ahead of the mean arrival in the block must delay its outputs by the difference. ``btb_ready`` and ``ind_ready`` are not registered at the pins. They reach the skid buffer, the filter stage and the queue's dequeue in the same cycle (Interface Specification, section 6.6).
+An input may change as early as its hold slack before the mean clock arrival, and an output keeps its value for at least its hold slack after it. The APB inputs have the least hold margin, 3.2 ps at FF, and the ``clk`` inputs have 18.4 ps (line inputs) to 24.6 ps, so a neighbour whose launching registers are clocked more than its interface's margin ahead of the mean arrival in the block must delay its outputs by the difference. ``line_ready`` is the register of section 3.5 of the Interface Specification gated with the synchronized core reset, and its latest path starts at that reset's synchronizer. ``btb_ready`` and ``ind_ready`` are not registered at the pins. They reach the skid buffer, the filter stage and the queue's dequeue in the same cycle (Interface Specification, section 6.6).
 
-Apart from the ready inputs and ``scan_en``, every input that the logic reads passes an input buffer at its pin and ends in a register on its own edge, and the input bits listed in section 2.2 of the Interface Specification are read by nothing (27 bits). Every output is driven through an output buffer from a register, or from a register and one gate where a payload is held at 0 while its valid is 0. No output depends on an input in the same cycle.
+Apart from the ready inputs and ``scan_en``, every input that the logic reads passes an input buffer at its pin and ends in a register on its own edge, and the input bits listed in section 2.2 of the Interface Specification are read by nothing (27 bits). Every output is driven through an output buffer from a register, or from a register and one gate where a payload is held at 0 while its valid is 0 or where ``line_ready`` and the APB response are held at 0 in their domain's reset. No output depends on an input in the same cycle.
 
 6. Power and IR Drop
 ====================
@@ -178,7 +178,7 @@ Apart from the ready inputs and ``scan_en``, every input that the logic reads pa
 6.1 Power
 ---------
 
-The sign-off power of the release 2.1 layout at 10/9 ns is 57.65 mW on the sustained workload (run r24), against 57.24 mW for release 2.0 (run r22) and 52.84 mW for release 1.5 at 1.25 ns (run r20). The breakdown of the release 1.3 layout (run r14) below comes from the sustained workload on the routed netlist at TT and 0.7 V, with ``clk`` at 1.25 ns and ``pclk`` at 10 ns over 15,045 core cycles. It is broken down below.
+The sign-off power of the release 2.2 layout at 10/9 ns is 57.22 mW on the sustained workload (run r27), against 57.65 mW for release 2.1 (run r24), 57.24 mW for release 2.0 (run r22) and 52.84 mW for release 1.5 at 1.25 ns (run r20). The breakdown of the release 1.3 layout (run r14) below comes from the sustained workload on the routed netlist at TT and 0.7 V, with ``clk`` at 1.25 ns and ``pclk`` at 10 ns over 15,045 core cycles. It is broken down below.
 
 =================== ===========
 Part                Power (r14)
@@ -221,7 +221,7 @@ VDD  7.77 mV          indirect filter macro (160.0, 70.9 um)              1.11%
 VSS  9.46 mV          BTB filter macro (160.0, 108.2 um)                  1.35%
 ==== ================ =================================================== ==============
 
-In run r24, on the release 2.1 layout at 10/9 ns, the drops are 1.24% on VDD and 1.50% on VSS, against 1.22% and 1.50% for release 2.0 in run r22. In run r14 the worse rail used 1.35% of the 3%, within the 2% planned for the block, and leaves 1.65% to the levels above. The levels above should still plan with their 1%, because the figure of the block rests on estimated macro powers.
+In run r27, on the release 2.2 layout at 10/9 ns, the drops are 1.26% on VDD and 1.51% on VSS, against 1.24% and 1.50% for release 2.1 in run r24. In run r14 the worse rail used 1.35% of the 3%, within the 2% planned for the block, and leaves 1.65% to the levels above. The levels above should still plan with their 1%, because the figure of the block rests on estimated macro powers.
 
 7. Test
 =======
@@ -263,7 +263,7 @@ In run r14 ``scan_en`` reached its 8,539 pins through a buffer tree of four leve
 8. Views
 ========
 
-Release 2.1.1 is handed over as the views below, built from the layout of release 2.1 with the core clock at 10/9 ns. ``make views`` builds them from the final database into ``build/cpf/views``, and the GDS into ``build/cpf``. ``make release`` builds them in the release run, with the view check of section 8.2, which is run r26 for release 2.1.1, run r23 for release 2.0 and run r21 for release 1.5. The SDC views carry the scan constraints of section 5.1, and the transfer word's exceptions cover WALK_IND, so they name no register of its own.
+Release 2.2 is handed over as the views below, built from its own layout with the core clock at 10/9 ns. ``make views`` builds them from the final database into ``build/cpf/views``, and the GDS into ``build/cpf``. ``make release`` builds them in the release run, with the view check of section 8.2, which is run r28 for release 2.2, run r26 for release 2.1.1, run r23 for release 2.0 and run r21 for release 1.5. The SDC views carry the scan constraints of section 5.1, and the transfer word's exceptions cover WALK_IND, so they name no register of its own.
 
 ================ ================================================ ====================== ==============================================
 View             File                                             Corner or mode         Content
@@ -309,30 +309,30 @@ A chip-level team times the block with its Liberty abstracts and its LEF, one ab
 
 ``make check-views`` reads the LEF and the Liberty abstract of each corner into the timer, with the block as one cell in a small wrapper, the same input drivers, output loads and port budgets, and the same 5% derate, since the abstract's clock-to-output arcs do not hold it. The wrapper's clock runs from its port through the same driver to the block's ``clk`` pin, and each budget is moved by the clock arrival of the register that the flat timing refers it to. The check then compares each port group's worst setup and hold slack with that of the flat routed layout, which the sign-off timer times on the same SPEF. The groups are the line inputs, ``line_ready``, the lookahead and redirect inputs, the BTB and indirect outputs, each ready input, the APB inputs and outputs, each reset, the scan inputs and the scan outputs. Every group must agree within 2 ps at each corner, which covers the table interpolation of the abstract. A check that neither side times, such as a reset's hold, is shown as untimed, and a check that one side alone times fails. The flat timing lifts the resets' crossing bound for setup, because the abstract times them as clocked inputs. The check also holds the netlist, the GDS, the LEF and both Liberty abstracts to the withdrawn macro.
 
-The table below gives run r26's check of the release 2.1.1 views, as the abstract's slack less the layout's for each group.
+The table below gives run r28's check of the release 2.2 views, as the abstract's slack less the layout's for each group.
 
 =========== ================ ================ ================ ================
 Group       Setup diff, SS   Hold diff, SS    Setup diff, FF   Hold diff, FF
 =========== ================ ================ ================ ================
-line_in     -0.11 ps         +0.22 ps         +0.04 ps         -0.09 ps
-line_ready  -0.14 ps         -0.07 ps         -0.25 ps         -0.19 ps
-look        -0.20 ps         +0.24 ps         +0.04 ps         -0.14 ps
-redir       -0.11 ps         +0.10 ps         +0.02 ps         -0.04 ps
-btb_out     +0.04 ps         -0.08 ps         -0.20 ps         -0.03 ps
-btb_ready   -0.06 ps         +0.15 ps         +0.08 ps         -0.06 ps
-ind_out     -0.45 ps         -0.09 ps         -0.36 ps         -0.03 ps
-ind_ready   -0.62 ps         +0.53 ps         -0.46 ps         +0.39 ps
-apb_in      -0.68 ps         +0.00 ps         -0.55 ps         +0.02 ps
-apb_out     -0.40 ps         +0.05 ps         -0.14 ps         -0.03 ps
-rst_n       -0.18 ps         untimed          +0.07 ps         untimed
-presetn     -0.06 ps         untimed          -0.05 ps         untimed
-scan_in     -0.19 ps         -0.02 ps         -0.01 ps         +0.04 ps
-scan_out    -0.49 ps         -0.09 ps         -0.31 ps         -0.03 ps
+line_in     +0.08 ps         +0.03 ps         +0.08 ps         -0.06 ps
+line_ready  -0.35 ps         -0.39 ps         -0.36 ps         -0.20 ps
+look        -0.07 ps         +0.09 ps         +0.03 ps         +0.03 ps
+redir       -0.06 ps         -0.03 ps         -0.01 ps         -0.05 ps
+btb_out     -0.22 ps         +0.03 ps         -0.19 ps         -0.01 ps
+btb_ready   -0.08 ps         +0.00 ps         -0.04 ps         -0.02 ps
+ind_out     -0.25 ps         +0.05 ps         -0.24 ps         -0.03 ps
+ind_ready   -0.26 ps         +0.17 ps         -0.08 ps         +0.17 ps
+apb_in      -0.20 ps         -0.03 ps         -0.26 ps         +0.01 ps
+apb_out     -0.69 ps         -0.20 ps         -0.20 ps         -0.15 ps
+rst_n       -0.04 ps         untimed          +0.04 ps         untimed
+presetn     -0.05 ps         untimed          -0.05 ps         untimed
+scan_in     -0.09 ps         -0.11 ps         -0.04 ps         -0.06 ps
+scan_out    -0.37 ps         -0.12 ps         -0.26 ps         -0.03 ps
 =========== ================ ================ ================ ================
 
 ``make test-check-views`` shows the check failing on three bad inputs: the SS abstract without the arc from ``clk`` to ``line_ready``, the SS abstract with the hold of ``btb_ready`` raised by 3 ps, each on that group alone, and a LEF with VSS on M8 and M3 open.
 
-Up to release 2.1 the ready inputs could read up to 20 ps worse in the abstract, because the router's timer had timed some gates on their wide fanouts apart from the sign-off timer (the hold of ``btb_ready`` 17.6 ps worse at SS in run r07). In run r25 the line inputs' hold at SS read 12.7 ps worse, where the input buffer of ``line_addr[38]`` drives two pins of one AO32x1 and the router's timer took them as switching together. With each gate input timed alone every group agreed within 0.68 ps on the same layout (run r26), and the allowance was taken out. In run r12 the abstract read the setup of the lookahead inputs 2.20 ps worse than the layout at FF. Timing repair had buffered ``look_valid`` about 60 um from its pin, and a Liberty pin cannot model the resistive port net that was left (1.18 kOhm and 9.41 fF). Since release 1.3 every input port is buffered at its pin.
+Up to release 2.1 the ready inputs could read up to 20 ps worse in the abstract, because the router's timer had timed some gates on their wide fanouts apart from the sign-off timer (the hold of ``btb_ready`` 17.6 ps worse at SS in run r07). In run r25 the line inputs' hold at SS read 12.7 ps worse, where the input buffer of ``line_addr[38]`` drives two pins of one AO32x1 and the router's timer took them as switching together. With each gate input timed alone every group agreed within 0.68 ps on the same layout (run r26), and the allowance was taken out. On the release 2.2 layout every group agrees within 0.69 ps (run r28). In run r12 the abstract read the setup of the lookahead inputs 2.20 ps worse than the layout at FF. Timing repair had buffered ``look_valid`` about 60 um from its pin, and a Liberty pin cannot model the resistive port net that was left (1.18 kOhm and 9.41 fF). Since release 1.3 every input port is buffered at its pin.
 
 9. Spare Cells
 ==============
@@ -363,7 +363,7 @@ Every spare is named with the prefix ``spare_``. A cluster is ``spare_cCC_rRR`` 
 10. Revisions
 =============
 
-Release 1.3 is revision 1 of the block. Revision 2 adds one control bit, ``CTRL.WALK_IND``, which when cleared keeps the walker from offering indirect targets. Releases 1.4 and 1.4.1 made it as a metal-only change of the release 1.3 layout, by rewiring 28 spare cells in M1 to M7 and V1 to V6 (run r16). Release 1.5 builds revision 2 from its own sources as a new layout at full layers, on the floorplan of release 1.4.1. Its ports, pins, outline, power grid, timing budgets and test modes are those of release 1.3, and its 85 spare clusters are kept for revisions of release 1.5.
+Release 1.3 is revision 1 of the block. Revision 2 adds one control bit, ``CTRL.WALK_IND``, which when cleared keeps the walker from offering indirect targets. Releases 1.4 and 1.4.1 made it as a metal-only change of the release 1.3 layout, by rewiring 28 spare cells in M1 to M7 and V1 to V6 (run r16). Release 1.5 builds revision 2 from its own sources as a new layout at full layers, on the floorplan of release 1.4.1. Its ports, pins, outline, power grid, timing budgets and test modes are those of release 1.3, and its 85 spare clusters are kept for revisions of release 1.5. Release 2.2 keeps revision 2, its ID and its register map, and changes only what the ports do at the edges of each reset (Interface Specification, sections 3.4, 3.5, 7.1 and 7.3).
 
 10.1 Masks
 ----------
